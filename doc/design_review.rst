@@ -1,0 +1,146 @@
+.. ============================================================================
+.. design_review.rst   plan review findings and their coverage
+.. ============================================================================
+
+=========================
+cedrela_fg design review
+=========================
+
+1. Findings
+===========
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. A second set of cases came later from a reading
+of the plan and the requirements. Each finding below gives the failing
+case, its severity, the fix and the test or run that covers it. Runs are
+named by their plusargs in the testbench (``test=rules`` and so on).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A fragment in a write phase waits a cycle, and a separate assembly
+       stage made the latency 8 + *D*, 16 at depth 8.
+     - serious
+     - Descriptor assembled straight into the output register, latency
+       *D* + 7 for every vector.
+     - Latency asserted on every vector of every run; ``test=table`` sends
+       fragments in both slot phases; ``latency_cycles`` goal.
+   * - R2
+     - A 7-bit next-offset add wrapped at 128, so a 192-byte Hop-by-Hop
+       header pointed back inside the vector.
+     - serious
+     - Offsets at full width; a header at 128 or beyond leaves the vector.
+     - ``test=rules``: Hop-by-Hop lengths 15, 23 and 255, headers ending at
+       bytes 127 and 128, first fragments and non-fragments.
+   * - R3
+     - A Fragment Header at byte 124 placed the Identification outside the
+       packet bytes.
+     - serious
+     - Headers on 8-byte boundaries, odd AH length malformed, a Fragment
+       Header ends by byte 127.
+     - ``test=rules``: odd AH length, Fragment Header at 120 and at 128;
+       ``test=xprop`` four-state run, macro address never X with ``ce_in``
+       high (the SRAM models corrupt the array on an X address).
+   * - R4
+     - A one-way bypass cannot cover aging that expires several ways of a
+       set read by the next slot.
+     - serious
+     - Valid bits in flip-flops, aging clears them and writes no macro.
+     - ``test=table``: short timeout, several ways of one set expire while a
+       fragment of one of those trains takes the next slot.
+   * - R5
+     - A table clear counter under synchronous reset stays at set 0 for the
+       whole reset.
+     - serious
+     - Valid flip-flops clear in one cycle, no macro clear.
+     - ``test=reset_core``: trains from before a mid-traffic core reset all
+       miss after it.
+   * - R6
+     - An APB transfer during a core reset hangs or completes into a reset
+       core.
+     - serious
+     - APB half reset by ``presetn`` alone, answers with ``apb_pslverr``
+       from a synchronized core-in-reset flag; core half also reset by
+       synchronized ``presetn``.
+     - ``test=reset_core`` (``rst_n`` in each cycle of a transfer, access in
+       the first cycle after the reset), ``test=reset_apb`` (``presetn`` in
+       mid-transfer, both together).
+   * - R7
+     - A seed word landing while a vector is in flight gives a set from
+       neither seed.
+     - minor
+     - Shadow seed applied by a commit bit, each vector hashed wholly with
+       one seed.
+     - ``test=apb``: commit in mid-traffic, every set checked, one boundary.
+   * - R8
+     - Throughput counted from reset falls short of the goal.
+     - minor
+     - Rates counted from the first to the last vector of the virus phase.
+     - ``test=workload`` figures against the goals.
+   * - R9
+     - Way channels of 12 um had no well taps.
+     - serious
+     - Channels of at least 18 um with taps placed and checked.
+     - Floorplan check in CI and the early sign-off run on the placed
+       design (tap rule).
+   * - R10
+     - Dense straps were planned over the wrong region, and one feed point
+       per bump already fails the drop limit.
+     - serious
+     - Bumps feed the M9 straps under a 16 um footprint, densest straps over
+       the macro row and central channel.
+     - IR runs on the power-virus activity, recorded in the run records.
+   * - R11
+     - The cell limit allowed three times the planned size.
+     - serious
+     - Limit set to 64,000, so at most 96,000 synthesized cells.
+     - Lock and size checks of every sign-off run.
+   * - R12
+     - The area estimate left out hold buffers and undersized the flops.
+     - minor
+     - Core sized from about 7,400 um\ :sup:`2` of cells until synthesis
+       replaces it.
+     - First synthesis and the floorplan utilization check in CI.
+   * - S1
+     - A Fragment Header beyond byte 127 escapes every fragment rule: an
+       88-byte Hop-by-Hop header puts it at byte 128, and the vector passes
+       as a plain packet.
+     - serious
+     - A walk that leaves the vector at an unread extension header drops
+       the vector (reason EXT_BEYOND), unless it is a first fragment, which
+       drops as incomplete.
+     - ``test=rules``: 88-byte Hop-by-Hop before a Fragment Header, and an
+       AH before one.
+   * - S2
+     - An asynchronous reset assertion reaches some of the 353 output
+       flip-flops before a clock edge and others after it, so a descriptor
+       can leave half cleared.
+     - serious
+     - Two further stages without reset after each reset synchronizer, so
+       assertion reaches the logic on a clock edge; minimum reset lengths
+       count them.
+     - ``test=reset_core``: descriptors seen after ``rst_n`` falls are whole
+       and match the model; reset synchronizer structure in the crossings
+       check.
+   * - S3
+     - Nothing said which drops mark a train bad, or under which
+       Identification, for a first fragment with two Fragment Headers.
+     - serious
+     - Every first fragment dropped by a rule accesses the table with its
+       first Fragment Header's Identification and marks that train bad.
+     - ``test=rules``: the first Identification's later fragment drops as
+       TRAIN_BAD, the second Identification's train is untouched.
+   * - S4
+     - A Fragment Header cut off by the packet length supplied a false
+       Identification.
+     - serious
+     - An extension header whose first 8 bytes are not all inside the
+       packet ends the walk as malformed, with no table access.
+     - ``test=rules``: 44-byte packet with a Fragment Header at byte 40.

@@ -1,0 +1,332 @@
+.. ============================================================================
+.. spec.rst   cedrela_fg block specification
+.. ============================================================================
+
+=================================
+cedrela_fg IPv6 fragment guard
+=================================
+
+1. Design
+=========
+
+cedrela_fg checks the IPv6 extension header chain of every packet on one
+400GbE ingress port and keeps a table of the fragment trains in flight. It
+takes one 1,088-bit header vector per cycle and returns one 352-bit
+descriptor for every vector, at a fixed latency of ``WALK_DEPTH`` + 7
+cycles. A fragment guard drops first fragments that hide the upper-layer
+header, packets with a repeated Fragment Header, malformed or overlong
+chains, and every later fragment of a train that was marked bad.
+
+The block is one flat level, ``cedrela_fg``, built on the ASAP7 PDK at
+1.0625 GHz (941 ps) at the SS corner (0.63 V, 100 C). The chip holds sixteen
+copies, one per port. What is visible at the ports and registers is given
+in the companion document *cedrela_fg port and register interface*, which
+this document cites as the interface document.
+
+The main figures are listed below.
+
+==============================  ==================================================
+Item                            Value
+==============================  ==================================================
+Core clock                      941 ps (1.0625 GHz), SS 0.63 V 100 C
+APB clock                       10 ns, asynchronous
+Throughput                      one vector per cycle, one table access per slot
+Fragment rate                   531.3 M/s (one in two cycles)
+Latency                         ``WALK_DEPTH`` + 7 = 13 cycles
+Walker depth                    ``WALK_DEPTH`` = 6 (accepted range 4 to 8)
+Train table                     4 ways x 256 sets = 1,024 trains
+Memories                        8 x 256x128, 4 x 256x64 single-port macros
+Planned size                    about 48,000 cells
+==============================  ==================================================
+
+2. Units
+========
+
+Each unit below is one RTL file. Memories, clock gates and synchronizers
+sit behind wrappers.
+
+==================  =================================================================
+Unit                Function
+==================  =================================================================
+``fg_ingress``      input register for the vector and its valid
+``fg_walker``       position decode, then one extension header per cycle
+``fg_hash``         keyed Toeplitz hash of the key to an 8-bit set
+``fg_rules``        classification, drop rules, lookup request
+``fg_table``        slot scheduler, valid flops, lookup, bypass, insert, update, aging
+``fg_way``          one way's three macros and its 256-bit address comparator
+``fg_desc``         descriptor delay line, result merge, output register
+``fg_apb``          APB3 slave and the request and acknowledge bridge to ``clk``
+``fg_regs``         seed, timeout, control, counters, memory test control
+``fg_mbist``        March C- engine over all twelve macros in parallel
+``fg_sram_256x128`` macro wrapper with the memory test multiplexer
+``fg_sram_256x64``  macro wrapper with the memory test multiplexer
+``fg_reset_sync``   reset synchronizer, asynchronous assertion, four stages
+``fg_bit_sync``     two-flop synchronizer
+``fg_clock_gate``   integrated clock gate wrapper
+==================  =================================================================
+
+3. Pipeline
+===========
+
+3.1 Stages
+----------
+
+A vector on the pins in cycle 0 passes the stages below. *D* is
+``WALK_DEPTH``.
+
+=========  ================================================================
+Cycle      Work
+=========  ================================================================
+0          vector on the pins, captured by the input register
+1          decode of the 11 header positions, first walker step, address hash
+2 to *D*   one walker step a cycle, address hash pipeline
+*D* + 1    Identification folded into the hash, rules, lookup request registered
+*D* + 2    table read phase, or the next cycle for a request in a write phase
+*D* + 3    macro data, bypass, 256-bit address compare in each way
+*D* + 4    Identification compare, hit, victim choice, merge, valid update
+*D* + 5    merged entry on the macro pins for the next slot's write phase
+*D* + 6    result merged into the descriptor, output register loaded
+*D* + 7    ``desc_valid`` on the pins
+=========  ================================================================
+
+A request that meets a write phase reads one cycle later and its result
+reaches the descriptor stage in cycle *D* + 6 with no spare cycle. Every
+other request holds its result for one cycle, so that the latency is the
+same for every vector.
+
+3.2 Latency bound
+-----------------
+
+The latency is 7 + *D* cycles: one for the input register, *D* walker
+steps, one for the rules, four for the table and one for the output
+register. The bound of 15 cycles allows *D* up to 8. A separate descriptor
+assembly stage would make the latency 8 + *D*, so the descriptor is
+assembled straight into the output register.
+
+4. Walker
+=========
+
+Every extension header starts on an 8-byte boundary, so a header inside the
+vector starts at one of 11 positions, 40 to 120. The meaning of the bytes
+at a position does not depend on the path that leads there. Cycle 1
+therefore decodes all 11 positions side by side: the Next Header byte, the
+next position for each length rule (options, AH and Fragment), whether the
+next header leaves the vector, whether the header is cut off by the packet
+length, the AH parity, the Fragment Header fields, and the completeness of
+an upper-layer header of each minimum length. A walker step is then a
+narrow 11:1 select on the current position and a few gates. Offsets are
+computed at full width in the decode, so a 2,048-byte header never wraps
+into the vector.
+
+The walk rules, end positions and classification are those of the
+interface document, section 4.
+
+5. Train table
+==============
+
+5.1 Organisation
+----------------
+
+Each way holds the source address in one 256x128 macro, the destination
+address in another and the Identification with 32 bits of train state in
+one 256x64 macro. The 1,024 valid bits are flip-flops beside the table
+logic, so a core reset clears the table in one cycle and no macro word is
+ever read as valid before it has been written.
+
+The Identification and state word of each way is laid out as follows.
+
+=========  ======  =================================================
+Bits       Width   Field
+=========  ======  =================================================
+31:0       32      Identification
+47:32      16      tick of the last access
+61:48      14      fragment count, saturating
+62         1       first fragment seen
+63         1       bad
+=========  ======  =================================================
+
+5.2 Slots
+---------
+
+The macros are single-port, so the table runs fixed two-cycle slots from
+reset, a read phase and then a write phase. All twelve macros are read in
+the read phase of a lookup. In the write phase the merged entry of the
+access made two cycles earlier is written to one way: all three macros for
+an insert, the state macro alone for an update.
+
+The next slot reads the same set before that write lands. A one-entry
+bypass then replaces the read data of the written way with the merged
+entry, which comes from flip-flops and so arrives ahead of the macro data.
+Aging writes no macro. It clears valid flip-flops in its merge cycle, which
+the next slot sees directly. Every access writes exactly one way, so one
+bypass entry covers every case.
+
+5.3 Aging
+---------
+
+Read phases that no access claims age one set each, in pointer order. The
+aging read fetches only the four state words. Aging starves under a
+sustained full fragment load. Occupancy is then bounded by the oldest-tick
+victim choice.
+
+6. Clocks, resets and modes
+===========================
+
+6.1 Clocks
+----------
+
+The block has two clocks and three sign-off modes, listed below.
+
+========  ===========================  ==========  =========  ==========
+Mode      ``clk``                      ``pclk``    ``scan_en``  Notes
+========  ===========================  ==========  =========  ==========
+func      941 ps                       10 ns       0          ``test_mode`` 0, ``mbist_mode`` 0
+shift     10 ns                        10 ns       1          ``test_mode`` 1
+mbist     941 ps                       10 ns       0          ``mbist_mode`` 1
+========  ===========================  ==========  =========  ==========
+
+The clocks are asynchronous. Uncertainty is 30 ps for setup and 8 ps for
+hold. Setup is signed off at SS and hold at SS and FF, with 5 % on-chip
+variation on cells and nets and 10 % on the macros, whose Liberty view is
+typical only.
+
+6.2 Reset synchronizers
+-----------------------
+
+Each reset enters its domain through ``fg_reset_sync``. Two flip-flops with
+an asynchronous clear form the synchronizer. Two more flip-flops without a
+reset follow them, so that assertion also reaches the logic on a clock
+edge. Every functional flip-flop takes the output as a synchronous reset.
+Without the two extra stages an assertion shortly before an edge would
+reach some output flip-flops and not others, and a descriptor could leave
+with ``desc_valid`` set and its fields already cleared.
+
+In ``test_mode`` the reset comes straight from the pin, so that scan
+controls it.
+
+6.3 Minimum reset lengths
+-------------------------
+
+The APB side watches the core reset through a four-stage synchronizer on
+``pclk``. To see a pulse it must sample it at two edges, which with one
+cycle of sampling uncertainty and one of margin needs six ``pclk`` cycles,
+60 ns. That is 64 ``clk`` cycles, which is the minimum length of ``rst_n``.
+The same argument gives six ``pclk`` cycles for ``presetn``, which also
+covers the four ``clk`` edges of its synchronizer on the ``clk`` side.
+
+7. Registers and crossings
+==========================
+
+Every register is in the ``clk`` domain. The APB side turns each transfer
+into a level request, which crosses to ``clk`` through a two-flop
+synchronizer. The ``clk`` side performs the access and raises a level
+acknowledge, which crosses back. The request and its address and data are
+held stable while they cross, and the read data are held while the
+acknowledge crosses, so each payload is qualified by its own synchronized
+handshake bit. A four-phase handshake returns to idle on both sides after a
+reset of either side, so no stale request can be replayed.
+
+The register map is in the interface document, section 7.
+
+8. Test
+=======
+
+8.1 Scan
+--------
+
+Scan uses sixteen chains. Chains 0 to 14 hold the ``clk`` domain, balanced
+within 10 %, and chain 15 holds the ``pclk`` domain, so no chain mixes
+clocks. Synchronizer flip-flops stay off the chains. Flip-flops are swapped
+to scan cells after the floorplan and stitched by location after global
+placement. The scan ports are in the RTL, with the outputs tied low there.
+Clock gates take ``scan_en`` as their test enable.
+
+8.2 Memory test
+---------------
+
+``fg_mbist`` runs March C- on all twelve macros in parallel with a solid
+data background. Each wrapper compares its read word against the expected
+bit and registers a miscompare, which the engine collects into one sticky
+flag per macro.
+
+9. Floorplan
+============
+
+9.1 Outline
+-----------
+
+The macros take 14,045 um\ :sup:`2` (eight of 16.72 x 84 um and four of
+16.72 x 42 um). About 10,500 flip-flops as scan cells and the rest of the
+48,000 cells take about 7,000 um\ :sup:`2`, and the hold buffers on the
+1,400 macro inputs about 400 um\ :sup:`2`. At 52 % utilization the core is
+about 300 x 137 um, a ratio of 2.2:1. The outline is recomputed from the
+first synthesis and frozen at RTL freeze.
+
+9.2 Macro row
+-------------
+
+The twelve macros stand in one row flush with the south core edge, all
+unrotated or mirrored so that their M4 pins face a channel. From west to
+east the row holds way 0 and way 1, then the four 256x64 macros stacked in
+two columns of two, then way 2 and way 3. Each way's source and destination
+macros face each other across a channel of at least 18 um that holds the
+way's comparator and key copy. The rows in a channel are long enough to
+carry well taps, because ASAP7 allows 30 um from any cell to a tap. The
+stacked state macros face a central channel of about 24 um that holds the
+select, merge, bypass, aging and valid logic and the clock root above
+``clk``.
+
+9.3 Pins and logic bands
+------------------------
+
+The 1,442 vector and descriptor pins are spread over the north edge in the
+lane order of the interface document, section 1.1. The walker, hash and key
+pipeline fill the band between the macro row and the north edge, each byte
+lane's input flip-flops under their own pins, and the descriptor register
+sits under the descriptor pins. APB and the registers are at the south-west
+corner, scan and test pins at the south-east.
+
+10. Power and clock
+===================
+
+10.1 Power grid
+---------------
+
+Rails are on M1 and M2. Straps on M5, M6 and M7 connect them to M8 and M9,
+which carry power alone. Signals use M1 to M7. Bumps of each rail stand at
+a 50 um pitch over the block, and each feeds the M9 straps under a
+footprint of 16 x 16 um. The static drop limit is 3 % at 1.25 times
+power-virus power, which is 2.4 % at the virus power itself.
+
+Under the virus each 256x128 macro counts 3.0 mW (2.1 W/mm\ :sup:`2`) and
+each 256x64 counts 1.8 mW (2.6 W/mm\ :sup:`2`), against about 1.5 to 1.9
+W/mm\ :sup:`2` for the logic. These macro figures are estimates, because
+the macros have no power model, and so is every drop figure built on them.
+The densest straps, with via stacks to the macros' M4 supply pins, lie over
+the macro row, heaviest over the state macros and the central channel.
+
+10.2 Clock tree
+---------------
+
+The tree is built to 80 ps of skew. The macros' clock pins hang on the
+register tree, not on a separate macro tree, so that the table's read and
+write paths see the same insertion delay as the flip-flops around them.
+
+11. Timing budgets
+==================
+
+The paths below bind the period. Each is checked at placement at the SS
+corner with scan flip-flops, clock gates, 5 % on-chip variation and
+uncertainty.
+
+=================================  ====================================================
+Path                               Budget
+=================================  ====================================================
+pin to input register              941 - 380 input delay - 30 = 531 ps
+output register to pin             941 - 420 output delay - 30 = 491 ps
+walker step                        11:1 select of the decoded position and a few gates
+position decode                    byte select, 12-bit add and range compare
+macro read to way hit              240 ps clock to output + 10 %, bypass mux, 256-bit compare
+hit to merged entry                Identification compare, victim choice on four ticks, merge
+merged entry to macro pins         a full cycle of wire for the write phase
+=================================  ====================================================

@@ -1,0 +1,89 @@
+# cedrela_fg: limits from the specification (flat block, ASAP7)
+kind = "block"
+kit = "asap7"
+
+# Planned size is about 48,000 cells. Synthesis may give 1.5 times this setting,
+# so the ceiling on synthesized cells is 96,000, twice the estimate.
+cells = 64000
+
+# Static drop limit is 3% per rail at 1.25 times power-virus power.
+# Static drop scales with current, so at 1.0 times that power the limit is 3% / 1.25 = 2.4%.
+[limits]
+ir_drop_pct = 2.4
+
+# Signals on M1 to M7; M8 and M9 carry power only
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# Macro power under the power virus, in mW for each instance (estimates: the macros have no power model)
+[power]
+macro_mw = { fakeram_256x128 = 3.0, fakeram_256x64 = 1.8 }
+
+# ---------------------------------------------------------------- clocks
+# Core clock 1.0625 GHz in functional and MBIST modes; scan shift at 100 MHz
+[[timing.clock]]
+name = ["clk"]
+modes = ["func", "mbist"]
+period_ns = 0.941
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# APB clock 100 MHz, asynchronous to the core clock
+[[timing.clock]]
+name = ["pclk"]
+modes = ["func", "shift", "mbist"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# ---------------------------------------------------------------- ports
+# Header vector input
+[[timing.port]]
+name = ["hv_*"]
+modes = ["func", "shift", "mbist"]
+input_ns = [0.0, 0.380]
+
+# Descriptor output
+[[timing.port]]
+name = ["desc_*"]
+modes = ["func", "shift", "mbist"]
+output_ns = [0.0, 0.420]
+
+# APB, on pclk
+[[timing.port]]
+name = ["apb_*"]
+modes = ["func", "shift", "mbist"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Scan data, timed in shift mode only
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Drivers and loads at every port, clocks included
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# ---------------------------------------------------------------- goals
+# Throughput and latency, from FIGURE lines of the power-virus workload run
+[[goal]]
+figure = "bench_fragment_rate_mps"
+min = 531.25
+
+[[goal]]
+figure = "bench_vector_rate_mvps"
+min = 1062.5
+
+[[goal]]
+figure = "bench_latency_cycles"
+max = 15
