@@ -1,0 +1,25 @@
+# ============================================================================
+# flow.sdc   constraints for synthesis and layout
+# ============================================================================
+
+# The layout is built once for all three modes. The mode inputs stay free, so
+# that shift paths get hold repair and the BIST multiplexers are timed, and the
+# mode files then hold them by case analysis.
+
+set core_period 941
+source constraints/clocks.sdc
+source constraints/derates.sdc
+source constraints/ports.sdc
+source constraints/crossings.sdc
+
+# Mode inputs
+# scan_en, test_mode and mbist_mode only change while the clocks are stopped or
+# at the shift rate. They keep a bound of one shift cycle and no hold check.
+set mode_ports [get_ports {scan_en test_mode mbist_mode}]
+set_input_delay {*}$core_outside 0 $mode_ports
+set_max_delay 10000 -ignore_clock_latency -from $mode_ports
+set_false_path -hold -from $mode_ports
+
+# Scan data at the share of the period that shift mode gives it
+set scan_budget [expr {0.4 * $core_period}]
+source constraints/scan.sdc

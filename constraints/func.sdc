@@ -1,0 +1,26 @@
+# ============================================================================
+# func.sdc   functional mode
+# ============================================================================
+
+set core_period 941
+source constraints/clocks.sdc
+
+# Mode
+# Functional mode holds scan shifting off
+set_case_analysis 0 [get_ports scan_en]
+# Resets come from their synchronizers, not the pins
+set_case_analysis 0 [get_ports test_mode]
+# The macros take the table's ports, not the BIST engine
+set_case_analysis 0 [get_ports mbist_mode]
+
+source constraints/derates.sdc
+source constraints/ports.sdc
+source constraints/crossings.sdc
+
+# Scan ports
+# They carry no data outside shift mode and have no budget here. Each keeps a
+# bound of one core cycle and no hold check, as an asynchronous port does.
+set_max_delay 941 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_max_delay 941 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_false_path -hold -from [get_ports {scan_in[*]}]
+set_false_path -hold -to [get_ports {scan_out[*]}]

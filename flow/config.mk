@@ -1,0 +1,70 @@
+# ============================================================================
+# config.mk   layout settings for cedrela_fg
+# ============================================================================
+
+export FLOW_DIR        := $(abspath $(dir $(DESIGN_CONFIG)))
+export PROJECT_DIR     := $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME     = cedrela_fg
+export DESIGN_NICKNAME = cedrela_fg
+export PLATFORM        = asap7
+
+# ----------------------------------------------------------------------------
+# Netlist, constraints and libraries
+# ----------------------------------------------------------------------------
+
+# The synthesized netlist is handed in by the project's Makefile
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/cedrela_fg.v
+export SDC_FILE            = $(PROJECT_DIR)/constraints/flow.sdc
+
+# Tap, tie and fill cells take the first threshold named
+export ASAP7_USE_VT        = LVT RVT SLVT
+export CORNER              = WC
+
+export SRAM_MASTERS        = fakeram_256x128 fakeram_256x64
+export ADDITIONAL_LEFS     = $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS     = $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+export CORNERS             = slow fast
+export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Outline from the synthesized area with scan flops, until it is frozen
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/outline.tcl
+export CORE_START_UTIL     = 0.52
+export CORE_ASPECT         = 2.2
+export CORE_EDGE_MARGIN    = 2.16
+
+export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export TAPCELL_TCL         = $(FLOW_DIR)/taps.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+
+# Channels between the macros
+export WAY_CHANNEL_MIN     = 18
+export STATE_CHANNEL       = 24
+export MACRO_ROWS_HALO_X   = 2.16
+export MACRO_ROWS_HALO_Y   = 2.16
+export TAP_DISTANCE        = 25
+
+# Pins
+export NORTH_PIN_TRACKS    = 4
+
+# Signals on M2 to M7; M8 and M9 carry power alone
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS                   = 16
+export PLACE_DENSITY_LB_ADDON        = 0.20
+export GPL_TIMING_DRIVEN             = 1
+export GPL_ROUTABILITY_DRIVEN        = 1

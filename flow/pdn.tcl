@@ -1,0 +1,92 @@
+# ============================================================================
+# pdn.tcl   power grid
+# ============================================================================
+
+source $::env(FLOW_DIR)/geometry.tcl
+set geometry [macro_row_geometry]
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+
+# Rails on M1 and M2 along the rows; straps on M5, M6 and M7 up to M8 and M9,
+# which carry power alone and end in pins on M9 for the bumps.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+
+set core_x0  [dict get $geometry core_x0]
+set core_y0  [dict get $geometry core_y0]
+set row_top  [dict get $geometry row_top]
+set block    [ord::get_db_block]
+set core_y1  [ord::dbu_to_microns [[$block getCoreArea] yMax]]
+foreach channel [dict get $geometry channels] {
+    if {[dict get $channel name] eq "state"} { set central $channel }
+}
+set state_x0 [dict get [lindex [dict get $geometry columns] 4] x]
+set state_x1 [expr {[dict get [lindex [dict get $geometry columns] 5] x] + [dict get $geometry width]}]
+
+# M5 over the north band: wide pitch, so that the north pins' routes keep
+# their tracks. Over the central channel four times as dense, since its merge
+# and clock root draw most. Over the macros the macro grids add their own.
+set m5_pitch 10.8
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 1.0
+set dense [expr {$m5_pitch / 4}]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $dense \
+    -offset [expr {[dict get $central x0] - $core_x0 + $dense / 2}] \
+    -number_of_straps [expr {int(([dict get $central x1] - [dict get $central x0]) / $dense)}]
+
+# M6 twice as dense over the macro row as over the north band
+set m6_row   4.32
+set m6_north 8.64
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_row -offset 1.0 \
+    -number_of_straps [expr {int(($row_top - $core_y0) / $m6_row)}]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_north \
+    -offset [expr {$row_top - $core_y0 + 1.0}] \
+    -number_of_straps [expr {int(($core_y1 - $row_top - 1.0) / $m6_north)}]
+
+# M7 twice as dense over the state columns and the central channel
+set m7_pitch 10.8
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.2 -pitch $m7_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.2 -pitch [expr {$m7_pitch / 2}] \
+    -offset [expr {$state_x0 - $core_x0 + $m7_pitch / 4}] \
+    -number_of_straps [expr {int(($state_x1 - $state_x0) / ($m7_pitch / 2))}]
+
+# M8 and M9 for the bumps, two straps of each net under a 20 um bump
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.0 -offset 2.0
+
+# Vias. Cut pitches on V6 and V8 keep the kit's via spacing.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------------
+# Macro grids
+# ----------------------------------------------------------------------------
+
+# The macros' supply pins are M4 bars across their width. M5 straps over each
+# macro join them to the core grid's M6; the state macros draw the most power
+# for their area, so theirs are twice as dense. The straps keep 1 um from
+# both sides, so that the signal pins' edge stays open.
+define_pdn_grid -name address_macros -voltage_domains CORE -macro -cells {fakeram_256x128} -halo {0 0 0 0}
+add_pdn_stripe -grid address_macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0 -number_of_straps 7
+add_pdn_connect -grid address_macros -layers {M4 M5}
+add_pdn_connect -grid address_macros -layers {M5 M6}
+
+define_pdn_grid -name state_macros -voltage_domains CORE -macro -cells {fakeram_256x64} -halo {0 0 0 0}
+add_pdn_stripe -grid state_macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 1.0 -number_of_straps 14
+add_pdn_connect -grid state_macros -layers {M4 M5}
+add_pdn_connect -grid state_macros -layers {M5 M6}
