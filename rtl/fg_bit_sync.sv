@@ -1,0 +1,27 @@
+// ============================================================================
+// fg_bit_sync.sv   two-flop level synchronizer
+// ============================================================================
+
+module fg_bit_sync (
+  input  logic clk,
+  input  logic reset,
+  input  logic d,
+  output logic q
+);
+
+  logic sync_stage1;
+  logic sync_stage2;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sync_stage1 <= 1'b0;
+      sync_stage2 <= 1'b0;
+    end else begin
+      sync_stage1 <= d;
+      sync_stage2 <= sync_stage1;
+    end
+  end
+
+  assign q = sync_stage2;
+
+endmodule

@@ -1,0 +1,47 @@
+// ============================================================================
+// fg_sram_256x64.sv   256 x 64 table macro with test port
+// ============================================================================
+
+module fg_sram_256x64 (
+  input  logic        clk,
+  input  logic        mbist_mode,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [7:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata,
+  input  logic        bist_ce,
+  input  logic        bist_we,
+  input  logic [7:0]  bist_addr,
+  input  logic        bist_data,
+  input  logic        bist_check,
+  input  logic        bist_expect,
+  output logic        bist_miscompare
+);
+
+  logic        macro_ce;
+  logic        macro_we;
+  logic [7:0]  macro_addr;
+  logic [63:0] macro_wdata;
+
+  // Test port select
+  assign macro_ce    = mbist_mode ? bist_ce : ce;
+  assign macro_we    = mbist_mode ? bist_we : we;
+  assign macro_addr  = mbist_mode ? bist_addr : addr;
+  assign macro_wdata = mbist_mode ? {64{bist_data}} : wdata;
+
+  fakeram_256x64 u_macro (
+    .clk     (clk),
+    .ce_in   (macro_ce),
+    .we_in   (macro_we),
+    .addr_in (macro_addr),
+    .wd_in   (macro_wdata),
+    .rd_out  (rdata)
+  );
+
+  // Read check
+  always_ff @(posedge clk) begin
+    bist_miscompare <= bist_check & (rdata != {64{bist_expect}});
+  end
+
+endmodule
