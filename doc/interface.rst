@@ -12,7 +12,7 @@ later. Software reaches the block through an APB3 slave on ``pclk``. This
 document gives everything that can be seen at the ports and registers. A
 testbench and reference model can be written from it alone.
 
-``WALK_DEPTH`` is 6 in this implementation, so the latency is 13 cycles.
+``WALK_DEPTH`` is 8 in this implementation, so the latency is 15 cycles.
 
 1. Ports
 ========
@@ -448,7 +448,7 @@ The register map is given below.
 =========  =================  ====  =========================================  ===================
 Address    Name               Type  Fields                                     Reset
 =========  =================  ====  =========================================  ===================
-0x000      ``INFO``           RO    [7:0] ``WALK_DEPTH``, [15:8] ways (4),     0x0100_0406
+0x000      ``INFO``           RO    [7:0] ``WALK_DEPTH``, [15:8] ways (4),     0x0100_0408
                                     [31:16] sets (256)
 0x004      ``CTRL``           RW    [0] ``age_enable``, [11:8] ``tick_shift``  0x0000_0A01
 0x008      ``TIMEOUT``        RW    [15:0] timeout in ticks                    0x0000_0400

@@ -32,12 +32,30 @@ Core clock                      941 ps (1.0625 GHz), SS 0.63 V 100 C
 APB clock                       10 ns, asynchronous
 Throughput                      one vector per cycle, one table access per slot
 Fragment rate                   531.3 M/s (one in two cycles)
-Latency                         ``WALK_DEPTH`` + 7 = 13 cycles
-Walker depth                    ``WALK_DEPTH`` = 6 (accepted range 4 to 8)
+Latency                         ``WALK_DEPTH`` + 7 = 15 cycles
+Walker depth                    ``WALK_DEPTH`` = 8 (accepted range 4 to 8)
 Train table                     4 ways x 256 sets = 1,024 trains
 Memories                        8 x 256x128, 4 x 256x64 single-port macros
 Planned size                    about 48,000 cells
 ==============================  ==================================================
+
+1.1 Walker depth
+----------------
+
+The depth sets the longest chain inspected, not the throughput. It was
+chosen after trial synthesis, which gave the cell counts below at the SS
+corner before scan (run record *Walker depth from trial synthesis*).
+
+=====  =======  =========  =======
+Depth  Cells    Registers  Latency
+=====  =======  =========  =======
+4      37,567   10,606     11
+6      40,404   12,230     13
+8      43,758   13,590     15
+=====  =======  =========  =======
+
+Depth 8 comes nearest the planned 48,000 cells and inspects the longest
+chains, and its latency of 15 cycles meets the bound exactly.
 
 2. Units
 ========
