@@ -1,0 +1,62 @@
+#!/bin/sh
+# ============================================================================
+# poppy_bench.sh   testbench runs in the four-state simulator
+# ============================================================================
+
+# Usage: tools/poppy_bench.sh [--random SEED] ["+test=NAME +more" ...]
+
+set -euf
+cd "$(dirname "$0")/.."
+
+# Random two-state start of the design in place of X
+start=""
+if [ "${1:-}" = "--random" ]; then
+  start="--two-state=random:$2 --two-state-module cedrela_fg"
+  shift 2
+fi
+
+work=build/poppy_bench
+mkdir -p "$work"
+rm -f "$work/.failed"
+
+# Kit clock-gate cell, read as a library
+cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+bench=$(cat tb/files.f)
+macros="tb/fakeram_256x128.sv tb/fakeram_256x64.sv"
+
+# One run per argument, else every run of design.json
+if [ $# -eq 0 ]; then
+  runs=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+else
+  runs=$(printf '%s\n' "$@")
+fi
+if [ -z "$runs" ]; then
+  echo "no runs given and none listed in design.json"
+  exit 1
+fi
+
+echo "$runs" | while IFS= read -r run; do
+  [ -n "$run" ] || continue
+  name=$(echo "$run" | tr -d '+' | tr ' =' ',=' | tr -c 'A-Za-z0-9,=_.\n' '_')
+  log=$work/$name.log
+  begin=$(date +%s.%N)
+  status=0
+  # shellcheck disable=SC2086
+  poppy sim $bench $macros $rtl -v "$cells" -nospecify --top cedrela_fg_tb --threads 1 $start \
+    $run +period_ns=0.941 >"$log" 2>&1 || status=$?
+  end=$(date +%s.%N)
+  seconds=$(echo "$end - $begin" | bc)
+  if [ $status -eq 0 ] && [ "$(tail -n 1 "$log")" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+    echo "pass  $run  ($seconds s)"
+  else
+    echo "FAIL  $run  ($seconds s, exit $status, $log)"
+    echo 1 >"$work/.failed"
+  fi
+done
+
+if [ -f "$work/.failed" ]; then
+  rm -f "$work/.failed"
+  exit 1
+fi
