@@ -289,12 +289,17 @@ access (section 5.4).
 ==========  ==========================================  ==================================================
 Lookup      Access without rule drop                    Access with rule drop (marks bad)
 ==========  ==========================================  ==================================================
-hit, good   FRAGMENT; count + 1, tick = now,            DROP with the rule's reason; bad = 1,
-            first-seen set by a first fragment          count + 1, tick = now
+hit, good   FRAGMENT; count + 1, tick = now             DROP with the rule's reason; bad = 1,
+                                                        count + 1, tick = now
 hit, bad    DROP 3; count + 1, tick = now               DROP with the rule's reason; count + 1, tick = now
-miss        FRAGMENT; insert with count 1, tick = now,  DROP with the rule's reason; insert with bad = 1,
-            first-seen = first fragment                 count 1, tick = now
+miss        FRAGMENT; insert with count 1, tick = now   DROP with the rule's reason; insert with bad = 1,
+                                                        count 1, tick = now
 ==========  ==========================================  ==================================================
+
+Every access by a first fragment sets the first-seen flag, whether or not
+a rule dropped it. An insert by any other fragment clears the flag, and a
+hit by one leaves it as it was. Rule drops only occur on first fragments,
+so an access that marks a train bad always sets first-seen too.
 
 An insert takes the lowest-numbered invalid way of the set. When all four
 are valid it takes the way whose tick is oldest, that is, with the largest
@@ -395,26 +400,32 @@ of sampling uncertainty and one of margin.
 While the APB side sees the core in reset, every transfer completes with
 ``apb_pslverr`` = 1 and ``apb_prdata`` = 0, and a write has no effect. A
 transfer already waiting for the core when the core reset is seen is
-completed the same way. The APB side sees the core reset within six
-``pclk`` cycles after ``rst_n`` falls and stops seeing it within six
-``pclk`` cycles after ``rst_n`` rises. A transfer whose setup phase starts
-later completes normally.
+completed the same way. The APB side sees the core reset from the second
+rising edge of ``pclk`` after ``rst_n`` falls. A transfer whose
+acknowledge was already on its way back can still complete normally at the
+first two edges. Let edge *j* be the first rising edge of ``pclk`` that
+samples ``rst_n`` high. The APB side stops seeing the core reset at edge
+*j* + 3, so a transfer whose setup phase starts in cycle *j* + 2 or later
+completes normally.
 
 6.2 APB reset
 -------------
 
 ``presetn`` clears the APB side and the ``clk``-side half of the APB
 bridge. It does not touch the train table, the registers or the counters.
-While the APB side is in reset, ``apb_pready`` and ``apb_pslverr`` are 0.
-A transfer in progress when ``presetn`` falls is abandoned and has no
-effect, or the effect of a completed write if the ``clk`` side had already
-carried it out.
+The APB side is cleared at the third rising edge of ``pclk`` after
+``presetn`` falls, and from then until it leaves reset ``apb_pready``,
+``apb_pslverr`` and ``apb_prdata`` are 0. A transfer can still complete at
+the first two edges. A write in flight when ``presetn`` falls either has no
+effect or takes full effect, because the ``clk`` side can still carry out a
+request that it saw before its own reset arrived.
 
-The APB side leaves reset on the fourth rising edge of ``pclk`` that
-samples ``presetn`` high. A transfer started earlier, even in the first
-cycle after ``presetn`` rises, is held with ``apb_pready`` low until then,
-and then completes normally. ``presetn`` must be held low for at least six
-``pclk`` cycles, which also covers the synchronizer on the ``clk`` side.
+Let edge *k* be the first rising edge of ``pclk`` that samples ``presetn``
+high. The APB side leaves reset at edge *k* + 3. A transfer started
+earlier, even in the first cycle after ``presetn`` rises, is held with
+``apb_pready`` low until then, and then completes normally with at most six
+wait states. ``presetn`` must be held low for at least six ``pclk`` cycles,
+which also covers the synchronizer on the ``clk`` side.
 
 6.3 Both resets
 ---------------
@@ -475,10 +486,16 @@ Address    Name               Type  Fields                                     R
 0x0A8      ``INSERTS``        RW0   trains inserted                            0
 0x0AC      ``EVICTIONS``      RW0   valid trains replaced by an insert         0
 0x0B0      ``AGED``           RW0   trains cleared by aging                    0
+0x0B4      ``TRAIN_STATE``    RO    [15:0] tick, [29:16] count, [30] first     0
+                                    seen, [31] bad
 0x100      ``BIST_CTRL``      WO    [0] write 1 to start the memory test       reads 0
 0x104      ``BIST_STATUS``    RO    [0] busy, [1] done, [2] fail,              0
                                     [27:16] fail flag of each macro
 =========  =================  ====  =========================================  ===================
+
+``TRAIN_STATE`` holds the state of the train touched by the most recent
+table access, as it was written back. It changes in the cycle two after
+that access's read phase. Aging and slot conflicts leave it unchanged.
 
 Type RW0 is a 32-bit counter that saturates at 0xFFFF_FFFF and is cleared
 by a write of any value. Drop counters and ``VECTORS`` count at the edge
@@ -515,8 +532,10 @@ Flag   Macro
 7.4 Transfers
 -------------
 
-Registers live in the ``clk`` domain. Each transfer crosses to it and back,
-so ``apb_pready`` rises within 12 ``pclk`` cycles of the first cycle of the
-access phase. A read returns the value of the register in one ``clk``
-cycle. Transfers complete in the order issued. APB3 has no outstanding
-transfers, so no two register accesses ever meet.
+Registers live in the ``clk`` domain. Each transfer crosses to it and back
+through a four-phase handshake. With ``clk`` at its functional period,
+``apb_pready`` rises in the fifth cycle of the access phase, so every
+transfer has four wait states, back-to-back transfers included. A read
+returns the value of the register in one ``clk`` cycle. Every write
+completes with ``apb_prdata`` = 0. Transfers complete in the order issued.
+APB3 has no outstanding transfers, so no two register accesses ever meet.

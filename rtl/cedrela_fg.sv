@@ -195,6 +195,7 @@ module cedrela_fg #(
   logic         event_insert;
   logic         event_evict;
   logic [2:0]   event_aged;
+  logic [31:0]  train_state;
   logic         bist_ce;
   logic         bist_we;
   logic [7:0]   bist_addr;
@@ -222,6 +223,7 @@ module cedrela_fg #(
     .event_insert    (event_insert),
     .event_evict     (event_evict),
     .event_aged      (event_aged),
+    .train_state     (train_state),
     .mbist_mode      (mbist_mode),
     .bist_ce         (bist_ce),
     .bist_we         (bist_we),
@@ -318,6 +320,7 @@ module cedrela_fg #(
   ) u_regs (
     .clk              (clk),
     .reset            (reset),
+    .scan_en          (scan_en),
     .mbist_mode       (mbist_mode),
     .access_valid     (access_valid),
     .access_write     (access_write),
@@ -337,6 +340,7 @@ module cedrela_fg #(
     .event_insert     (event_insert),
     .event_evict      (event_evict),
     .event_aged       (event_aged),
+    .train_state      (train_state),
     .bist_start       (bist_start),
     .bist_busy        (bist_busy),
     .bist_done        (bist_done),

@@ -7,6 +7,7 @@ module fg_regs #(
 ) (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
   input  logic         mbist_mode,
   input  logic         access_valid,
   input  logic         access_write,
@@ -26,6 +27,7 @@ module fg_regs #(
   input  logic         event_insert,
   input  logic         event_evict,
   input  logic [2:0]   event_aged,
+  input  logic [31:0]  train_state,
   output logic         bist_start,
   input  logic         bist_busy,
   input  logic         bist_done,
@@ -42,6 +44,7 @@ module fg_regs #(
   localparam logic [11:0] SEED_COMMIT_ADDR = 12'h00C;
   localparam logic [11:0] SEED_ADDR        = 12'h020;
   localparam logic [11:0] COUNTER_ADDR     = 12'h084;
+  localparam logic [11:0] TRAIN_STATE_ADDR = 12'h0B4;
   localparam logic [11:0] BIST_CTRL_ADDR   = 12'h100;
   localparam logic [11:0] BIST_STATUS_ADDR = 12'h104;
 
@@ -79,16 +82,15 @@ module fg_regs #(
   // Configuration
   // --------------------------------------------------------------------------
 
-  // The gated registers load only on their own write. The gates' test enable
-  // is the core reset, which opens them for the synchronous reset and, with
-  // the reset pin held during scan shift, for the chains.
+  // The gated registers load only on their own write, and the core reset
+  // opens their gates so that the synchronous reset reaches them.
   logic ctrl_clk;
   logic timeout_clk;
 
   fg_clock_gate u_ctrl_gate (
     .clk         (clk),
-    .enable      (ctrl_write),
-    .test_enable (reset),
+    .enable      (ctrl_write | reset),
+    .test_enable (scan_en),
     .gated_clk   (ctrl_clk)
   );
 
@@ -104,8 +106,8 @@ module fg_regs #(
 
   fg_clock_gate u_timeout_gate (
     .clk         (clk),
-    .enable      (timeout_write),
-    .test_enable (reset),
+    .enable      (timeout_write | reset),
+    .test_enable (scan_en),
     .gated_clk   (timeout_clk)
   );
 
@@ -135,8 +137,8 @@ module fg_regs #(
 
     fg_clock_gate u_gate (
       .clk         (clk),
-      .enable      (write & (access_addr == ADDRESS)),
-      .test_enable (reset),
+      .enable      ((write & (access_addr == ADDRESS)) | reset),
+      .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
 
@@ -154,8 +156,8 @@ module fg_regs #(
 
   fg_clock_gate u_seed_gate (
     .clk         (clk),
-    .enable      (commit),
-    .test_enable (reset),
+    .enable      (commit | reset),
+    .test_enable (scan_en),
     .gated_clk   (seed_clk)
   );
 
@@ -195,10 +197,8 @@ module fg_regs #(
     always_ff @(posedge clk) begin
       if (reset | (write & (access_addr == ADDRESS))) begin
         counter[j] <= '0;
-      end else if (sum[32]) begin
-        counter[j] <= '1;
       end else begin
-        counter[j] <= sum[31:0];
+        counter[j] <= sum[31:0] | {32{sum[32]}};
       end
     end
   end
@@ -235,6 +235,7 @@ module fg_regs #(
       TIMEOUT_ADDR:     read_value = {16'b0, timeout};
       SEED_COMMIT_ADDR: read_value = '0;
       BIST_CTRL_ADDR:   read_value = '0;
+      TRAIN_STATE_ADDR: read_value = train_state;
       BIST_STATUS_ADDR: read_value = bist_status;
       default:          mapped     = 1'b0;
     endcase

@@ -21,6 +21,7 @@ module fg_table (
   output logic         event_insert,
   output logic         event_evict,
   output logic [2:0]   event_aged,
+  output logic [31:0]  train_state,
   input  logic         mbist_mode,
   input  logic         bist_ce,
   input  logic         bist_we,
@@ -343,6 +344,15 @@ module fg_table (
 
   always_ff @(posedge clk) begin
     entry_state <= merged;
+  end
+
+  // State of the last access, for the TRAIN_STATE register
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      train_state <= '0;
+    end else if (merge_lookup) begin
+      train_state <= merged;
+    end
   end
 
   // Events
