@@ -32,7 +32,20 @@ module fg_reset_sync (
     sync_stage4 <= sync_stage3;
   end
 
-  // Scan controls the reset from the pin
-  assign reset = test_mode ? ~reset_n : ~sync_stage4;
+  // Scan controls the reset from the pin. The pin path is a kit cell of its
+  // own, so that synthesis cannot merge reset_n and test_mode into one gate,
+  // and case analysis on test_mode cuts the path in functional mode.
+  logic test_mode_n;
+  logic pin_reset;
+
+  assign test_mode_n = ~test_mode;
+
+  NOR2xp33_ASAP7_75t_R u_pin_gate (
+    .Y (pin_reset),
+    .A (reset_n),
+    .B (test_mode_n)
+  );
+
+  assign reset = pin_reset | (test_mode_n & ~sync_stage4);
 
 endmodule
