@@ -19,8 +19,9 @@ work=build/poppy_bench
 mkdir -p "$work"
 rm -f "$work/.failed"
 
-# Kit clock-gate cell, read as a library
-cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+# Kit cells that the RTL instantiates, read as libraries
+cell_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+cells="-v $cell_dir/asap7sc7p5t_SEQ_RVT_TT_220101.v -v $cell_dir/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"
 
 rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 bench=$(cat tb/files.f)
@@ -44,7 +45,7 @@ echo "$runs" | while IFS= read -r run; do
   begin=$(date +%s.%N)
   status=0
   # shellcheck disable=SC2086
-  poppy sim $bench $macros $rtl -v "$cells" -nospecify --top cedrela_fg_tb --threads 1 $start \
+  poppy sim $bench $macros $rtl $cells -nospecify --top cedrela_fg_tb --threads 1 $start \
     $run +period_ns=0.941 >"$log" 2>&1 || status=$?
   end=$(date +%s.%N)
   seconds=$(echo "$end - $begin" | bc)
