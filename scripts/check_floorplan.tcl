@@ -14,7 +14,16 @@ proc um {value} { ord::dbu_to_microns $value }
 # Placed design
 # ----------------------------------------------------------------------------
 
-read_db $::env(PLACED_ODB)
+# A routed layout may come as DEF, read with the platform's LEFs
+if {[info exists ::env(PLACED_DEF)]} {
+    set platform $::env(FLOW_HOME)/platforms/asap7
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach flavour {L R SL} { read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef }
+    foreach master {fakeram_256x128 fakeram_256x64} { read_lef $platform/lef/$master.lef }
+    read_def $::env(PLACED_DEF)
+} else {
+    read_db $::env(PLACED_ODB)
+}
 if {[info exists ::env(CHECK_CASE)]} {
     puts "Applying $::env(CHECK_CASE)"
     source $::env(CHECK_CASE)
@@ -47,8 +56,12 @@ set start [expr {100.0 * $area / $core_area}]
 set target [expr {100.0 * $::env(CORE_START_UTIL)}]
 if {abs($start - $target) > 1.5} { fail [format "starting utilization %.1f%%, target %.0f%%" $start $target] }
 
+# Fill and decaps only take up what the cells leave
 set area 0.0
-foreach inst [$block getInsts] { set area [expr {$area + [master_area [$inst getMaster]]}] }
+foreach inst [$block getInsts] {
+    if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} continue
+    set area [expr {$area + [master_area [$inst getMaster]]}]
+}
 set placed [expr {100.0 * $area / $core_area}]
 if {$placed > 65.0} { fail [format "placed utilization %.1f%% over 65%%" $placed] }
 

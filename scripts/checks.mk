@@ -1,0 +1,190 @@
+# ============================================================================
+# checks.mk   project checks beside sign-off
+# ============================================================================
+
+# Each check reads what the flow has left and rebuilds nothing, so the layout
+# is taken from the latest stage there is, the ECO result first. LAYOUT_ODB,
+# TREE_ODB, LAYOUT_DEF, FLOORPLAN_ODB and FLOORPLAN_DEF can be given on the
+# command line for another database.
+
+include tools/sim.mk
+
+CHECK_THREADS ?= 2
+CHECK_DIR      = $(BUILD)/checks
+CASE_DIR       = $(CHECK_DIR)/cases
+
+ECO_FINAL      = $(FLOW_WORK)/results/asap7/$(TOP)/eco/6_final
+latest_stage   = $(firstword $(wildcard $(ECO_FINAL).$(1) $(foreach stage,$(2),$(FLOW_RESULTS)/$(stage).$(1))))
+LAYOUT_ODB    ?= $(call latest_stage,odb,6_final 5_3_fillcell 5_2_route 5_1_grt 4_cts 3_place)
+TREE_ODB      ?= $(call latest_stage,odb,6_final 5_3_fillcell 5_2_route 5_1_grt 4_cts)
+LAYOUT_DEF    ?= $(call latest_stage,def,6_final 3_place)
+FLOORPLAN_DEF ?= $(FLOW_RESULTS)/2_floorplan.def
+FLOORPLAN_ODB ?= $(FLOW_RESULTS)/2_floorplan.odb
+
+CELL_LEFS = $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+            $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(m).lef)
+FAST_LIBS = $(subst _SS_,_FF_,$(SYNTH_LIBS))
+
+PROJECT_CHECKS := scan-shift reset-xprop slvt-share clock-skew outline
+CHECK_TARGETS  := $(PROJECT_CHECKS) $(addsuffix -case,$(PROJECT_CHECKS)) project-checks project-checks-cases
+
+.PHONY: $(CHECK_TARGETS)
+$(CHECK_TARGETS): THREADS = $(CHECK_THREADS)
+
+# A file that a check needs, or its failure
+define need
+@test -n "$(2)" && test -s "$(2)" || { echo "FAIL $(1): no $(3) ('$(2)', under $(FLOW_RESULTS) by default)"; exit 1; }
+endef
+
+# A check run on a bad input must fail, and show the expected finding
+define expect_failure
+status=0; $(2) > $(3) 2>&1 || status=$$?; \
+  grep -E "$(4)" $(3) | head -12; \
+  if [ $$status -eq 0 ]; then echo "FAIL $(1): the bad input passed"; exit 1; fi; \
+  if ! grep -qE "$(4)" $(3); then tail -5 $(3); echo "FAIL $(1): it failed without the expected finding"; exit 1; fi; \
+  echo "$(1) failed on its bad input, as it must"
+endef
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+
+SCAN_DIR = $(CHECK_DIR)/scan_shift
+
+scan-shift:
+	$(call need,scan-shift,$(LAYOUT_ODB),placed or routed database)
+	@rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
+	@echo "Scan shift on $(LAYOUT_ODB)"
+	@ODB=$(LAYOUT_ODB) NETLIST=$(SCAN_DIR)/netlist.v $(PNR_COMMAND) scripts/export_layout.tcl > $(SCAN_DIR)/export.log 2>&1 \
+	  || { tail -5 $(SCAN_DIR)/export.log; echo "FAIL scan-shift: no netlist written"; exit 1; }
+	@SIM_EXE=$(SIM_EXE) $(SCAN_SHIFT) $(SCAN_DIR)/netlist.v $(SCAN_DIR)
+
+# One clock gate that stops in shift mode, then three stitching faults
+scan-shift-case:
+	$(call need,scan-shift-case,$(LAYOUT_ODB),placed or routed database)
+	@rm -rf $(CASE_DIR)/scan_shift && mkdir -p $(CASE_DIR)/scan_shift/gate $(CASE_DIR)/scan_shift/chains
+	@ODB=$(LAYOUT_ODB) NETLIST=$(CASE_DIR)/scan_shift/gate/netlist.v CHECK_CASE=tests/cases/scan_clock_gate.tcl \
+	  $(PNR_COMMAND) scripts/export_layout.tcl > $(CASE_DIR)/scan_shift/gate/export.log 2>&1 \
+	  || { tail -5 $(CASE_DIR)/scan_shift/gate/export.log; exit 1; }
+	@$(call expect_failure,scan-shift-case scan_clock_gate,SIM_EXE=$(SIM_EXE) $(SCAN_SHIFT) $(CASE_DIR)/scan_shift/gate/netlist.v $(CASE_DIR)/scan_shift/gate,$(CASE_DIR)/scan_shift/gate.log,checked. [1-9][0-9]* wrong|failed the shift test)
+	@ODB=$(LAYOUT_ODB) NETLIST=$(CASE_DIR)/scan_shift/chains/netlist.v CHECK_CASE=tests/cases/scan_chains_broken.tcl \
+	  $(PNR_COMMAND) scripts/export_layout.tcl > $(CASE_DIR)/scan_shift/chains/export.log 2>&1 \
+	  || { tail -5 $(CASE_DIR)/scan_shift/chains/export.log; exit 1; }
+	@$(call expect_failure,scan-shift-case scan_chains_broken,SIM_EXE=$(SIM_EXE) $(SCAN_SHIFT) $(CASE_DIR)/scan_shift/chains/netlist.v $(CASE_DIR)/scan_shift/chains,$(CASE_DIR)/scan_shift/chains.log,^FAIL chain)
+	@for finding in "chain 0 mixes clocks" "chain 1 holds the synchronizer flop" "chain 5 is broken"; do \
+	  grep -q "$$finding" $(CASE_DIR)/scan_shift/chains.log || { echo "FAIL scan-shift-case: '$$finding' not reported"; exit 1; }; \
+	done
+
+# ----------------------------------------------------------------------------
+# Four-state reset
+# ----------------------------------------------------------------------------
+
+reset-xprop:
+	@$(SIM_BENCH) '+test=xprop'
+
+# The bench runs on a copy of the sources with the patch applied
+XPROP_CASE = $(CURDIR)/$(CASE_DIR)/reset_xprop
+
+reset-xprop-case:
+	@rm -rf $(CASE_DIR)/reset_xprop && mkdir -p $(CASE_DIR)/reset_xprop
+	@cp --parents design.json $(SIM_BENCH) $(RTL_FILES) $(XPROP_CASE) && cp -r tb $(XPROP_CASE)/
+	@patch -s -d $(XPROP_CASE) -p1 < tests/cases/reset_phase_unset.patch || { echo "FAIL reset-xprop-case: the patch does not apply"; exit 1; }
+	@$(call expect_failure,reset-xprop-case,( $(XPROP_CASE)/$(SIM_BENCH) '+test=xprop'; status=$$?; cat $(XPROP_CASE)/$(SIM_BENCH_LOGS)/*.log; exit $$status ),$(CASE_DIR)/reset_xprop.log,unknown)
+
+# ----------------------------------------------------------------------------
+# SLVT share
+# ----------------------------------------------------------------------------
+
+slvt-share:
+	$(call need,slvt-share,$(LAYOUT_DEF),final or placed DEF)
+	@echo "SLVT share of $(LAYOUT_DEF)"
+	@DEF=$(LAYOUT_DEF) tclsh scripts/slvt_share.tcl
+
+slvt-share-case:
+	$(call need,slvt-share-case,$(LAYOUT_ODB),placed or routed database)
+	@rm -rf $(CASE_DIR)/slvt_share && mkdir -p $(CASE_DIR)/slvt_share
+	@ODB=$(LAYOUT_ODB) DEF=$(CASE_DIR)/slvt_share/layout.def CHECK_CASE=tests/cases/slvt_swap.tcl \
+	  $(PNR_COMMAND) scripts/export_layout.tcl > $(CASE_DIR)/slvt_share/export.log 2>&1 \
+	  || { tail -5 $(CASE_DIR)/slvt_share/export.log; exit 1; }
+	@$(call expect_failure,slvt-share-case,DEF=$(CASE_DIR)/slvt_share/layout.def tclsh scripts/slvt_share.tcl,$(CASE_DIR)/slvt_share.log,SLVT share .* over)
+
+# ----------------------------------------------------------------------------
+# Clock skew
+# ----------------------------------------------------------------------------
+
+SKEW_DIR   = $(CHECK_DIR)/clock_skew
+SKEW_MODES = func shift mbist
+
+# Parasitics are extracted once, when the layout is routed
+define skew_run
+ODB=$(TREE_ODB) SPEF=$(1)/layout.spef $(PNR_COMMAND) scripts/extract_parasitics.tcl > $(1)/extract.log 2>&1 \
+  || { tail -5 $(1)/extract.log; echo "FAIL clock-skew: extraction failed"; exit 1; }; \
+status=0; \
+for mode in $(2); do \
+  for corner in slow fast; do \
+    if [ $$corner = slow ]; then libs="$(SYNTH_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
+    log=$(1)/$${mode}_$${corner}.log; \
+    MODE=$$mode CORNER=$$corner ODB=$(TREE_ODB) LIBS="$$libs" CHECK_CASE=$(3) \
+      SPEF=$$(test -s $(1)/layout.spef && echo $(1)/layout.spef) \
+      $(PNR_COMMAND) scripts/clock_skew.tcl > $$log 2>&1 || status=1; \
+    grep -E "^($$mode |FAIL)" $$log; \
+    test $$(grep -cE "^$$mode +$$corner +p?clk " $$log) -eq 2 || { echo "FAIL clock-skew: $$mode at $$corner not measured ($$log)"; status=1; }; \
+  done; \
+done; \
+grep -h "^Parasitics" $(1)/*_slow.log | sort -u; \
+exit $$status
+endef
+
+clock-skew:
+	$(call need,clock-skew,$(TREE_ODB),database with a clock tree)
+	@rm -rf $(SKEW_DIR) && mkdir -p $(SKEW_DIR)
+	@echo "Clock skew on $(TREE_ODB)"
+	@$(call skew_run,$(SKEW_DIR),$(SKEW_MODES),)
+
+clock-skew-case:
+	$(call need,clock-skew-case,$(TREE_ODB),database with a clock tree)
+	@rm -rf $(CASE_DIR)/clock_skew && mkdir -p $(CASE_DIR)/clock_skew
+	@$(call expect_failure,clock-skew-case,($(call skew_run,$(CASE_DIR)/clock_skew,func,tests/cases/clock_skew_late_leaf.tcl)),$(CASE_DIR)/clock_skew.log,FAIL clk skew)
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# The outline and starting utilization come from the floorplan, the pins,
+# macros, taps, layers and chains from the latest layout
+outline: $(CHECK_ENV)
+	$(call need,outline,$(FLOORPLAN_DEF),floorplan DEF)
+	$(call need,outline,$(LAYOUT_DEF),final or placed DEF)
+	@mkdir -p $(CHECK_DIR)
+	@echo "Outline of $(FLOORPLAN_DEF)"
+	@LEFS="$(CELL_LEFS)" DEF=$(FLOORPLAN_DEF) tclsh scripts/check_outline.tcl
+	@echo "Floorplan targets on $(LAYOUT_DEF)"
+	@. $(CHECK_ENV) && PLACED_DEF=$(LAYOUT_DEF) FLOORPLAN_DEF=$(FLOORPLAN_DEF) $(PNR_COMMAND) scripts/check_floorplan.tcl \
+	  > $(CHECK_DIR)/floorplan.log 2>&1; status=$$?; \
+	  grep -E "^(Core|Way|North|Taps|Chains|FAIL|Floorplan check)" $(CHECK_DIR)/floorplan.log; \
+	  grep -q "^Floorplan check passed" $(CHECK_DIR)/floorplan.log && exit $$status; exit 1
+
+outline-case:
+	$(call need,outline-case,$(FLOORPLAN_DEF),floorplan DEF)
+	$(call need,outline-case,$(FLOORPLAN_ODB),floorplan database)
+	@rm -rf $(CASE_DIR)/outline && mkdir -p $(CASE_DIR)/outline
+	@ODB=$(FLOORPLAN_ODB) DEF=$(CASE_DIR)/outline/floorplan.def CHECK_CASE=tests/cases/outline_square.tcl \
+	  $(PNR_COMMAND) scripts/export_layout.tcl > $(CASE_DIR)/outline/export.log 2>&1 \
+	  || { tail -5 $(CASE_DIR)/outline/export.log; exit 1; }
+	@$(call expect_failure,outline-case,LEFS="$(CELL_LEFS)" DEF=$(CASE_DIR)/outline/floorplan.def tclsh scripts/check_outline.tcl,$(CASE_DIR)/outline.log,FAIL (core aspect|starting utilization))
+
+# ----------------------------------------------------------------------------
+# All
+# ----------------------------------------------------------------------------
+
+# Every check runs, and the failed ones are named at the end
+project-checks project-checks-cases:
+	@failed=""; \
+	for check in $(if $(filter %-cases,$@),$(addsuffix -case,$(PROJECT_CHECKS)),$(PROJECT_CHECKS)); do \
+	  echo "---- $$check"; \
+	  begin=$$(date +%s); \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	  echo "---- $$check: $$(( $$(date +%s) - begin )) s"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "$@ failed:$$failed"; exit 1; fi; \
+	echo "$@ passed"
