@@ -398,7 +398,8 @@ see the core reset through its own four-stage synchronizer with one cycle
 of sampling uncertainty and one of margin.
 
 While the APB side sees the core in reset, every transfer completes with
-``apb_pslverr`` = 1 and ``apb_prdata`` = 0, and a write has no effect. A
+``apb_pslverr`` = 1 and ``apb_prdata`` = 0 after one wait state, and a
+write has no effect. A
 transfer already waiting for the core when the core reset is seen is
 completed the same way. The APB side sees the core reset from the second
 rising edge of ``pclk`` after ``rst_n`` falls. A transfer whose
@@ -422,9 +423,10 @@ request that it saw before its own reset arrived.
 
 Let edge *k* be the first rising edge of ``pclk`` that samples ``presetn``
 high. The APB side leaves reset at edge *k* + 3. A transfer started
-earlier, even in the first cycle after ``presetn`` rises, is held with
-``apb_pready`` low until then, and then completes normally with at most six
-wait states. ``presetn`` must be held low for at least six ``pclk`` cycles,
+earlier, even in the cycle in which ``presetn`` rises, is held with
+``apb_pready`` low until then, and then completes normally. It has at most
+six wait states when its setup phase is in cycle *k* or later, and seven
+when it is in the cycle in which ``presetn`` rises. ``presetn`` must be held low for at least six ``pclk`` cycles,
 which also covers the synchronizer on the ``clk`` side.
 
 6.3 Both resets
@@ -519,7 +521,9 @@ C- test on all twelve macros in parallel. The write is ignored when
 ``mbist_mode`` is 0 or a test is running. Starting clears ``done``,
 ``fail`` and the flags and sets ``busy``. The test ends within 6,000
 ``clk`` cycles, and then ``busy`` is 0 and ``done`` is 1. ``fail`` is set
-when any flag is set. The macro flags are numbered as below.
+when any flag is set. If ``mbist_mode`` falls while a test runs, the test
+stops, ``busy`` and ``done`` are 0, the flags keep what was found so far,
+and a later start runs the whole test again. The macro flags are numbered as below.
 
 =====  ===========================================
 Flag   Macro
@@ -535,7 +539,8 @@ Flag   Macro
 Registers live in the ``clk`` domain. Each transfer crosses to it and back
 through a four-phase handshake. With ``clk`` at its functional period,
 ``apb_pready`` rises in the fifth cycle of the access phase, so every
-transfer has four wait states, back-to-back transfers included. A read
+transfer that completes normally has four wait states, back-to-back
+transfers included. Section 6 gives the wait states around a reset. A read
 returns the value of the register in one ``clk`` cycle. Every write
 completes with ``apb_prdata`` = 0. Transfers complete in the order issued.
 APB3 has no outstanding transfers, so no two register accesses ever meet.

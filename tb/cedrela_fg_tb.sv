@@ -89,7 +89,7 @@ module cedrela_fg_tb;
   end
 
   always @(posedge bus.pclk) begin
-    if (bench != null) bench.pcycle++;
+    if (bench != null) bench.pclk_edge();
   end
 
   always @(negedge bus.pclk) begin

@@ -60,6 +60,11 @@ package fg_bench_pkg;
 
     // APB side
     int          pcycle;
+    realtime     pclk_time;
+    int          core_fall_pcycle;
+    int          state_reads;
+    int          reset_completions;
+    int          pready_pcycle;
     bit          apb_defined;
     int          presetn_fall_pcycle;
     int          presetn_rise_pcycle;
@@ -140,6 +145,8 @@ package fg_bench_pkg;
       $display("verdicts: %0d forward, %0d atomic, %0d fragment, %0d drop; %0d hits; latency %0d to %0d",
                verdict_count[0], verdict_count[1], verdict_count[2], verdict_count[3], hit_count,
                descriptors > 0 ? latency_min : 0, latency_max);
+      if (state_reads > 0) $display("TRAIN_STATE compared %0d times", state_reads);
+      if (reset_completions > 0) $display("%0d transfers completed while the core reset was seen", reset_completions);
       $display("FIGURE cycles %0d", cycle);
       $display("checks %0d, descriptors %0d, errors %0d", checks, descriptors, errors);
       if (errors == 0) begin
@@ -169,11 +176,15 @@ package fg_bench_pkg;
 
       check_outputs();
 
-      if (assert_request) begin
+      if ((assert_request || release_request) && near_pclk_edge()) begin
+        // rst_n moves a cycle later rather than on a pclk edge, so that the
+        // edge that samples it is known
+      end else if (assert_request) begin
         vif.rst_n = 1'b0;
         assert_request = 0;
         core_state = CORE_FALLING;
         fall_cycle = cycle;
+        core_fall_pcycle = pcycle;
       end else if (release_request) begin
         vif.rst_n = 1'b1;
         release_request = 0;
@@ -203,6 +214,17 @@ package fg_bench_pkg;
       end
 
       cycle++;
+    endfunction
+
+    function bit near_pclk_edge();
+      realtime since;
+      since = $realtime - pclk_time;
+      return since < 0.05ns || since > 9.95ns;
+    endfunction
+
+    function void pclk_edge();
+      pcycle++;
+      pclk_time = $realtime;
     endfunction
 
     // Inputs change a quarter period after the rising edge, as they would
@@ -527,18 +549,116 @@ package fg_bench_pkg;
       return p.vector();
     endfunction
 
+    // Header of a deep chain: 0 Hop-by-Hop, 1 Routing, 2 Destination Options,
+    // 3 AH, 4 first fragment, 5 later fragment, 6 atomic fragment
+    localparam int CHAIN_KINDS = 7;
+
+    function void chain_header(fg_packet p, train_t t, int kind, int size);
+      case (kind)
+        0: void'(p.options(TYPE_HOP, size));
+        1: void'(p.options(TYPE_ROUTING, size));
+        2: void'(p.options(TYPE_DEST, size));
+        3: void'(p.ah(8'(size / 4 - 2)));
+        4: void'(p.fragment(0, 1, t.ident));
+        5: void'(p.fragment(rng.range(1, 8191), rng.chance(50), t.ident));
+        default: void'(p.fragment(0, 0, t.ident));
+      endcase
+    endfunction
+
+    // Chain whose seventh header starts at byte seventh and eighth at byte
+    // eighth. The six before it share the bytes from byte 40 at random, and
+    // one of them may be a first Fragment Header.
+    function logic [1087:0] deep_chain(train_t t, int seventh, int eighth, int kind7, int kind8,
+                                       logic [7:0] upper_type, int length);
+      fg_packet p;
+      int units[6];
+      int spare;
+      int fragment_at;
+
+      p = packet_for(t);
+      fragment_at = rng.chance(30) ? rng.below(6) : -1;
+      foreach (units[i]) units[i] = 1;
+      spare = (seventh - 88) / 8;
+      while (spare > 0) begin
+        int i;
+        i = rng.below(6);
+        if (i != fragment_at) begin
+          units[i]++;
+          spare--;
+        end
+      end
+      for (int i = 0; i < 6; i++) chain_header(p, t, i == fragment_at ? 4 : rng.below(4), 8 * units[i]);
+      chain_header(p, t, kind7, eighth - seventh);
+      chain_header(p, t, kind8, 8 * rng.range(1, 3));
+      p.upper(upper_type);
+      p.length = length;
+      return p.vector();
+    endfunction
+
+    function logic [7:0] chain_end();
+      logic [7:0] kinds[8] = '{TYPE_TCP, TYPE_UDP, TYPE_ICMP, TYPE_NONE, TYPE_ESP, TYPE_DEST, TYPE_HOP, TYPE_FRAGMENT};
+      return kinds[rng.below(8)];
+    endfunction
+
+    function int chain_length(int eighth);
+      case (rng.below(4))
+        0:       return eighth + rng.range(0, 8);
+        1:       return eighth + rng.range(9, 40);
+        default: return rng.range(136, 9000);
+      endcase
+    endfunction
+
+    // Random deep chain: the eighth header anywhere from byte 96 to 136
+    function logic [1087:0] random_deep_chain(train_t t, output bit fragment);
+      int seventh;
+      int eighth;
+      int kind7;
+      int kind8;
+      eighth = 96 + 8 * rng.below(6);
+      seventh = eighth - 8 * rng.range(1, (eighth - 88) / 8);
+      kind7 = seventh == eighth - 8 ? rng.below(CHAIN_KINDS) : rng.below(4);
+      kind8 = rng.below(CHAIN_KINDS);
+      fragment = 1;
+      return deep_chain(t, seventh, eighth, kind7, kind8, chain_end(), chain_length(eighth));
+    endfunction
+
     // ========================================================================
     // APB master
     // ========================================================================
 
+    // Sampled at the falling edge of pclk, so pcycle numbers the rising edge
+    // that set the outputs. Edge k after presetn rises is presetn_rise_pcycle
+    // + 1, edge j after rst_n rises is rise_pcycle + 1.
     function void apb_monitor();
+      bit apb_in_reset;
+      bit core_seen;
+
+      apb_in_reset = presetn_fall_pcycle >= 0 && pcycle >= presetn_fall_pcycle + 3 &&
+                     (presetn_rise_pcycle < presetn_fall_pcycle || pcycle <= presetn_rise_pcycle + 3);
+      core_seen = core_fall_pcycle >= 0 && pcycle >= core_fall_pcycle + 3 &&
+                  (rise_pcycle < core_fall_pcycle || pcycle <= rise_pcycle + 4);
+
       if (apb_defined) begin
         if ($isunknown(vif.apb_pready) || $isunknown(vif.apb_pslverr)) fail("apb_pready or apb_pslverr unknown");
       end
-      if (presetn_fall_pcycle >= 0 && pcycle >= presetn_fall_pcycle + 3 &&
-          (presetn_rise_pcycle < presetn_fall_pcycle || pcycle <= presetn_rise_pcycle + 3)) begin
+      if (vif.apb_pready === 1'b1) pready_pcycle = pcycle;
+
+      // Cleared from the third edge after presetn falls until edge k + 3
+      if (apb_in_reset) begin
         checks++;
-        if (vif.apb_pready !== 1'b0 || vif.apb_pslverr !== 1'b0) fail("apb_pready or apb_pslverr while the APB side is in reset");
+        if (vif.apb_pready !== 1'b0 || vif.apb_pslverr !== 1'b0 || vif.apb_prdata !== 32'h0)
+          fail($sformatf("APB outputs while the APB side is in reset: pready %b pslverr %b prdata %08h",
+                         vif.apb_pready, vif.apb_pslverr, vif.apb_prdata));
+
+      // The core reset is seen from the second edge after rst_n falls until
+      // edge j + 3, so completions from the third edge to edge j + 3 are errors
+      end else if (core_seen && vif.apb_pready === 1'b1 && vif.apb_psel === 1'b1) begin
+        checks++;
+        reset_completions++;
+        if (vif.apb_pslverr !== 1'b1 || vif.apb_prdata !== 32'h0)
+          fail($sformatf("transfer completed at pclk edge %0d with pslverr %b prdata %08h while the core reset is seen (rst_n fell before edge %0d, rose before edge %0d)",
+                         pcycle, vif.apb_pslverr, vif.apb_prdata, core_fall_pcycle + 1,
+                         rise_pcycle < core_fall_pcycle ? -1 : rise_pcycle + 1));
       end
     endfunction
 
@@ -588,8 +708,9 @@ package fg_bench_pkg;
       apb_end_pcycle = pcycle;
       apb_end_time = $realtime;
       if (completed) begin
-        if (timed) check(apb_waited <= 13, $sformatf("apb_pready after %0d access cycles to %03h", apb_waited, addr));
-        if (!write) check(!$isunknown(rdata), $sformatf("apb_prdata unknown reading %03h", addr));
+        if (timed) check(apb_waited == 5, $sformatf("apb_pready in access cycle %0d of a transfer to %03h, expected 5", apb_waited, addr));
+        if (write) check(rdata === 32'h0, $sformatf("write to %03h completed with apb_prdata %08h", addr, rdata));
+        else check(!$isunknown(rdata), $sformatf("apb_prdata unknown reading %03h", addr));
         @(posedge vif.pclk);
         #1ns;
       end
@@ -604,9 +725,11 @@ package fg_bench_pkg;
       logic [31:0] low;
       longint unsigned high;
       int n;
+      int first;
 
       n = model.is_counter(addr) ? model.counter_number(addr) : 0;
       if (n != 0) low = model.counter_value(n);
+      first = model.cycle;
       apb_access(0, addr, 32'h0, data, error, completed);
       check(completed, $sformatf("read of %03h did not complete", addr));
       if (!completed) return;
@@ -615,6 +738,11 @@ package fg_bench_pkg;
         high = longint'(model.counter_value(n)) + model.slack[n];
         check(data >= low && longint'(data) <= high,
               $sformatf("counter %03h reads %0d, model %0d to %0d", addr, data, low, high));
+      end else if (addr == ADDR_TRAIN_STATE) begin
+        string text;
+        text = model.train_state_mismatch(data, first, model.cycle);
+        check(text == "", text);
+        state_reads++;
       end else if (addr != ADDR_BIST_STATUS) begin
         check(data === model.read_value(addr),
               $sformatf("register %03h reads %08h, expected %08h", addr, data, model.read_value(addr)));
@@ -631,6 +759,7 @@ package fg_bench_pkg;
       bit completed;
       logic [31:0] unused;
       int n;
+      int first;
       bit commit;
 
       n = model.is_counter(addr) ? model.counter_number(addr) : 0;
@@ -643,12 +772,45 @@ package fg_bench_pkg;
         window_boundaries = 0;
         window_boundary_cycle = -1;
       end
+      first = model.cycle;
       apb_access(1, addr, data, unused, error, completed);
       check(completed, $sformatf("write of %03h did not complete", addr));
       check(error === !model.mapped(addr), $sformatf("write of %03h: pslverr %b", addr, error));
       if (n != 0) model.clear_close(n);
       else if (commit) model.commit_close();
+      else if (addr == ADDR_CTRL) model.write_ctrl(data, first);
       else model.write(addr, data);
+    endtask
+
+    // TRAIN_STATE against the model, with a label for the report
+    task state_check(string what);
+      logic [31:0] data;
+      state_read(what, data);
+    endtask
+
+    // The same, and the flags and count against values given by the test
+    task state_expect(string what, bit bad, bit first_seen, int count);
+      logic [31:0] data;
+      state_read(what, data);
+      check(data[31] === bad && data[30] === first_seen && int'(data[29:16]) == count,
+            $sformatf("%s: TRAIN_STATE bad %b first %b count %0d, expected %b %b %0d",
+                      what, data[31], data[30], data[29:16], bad, first_seen, count));
+    endtask
+
+    task state_read(input string what, output logic [31:0] data);
+      logic error;
+      bit completed;
+      int first;
+      string text;
+      first = model.cycle;
+      apb_access(0, ADDR_TRAIN_STATE, 32'h0, data, error, completed);
+      check(completed && error === 1'b0, $sformatf("%s: TRAIN_STATE read failed", what));
+      if (!completed) return;
+      text = model.train_state_mismatch(data, first, model.cycle);
+      check(text == "", {what, ": ", text});
+      if (trace) $display("trace TRAIN_STATE %s: %08h, model %08h, tick %0s", what, data, model.train_state,
+                          model.tick_pending ? "open" : model.tick_known ? "known" : "unknown");
+      state_reads++;
     endtask
 
     task read_all_counters();
@@ -675,13 +837,13 @@ package fg_bench_pkg;
       if (wait_apb) wait_core_seen();
     endtask
 
-    // Returns 1 ns after the pclk edge from which a setup phase starts after
-    // the APB side has stopped seeing the core reset
+    // Returns 1 ns after edge j + 2, where edge j is the first to sample
+    // rst_n high. A setup phase started then completes normally.
     task wait_core_seen();
       do begin
         @(posedge vif.pclk);
         #1ns;
-      end while (pcycle < rise_pcycle + 6);
+      end while (pcycle < rise_pcycle + 3);
     endtask
 
     task apb_reset(int length = 6, realtime skew = 1ns);
@@ -720,6 +882,8 @@ package fg_bench_pkg;
       vif.mbist_mode = 1'b0;
       presetn_fall_pcycle = 1;
       presetn_rise_pcycle = -1;
+      core_fall_pcycle = 0;
+      rise_pcycle = -1;
       core_state = CORE_RESET;
       fall_cycle = 0;
 
@@ -1114,6 +1278,18 @@ package fg_bench_pkg;
                 VERDICT_DROP, 1, 1, 0);
       rule_case("complete first of a bad train", first_vector(c, 0, 0, TYPE_TCP), VERDICT_DROP, 3, 1, 1);
 
+      // Eight-header chains: every start of the seventh and eighth header
+      // that the vector allows, each kind of seventh and eighth header
+      for (int eighth = 96; eighth <= 136; eighth += 8)
+        for (int seventh = 88; seventh < eighth; seventh += 8)
+          for (int kind7 = 0; kind7 < CHAIN_KINDS; kind7++) begin
+            if (kind7 >= 4 && seventh != eighth - 8) continue;
+            for (int kind8 = 0; kind8 < CHAIN_KINDS; kind8++)
+              push(deep_chain(fresh_train(), seventh, eighth, kind7, kind8, chain_end(), chain_length(eighth)), 1);
+            if (stimulus.size() > 64) wait_queue();
+          end
+      drain();
+
       // Slot conflict in the write-phase alignment
       a = fresh_train();
       align(1);
@@ -1155,6 +1331,200 @@ package fg_bench_pkg;
       t = r - (model.depth + 2);
       if (t < next_cycle()) fail($sformatf("read phase %0d is already too close", r));
       while (next_cycle() < t) push_idle(1);
+    endtask
+
+    // One vector, then TRAIN_STATE at the idle point after it
+    task state_after(string what, logic [1087:0] data, int verdict, int reason, int hit, int way,
+                     bit bad, bit first_seen, int count);
+      push(data, 1, expect_case(what, verdict, reason, 1, hit, way));
+      drain();
+      state_expect(what, bad, first_seen, count);
+    endtask
+
+    // First-seen and bad flags through inserts, hits and an eviction in one set
+    task train_state_cases();
+      train_t q[6];
+      int s;
+      fg_packet p;
+
+      do s = rng.below(SETS); while (model.occupancy(s) != 0);
+      for (int i = 0; i < 6; i++) q[i] = train_in_set(s);
+
+      state_after("insert by a later fragment", later_vector(q[0], 1), VERDICT_FRAGMENT, 0, 0, 0, 0, 0, 1);
+      state_after("insert by a first fragment", first_vector(q[1], 1, 1, TYPE_TCP), VERDICT_FRAGMENT, 0, 0, 1, 0, 1, 1);
+      state_after("insert by a dropped first fragment", first_vector(q[2], 3, model.depth - 3, TYPE_UDP),
+                  VERDICT_DROP, REASON_LONG, 0, 2, 1, 1, 1);
+      state_after("insert by a later fragment, way 3", later_vector(q[3], 0), VERDICT_FRAGMENT, 0, 0, 3, 0, 0, 1);
+      state_after("first fragment hits a train not first seen", first_vector(q[0], 0, 0, TYPE_UDP),
+                  VERDICT_FRAGMENT, 0, 1, 0, 0, 1, 2);
+      state_after("later fragment keeps first seen", later_vector(q[0], 2), VERDICT_FRAGMENT, 0, 1, 0, 0, 1, 3);
+      state_after("later fragment of a first-seen train", later_vector(q[1], 0), VERDICT_FRAGMENT, 0, 1, 1, 0, 1, 2);
+      state_after("later fragment of a bad train", later_vector(q[2], 0), VERDICT_DROP, REASON_BAD, 1, 2, 1, 1, 2);
+      state_after("good first fragment of a bad train", first_vector(q[2], 0, 1, TYPE_ICMP),
+                  VERDICT_DROP, REASON_BAD, 1, 2, 1, 1, 3);
+
+      // A dropped first fragment on a good train that was never first seen
+      p = packet_for(q[3]);
+      void'(p.fragment(0, 1, q[3].ident));
+      void'(p.ah(8'd5));
+      finish_packet(p, TYPE_TCP);
+      state_after("dropped first fragment marks bad and first seen", p.vector(), VERDICT_DROP, REASON_MALFORMED, 1, 3, 1, 1, 2);
+      state_after("later fragment after the drop", later_vector(q[3], 0), VERDICT_DROP, REASON_BAD, 1, 3, 1, 1, 3);
+
+      // Ways last touched in the order 0, 1, 2, 3: evictions take 0, then 1
+      state_after("later fragment inserts over a first-seen train", later_vector(q[4], 0), VERDICT_FRAGMENT, 0, 0, 0, 0, 0, 1);
+      state_after("first fragment inserts over the next oldest", first_vector(q[5], 0, 0, TYPE_NONE), VERDICT_FRAGMENT, 0, 0, 1, 0, 1, 1);
+      state_after("evicted train returns as a later fragment", later_vector(q[0], 0), VERDICT_FRAGMENT, 0, 0, 2, 0, 0, 1);
+    endtask
+
+    // Key change that leaves the set as it is: the hash is linear in the key
+    function logic [287:0] same_set_change(bit in_ident);
+      logic [287:0] change;
+      do begin
+        change = '0;
+        if (in_ident) change[287:256] = rng.word();
+        else change[127:0] = rng.wide();
+      end while (change == '0 || toeplitz(change, model.active_seed) != 8'h0);
+      return change;
+    endfunction
+
+    // Five trains of one set that share their addresses, then five that share
+    // their Identification: every way must compare the whole key. Idle cycles
+    // keep each lookup out of the previous slot's bypass.
+    task shared_key_cases();
+      train_t base;
+      train_t q[5];
+      int s;
+
+      for (int part = 0; part < 2; part++) begin
+        do s = rng.below(SETS); while (model.occupancy(s) != 0);
+        base = train_in_set(s);
+        for (int i = 0; i < 5; i++) begin
+          logic [287:0] key;
+          key = key_of(base) ^ (i == 0 ? 288'h0 : same_set_change(part == 0));
+          q[i].src = key[127:0];
+          q[i].dst = key[255:128];
+          q[i].ident = key[287:256];
+        end
+        for (int i = 0; i < 4; i++) begin
+          push(later_vector(q[i], rng.below(3)), 1,
+               expect_case($sformatf("shared %s, insert %0d", part == 0 ? "addresses" : "ident", i), VERDICT_FRAGMENT, 0, 1, 0, i));
+          push_idle(6);
+        end
+        for (int i = 3; i >= 0; i--) begin
+          push(later_vector(q[i], rng.below(3)), 1,
+               expect_case($sformatf("shared %s, hit %0d", part == 0 ? "addresses" : "ident", i), VERDICT_FRAGMENT, 0, 1, 1, i));
+          push_idle(6);
+        end
+        push(later_vector(q[4], 0), 1,
+             expect_case($sformatf("shared %s, fifth train misses", part == 0 ? "addresses" : "ident"), VERDICT_FRAGMENT, 0, 1, 0, 3));
+        drain();
+        state_expect("fifth train with shared key bits", 0, 0, 1);
+      end
+    endtask
+
+    // Hits on four trains of one set in turn, past count bit 10, then one
+    // train to saturation at 16,383
+    task count_run();
+      train_t q[4];
+      int s;
+      int rounds;
+      int way;
+
+      do s = rng.below(SETS); while (model.occupancy(s) != 0);
+      for (int i = 0; i < 4; i++) begin
+        q[i] = train_in_set(s);
+        push(later_vector(q[i], 0), 1, expect_case($sformatf("count run insert %0d", i), VERDICT_FRAGMENT, 0, 1, 0, i));
+      end
+      rounds = 1100;
+      for (int r = 1; r < rounds; r++) begin
+        for (int i = 0; i < 4; i++) push(later_vector(q[i], rng.below(3)), 1);
+        if (r == 300) begin
+          drain();
+          state_expect("count run, way 3 at 301", 0, 0, 301);
+        end
+        if (stimulus.size() > 64) wait_queue();
+      end
+      drain();
+      for (int i = 0; i < 4; i++) begin
+        push(later_vector(q[i], 0), 1, expect_case($sformatf("count run hit %0d", i), VERDICT_FRAGMENT, 0, 1, 1, i));
+        drain();
+        state_expect($sformatf("count run, way %0d", i), 0, 0, rounds + 1);
+      end
+
+      // One train on to saturation, with a look at 8,192
+      way = 3;
+      for (int n = rounds + 2; n <= 16_390; n++) begin
+        push(later_vector(q[way], 0), 1);
+        if (n == 8192) begin
+          drain();
+          state_expect("count run at 8,192", 0, 0, 8192);
+        end
+        if (stimulus.size() > 64) wait_queue();
+      end
+      drain();
+      state_expect("count saturates at 16,383", 0, 0, 16383);
+      push(first_vector(q[way], 0, 0, TYPE_UDP), 1);
+      drain();
+      state_expect("saturated count after a first fragment", 0, 1, 16383);
+      read_all_counters();
+    endtask
+
+    // Accesses whose read phases fall either side of a tick step, reached
+    // from even and odd cycles
+    task tick_edges();
+      int period;
+      int offsets[4] = '{-4, -2, -2, -4};
+      period = 1 << int'(model.ctrl[11:8]);
+      for (int step = 1; step <= 4; step++) begin
+        int r;
+        r = step * period + offsets[step - 1];
+        if (step >= 3) begin
+          while (next_cycle() < r - model.depth - 3) push_idle(1);
+        end else begin
+          present_for_phase(r);
+        end
+        push(later_vector(fresh_train(), rng.below(4)), 1);
+        drain();
+        state_check($sformatf("access with read phase %0d, tick step at cycle %0d", r, step * period));
+      end
+    endtask
+
+    // Four trains in every set, a hit on each, then a fifth train in every
+    // set, which evicts. The model checks the way of every access.
+    task full_table();
+      train_t trains[SETS][4];
+      int order[SETS];
+
+      logic [31:0] inserts;
+      logic [31:0] evictions;
+
+      inserts = model.counter_value(COUNT_INSERTS);
+      evictions = model.counter_value(COUNT_EVICTIONS);
+      foreach (order[i]) order[i] = i;
+      for (int w = 0; w < 4; w++)
+        for (int set = 0; set < SETS; set++) begin
+          trains[set][w] = train_in_set(set);
+          push(later_vector(trains[set][w], rng.below(2)), 1);
+          if (stimulus.size() > 64) wait_queue();
+        end
+      order.shuffle();
+      for (int w = 0; w < 4; w++)
+        foreach (order[i]) begin
+          push(later_vector(trains[order[i]][w], rng.below(2)), 1);
+          if (stimulus.size() > 64) wait_queue();
+        end
+      for (int set = 0; set < SETS; set++) begin
+        push(first_vector(train_in_set(set), 0, 0, TYPE_UDP), 1);
+        if (stimulus.size() > 64) wait_queue();
+      end
+      drain();
+      state_check("after the full table");
+      read_all_counters();
+      inserts = model.counter_value(COUNT_INSERTS) - inserts;
+      evictions = model.counter_value(COUNT_EVICTIONS) - evictions;
+      check(inserts >= 5 * SETS && evictions >= SETS,
+            $sformatf("full table: %0d inserts and %0d evictions", inserts, evictions));
     endtask
 
     task test_table();
@@ -1227,9 +1597,21 @@ package fg_bench_pkg;
       push(first_vector(t, 0, 0, TYPE_ICMP), 1, expect_case("good first of bad train", VERDICT_DROP, 3, 1, 1));
       push_idle(4);
       drain();
+      state_expect("good first of a bad train", 1, 1, 5);
+
+      train_state_cases();
+      shared_key_cases();
+      count_run();
+
+      // Ticks at the reset value of tick_shift are exact from cycle 0
+      core_reset();
+      state_expect("after a core reset", 0, 0, 0);
+      tick_edges();
+      full_table();
 
       // Aging with a short timeout: a core reset gives a known aging pointer
       core_reset();
+      state_expect("after a second core reset", 0, 0, 0);
       reg_write(ADDR_TIMEOUT, 32'd40);
       reg_write(ADDR_CTRL, 32'h0000_0001);
       drain();
@@ -1272,10 +1654,13 @@ package fg_bench_pkg;
       check(model_counter(COUNT_AGED) - aged_before == 2,
             $sformatf("%0d trains aged in the set, expected 2", model_counter(COUNT_AGED) - aged_before));
 
+      state_check("aging after the refreshes");
+
       // Let every train expire and age out, then all miss
       clocks(1200);
       reg_check(ADDR_AGED);
       check(model.table_empty(), "aging left trains behind");
+      state_check("aging leaves TRAIN_STATE as it was");
       for (int i = 0; i < 4; i++) begin
         push(later_vector(ways[i], 0), 1, expect_case("after full aging", VERDICT_FRAGMENT, 0, 1, 0));
         push_idle(1);
@@ -1317,6 +1702,10 @@ package fg_bench_pkg;
         push_unspaced(later_vector(fresh_train(), 0), expect_case("odd leader 2", VERDICT_FRAGMENT, 0, 1, 0));
         push_unspaced(first_vector(c, 3, model.depth - 3, TYPE_UDP), expect_case("too long loser", VERDICT_DROP, 6, 1, 0, 0));
         push_idle(3);
+        if (round < 2) begin
+          drain();
+          state_expect("slot conflict leaves the leader's state", 0, 0, 1);
+        end
         push(later_vector(c, 0), 1, expect_case("no bad train left", VERDICT_FRAGMENT, 0, 1, 0));
         push_idle(3);
 
@@ -1385,11 +1774,15 @@ package fg_bench_pkg;
       kind = rng.below(100);
       t = pick_train();
       p = packet_for(t);
-      if (kind < 22) begin
+      if (kind < 16) begin
         add_options(p, rng.below(7));
         finish_packet(p, random_upper());
         data = p.vector();
         return 0;
+      end else if (kind < 22) begin
+        bit fragment;
+        data = random_deep_chain(t, fragment);
+        return fragment;
       end else if (kind < 26) begin
         for (int i = 0; i < model.depth + 1 + rng.below(2); i++) add_option(p, 8);
         finish_packet(p, random_upper());
@@ -1482,9 +1875,10 @@ package fg_bench_pkg;
       for (int burst = 0; burst < 8; burst++) begin
         random_traffic(1200 + rng.below(600), rng.range(5, 60));
 
-        // Counter reads while traffic still runs
+        // Counter and TRAIN_STATE reads while traffic still runs
         addr = ADDR_COUNTER1 + 12'(4 * rng.below(12));
         reg_check(addr);
+        reg_check(ADDR_TRAIN_STATE);
         if (rng.chance(40)) begin
           reg_write(addr, rng.word());
           reg_check(addr);
@@ -1492,12 +1886,16 @@ package fg_bench_pkg;
 
         // Idle point: every counter against the model
         drain();
+        state_check($sformatf("idle point %0d", burst));
         if (burst % 3 == 2) begin
           read_all_counters();
           reg_check(ADDR_CTRL);
           reg_check(ADDR_TIMEOUT);
         end
-        if (rng.chance(30)) clocks(rng.range(50, 900));
+        if (rng.chance(30)) begin
+          clocks(rng.range(50, 900));
+          state_check("after aging");
+        end
       end
       drain();
       read_all_counters();
@@ -1559,7 +1957,7 @@ package fg_bench_pkg;
     task test_apb();
       logic [31:0] value;
       logic [11:0] unmapped[12] = '{12'h010, 12'h014, 12'h01C, 12'h048, 12'h07C, 12'h080,
-                                    12'h0B4, 12'h0FC, 12'h108, 12'h200, 12'h800, 12'hFFC};
+                                    12'h0B8, 12'h0FC, 12'h108, 12'h200, 12'h800, 12'hFFC};
       logic [11:0] unaligned[6] = '{12'h001, 12'h002, 12'h003, 12'h006, 12'h0A1, 12'h107};
       int commits;
 
@@ -1573,6 +1971,7 @@ package fg_bench_pkg;
       for (int i = 0; i < 10; i++)
         apb_expect(0, ADDR_SEED0 + 12'(4 * i), 0, 1'b0, i < 9 ? SEED_RESET[32 * i +: 32] : {24'h0, SEED_RESET[295:288]});
       for (logic [11:0] a = ADDR_COUNTER1; a <= ADDR_AGED; a += 4) apb_expect(0, a, 0, 1'b0, 32'h0);
+      apb_expect(0, ADDR_TRAIN_STATE, 0, 1'b0, 32'h0);
       apb_expect(0, ADDR_BIST_CTRL, 0, 1'b0, 32'h0);
       apb_expect(0, ADDR_BIST_STATUS, 0, 1'b0, 32'h0);
 
@@ -1592,11 +1991,34 @@ package fg_bench_pkg;
       end
       for (int i = 0; i < 10; i++) reg_check(ADDR_SEED0 + 12'(4 * i));
 
+      // Back-to-back transfers, a write then a read of each seed word, and an
+      // unlisted address, each with four wait states
+      @(posedge vif.pclk);
+      #1ns;
+      for (int i = 0; i < 10; i++) begin
+        logic [31:0] word;
+        logic [31:0] data;
+        logic error;
+        bit completed;
+        word = rng.word();
+        if (i == 9) word &= 32'hFF;
+        apb_access(1, ADDR_SEED0 + 12'(4 * i), word, data, error, completed, 1, 1);
+        check(completed && error === 1'b0, "back-to-back write failed");
+        model.write(ADDR_SEED0 + 12'(4 * i), word);
+        apb_access(0, ADDR_SEED0 + 12'(4 * i), 0, data, error, completed, 1, 1);
+        check(completed && error === 1'b0 && data === word,
+              $sformatf("back-to-back read of %03h: %08h, expected %08h", ADDR_SEED0 + 12'(4 * i), data, word));
+        apb_access(0, 12'h0F0, 0, data, error, completed, 1, 1);
+        check(completed && error === 1'b1 && data === 32'h0, "back-to-back read of an unlisted address");
+      end
+
       // Read-only and write-only registers
       apb_expect(1, ADDR_INFO, 32'hFFFF_FFFF, 1'b0, 0);
       apb_expect(0, ADDR_INFO, 0, 1'b0, INFO_VALUE);
       apb_expect(1, ADDR_BIST_STATUS, 32'hFFFF_FFFF, 1'b0, 0);
       apb_expect(0, ADDR_BIST_STATUS, 0, 1'b0, 32'h0);
+      apb_expect(1, ADDR_TRAIN_STATE, 32'hFFFF_FFFF, 1'b0, 0);
+      apb_expect(0, ADDR_TRAIN_STATE, 0, 1'b0, 32'h0);
       apb_expect(1, ADDR_BIST_CTRL, 32'h1, 1'b0, 0);
       clocks(50);
       apb_expect(0, ADDR_BIST_STATUS, 0, 1'b0, 32'h0);
@@ -1631,6 +2053,7 @@ package fg_bench_pkg;
       // Restore every register by a core reset
       core_reset();
       apb_expect(0, ADDR_CTRL, 0, 1'b0, CTRL_RESET);
+      apb_expect(0, ADDR_TRAIN_STATE, 0, 1'b0, 32'h0);
       apb_expect(0, ADDR_SEED3, 0, 1'b0, SEED_RESET[127:96]);
 
       // Counters under traffic, then cleared by writes of any value. A counter
@@ -1640,6 +2063,10 @@ package fg_bench_pkg;
       random_traffic(1500, 20);
       drain();
       read_all_counters();
+      state_check("after traffic");
+      apb_expect(1, ADDR_TRAIN_STATE, 32'h0000_0000, 1'b0, 0);
+      apb_expect(1, ADDR_TRAIN_STATE, ~model.train_state, 1'b0, 0);
+      state_check("after writes to the read-only register");
       for (logic [11:0] a = ADDR_COUNTER1; a <= ADDR_AGED; a += 4) begin
         if (a != ADDR_AGED) check(model.counter_value(model.counter_number(a)) > 0 || a == 12'h098,
                                   $sformatf("counter %03h never counted", a));
@@ -1739,6 +2166,27 @@ package fg_bench_pkg;
       check(checked_misses == old_trains.size(), "not every old train was tried");
       check_cases_seen();
 
+      // Scan test mode with both reset pins high takes each reset from its
+      // pin, which leaves both domains running
+      fork
+        random_traffic(300, 20);
+        begin
+          clocks(30);
+          @(posedge vif.clk);
+          #(drive_delay);
+          vif.test_mode = 1'b1;
+          reg_check(ADDR_TIMEOUT);
+          reg_check(ADDR_TRAIN_STATE);
+          clocks(150);
+          @(posedge vif.clk);
+          #(drive_delay);
+          vif.test_mode = 1'b0;
+        end
+      join
+      drain();
+      read_all_counters();
+      state_check("after test mode");
+
       // Transfers while the APB side sees the core in reset: a longer reset,
       // with accesses from the seventh pclk edge after rst_n falls
       fork
@@ -1747,19 +2195,49 @@ package fg_bench_pkg;
           while (core_state != CORE_FALLING) @(posedge vif.clk);
           repeat (7) @(posedge vif.pclk);
           #1ns;
-          apb_access(0, ADDR_INFO, 0, data, error, completed, 1, 1);
-          check(completed && error === 1'b1 && data === 32'h0,
-                $sformatf("read during the core reset: done %0d pslverr %b data %08h", completed, error, data));
-          apb_access(1, ADDR_SEED3, 32'h1234_5678, data, error, completed);
-          check(completed && error === 1'b1, $sformatf("write during the core reset: pslverr %b", error));
-          apb_access(0, ADDR_CTRL, 0, data, error, completed);
-          check(completed && error === 1'b1 && data === 32'h0,
-                $sformatf("second read during the core reset: pslverr %b data %08h", error, data));
+          apb_access(0, ADDR_INFO, 0, data, error, completed, 0, 1);
+          check(completed && error === 1'b1 && data === 32'h0 && apb_waited <= 5,
+                $sformatf("read during the core reset: done %0d pslverr %b data %08h, access cycles %0d",
+                          completed, error, data, apb_waited));
+          apb_access(1, ADDR_SEED3, 32'h1234_5678, data, error, completed, 0);
+          check(completed && error === 1'b1 && apb_waited <= 5,
+                $sformatf("write during the core reset: pslverr %b, access cycles %0d", error, apb_waited));
+          apb_access(0, ADDR_CTRL, 0, data, error, completed, 0, 1);
+          check(completed && error === 1'b1 && data === 32'h0 && apb_waited <= 5,
+                $sformatf("back-to-back read during the core reset: pslverr %b data %08h, access cycles %0d",
+                          error, data, apb_waited));
         end
       join
       wait_core_seen();
       reg_check(ADDR_SEED3);
       apb_expect(0, ADDR_INFO, 0, 1'b0, info_value);
+
+      // Setup phase in cycle j, j + 1 and j + 2, where edge j is the first to
+      // sample rst_n high: the APB side sees the core reset until edge j + 3,
+      // and a write it refuses has no effect
+      for (int setup = 0; setup <= 5; setup++) begin
+        bit write;
+        logic [31:0] pattern;
+        write = setup >= 3;
+        pattern = rng.word();
+        core_reset(64, 0);
+        do begin
+          @(posedge vif.pclk);
+          #1ns;
+        end while (pcycle < rise_pcycle + 1 + setup % 3);
+        apb_access(write, ADDR_SEED3, pattern, data, error, completed, setup % 3 == 2, 1);
+        if (setup % 3 < 2)
+          check(completed && error === 1'b1 && data === 32'h0 && apb_waited <= 5,
+                $sformatf("%s with setup in cycle j + %0d: pslverr %b data %08h, access cycles %0d",
+                          write ? "write" : "read", setup % 3, error, data, apb_waited));
+        else
+          check(completed && error === 1'b0 && (write || data === SEED_RESET[127:96]),
+                $sformatf("%s with setup in cycle j + 2: pslverr %b data %08h", write ? "write" : "read", error, data));
+        if (write && setup % 3 == 2) model.write(ADDR_SEED3, pattern);
+        reg_check(ADDR_SEED3);
+        for (int i = 0; i < 20; i++) push(plain_vector(rng.below(4), TYPE_UDP), 0);
+        drain();
+      end
 
       // rst_n asserted in each pclk cycle of a transfer
       for (int offset = 0; offset < 14; offset++) begin
@@ -1774,18 +2252,26 @@ package fg_bench_pkg;
         if (!write) begin
           reg_write(ADDR_SEED3, pattern);
         end
+        // rst_n falls about offset pclk cycles after the setup phase starts
+        @(posedge vif.pclk);
+        #1ns;
         fork
           begin
-            apb_access(write, ADDR_SEED3, pattern, data, error, completed, 0);
+            apb_access(write, ADDR_SEED3, pattern, data, error, completed, 0, 1);
             done_time = apb_end_time;
           end
           begin
-            repeat (offset) @(negedge vif.pclk);
+            repeat (offset) @(posedge vif.pclk);
             repeat (rng.below(10)) @(posedge vif.clk);
             core_reset(64, 0);
           end
         join
+        $display("reset at offset %0d: %s, setup at pclk edge %0d, rst_n fell before edge %0d, pready from edge %0d, pslverr %b",
+                 offset, write ? "write" : "read", apb_start_pcycle, core_fall_pcycle + 1, apb_end_pcycle, error);
         check(completed, $sformatf("transfer with rst_n at pclk cycle %0d did not complete", offset));
+        if (completed && apb_end_pcycle <= core_fall_pcycle + 2)
+          check(error === 1'b0, $sformatf("transfer completed at pclk edge %0d with pslverr before the core reset can be seen", apb_end_pcycle));
+        check(apb_waited <= 5, $sformatf("transfer with rst_n at pclk cycle %0d took %0d access cycles", offset, apb_waited));
         if (completed && error === 1'b1)
           check(data === 32'h0 || write, $sformatf("errored read returned %08h", data));
         if (completed && error === 1'b0 && !write)
@@ -1815,7 +2301,7 @@ package fg_bench_pkg;
       bit completed;
       logic [31:0] old_value;
       logic [31:0] new_value;
-      int offsets[6] = '{0, 1, 2, 3, 5, 8};
+      int offsets[7] = '{0, 1, 2, 3, 4, 5, 8};
 
       cycle_limit = 100_000;
       build_pool();
@@ -1823,6 +2309,8 @@ package fg_bench_pkg;
       // presetn in mid-transfer with traffic running
       foreach (offsets[k]) begin
         logic [11:0] target;
+        int due;
+        bit write_done;
         target = ADDR_SEED0 + 12'(4 * rng.below(10));
         old_value = model.read_value(target);
         new_value = rng.word();
@@ -1838,14 +2326,37 @@ package fg_bench_pkg;
                 apb_reset(6, 3ns);
               end
             join
-            // Access in the first pclk cycle after presetn rises
+
+            // The APB side is cleared at the third edge after presetn falls, so
+            // a completion due at the first or second edge still happens
+            due = apb_start_pcycle + 5;
+            $display("presetn at offset %0d: setup at pclk edge %0d, presetn fell before edge %0d, last apb_pready from edge %0d",
+                     offsets[k], apb_start_pcycle, presetn_fall_pcycle + 1, pready_pcycle);
+            if (due > presetn_fall_pcycle && due <= presetn_fall_pcycle + 2)
+              check(pready_pcycle == due, $sformatf("write due at edge %0d, %0d after presetn fell, did not complete",
+                                                     due, due - presetn_fall_pcycle));
+            write_done = pready_pcycle == due;
+            // Setup phase in cycle k + delay, where edge k is the first to
+            // sample presetn high: held until edge k + 3, at most six wait states
+            repeat (k % 4 + 1) @(posedge vif.pclk);
+            #1ns;
             apb_access(0, ADDR_INFO, 0, data, error, completed, 0, 1);
-            check(apb_end_pcycle > presetn_rise_pcycle + 3, "apb_pready before the fourth edge after presetn rose");
+            check(apb_end_pcycle > presetn_rise_pcycle + 3, "apb_pready before edge k + 3 after presetn rose");
             check(completed && error === 1'b0 && data === info_value,
                   $sformatf("first access after presetn: done %0d pslverr %b data %08h", completed, error, data));
+            // Edge k + 4 is the first out of reset and starts the handshake of
+            // a held transfer, which then takes the usual three more edges
+            if (k % 4 < 3)
+              check(apb_waited <= 7 && apb_end_pcycle == presetn_rise_pcycle + 8,
+                    $sformatf("held transfer from cycle k + %0d: apb_pready from edge k + %0d, %0d access cycles",
+                              k % 4, apb_end_pcycle - presetn_rise_pcycle - 1, apb_waited));
+            else
+              check(apb_waited == 5, $sformatf("transfer from cycle k + 3 took %0d access cycles", apb_waited));
             apb_access(0, target, 0, data, error, completed);
             check(completed && error === 1'b0 && (data === old_value || data === new_value),
                   $sformatf("abandoned write left %08h at %03h", data, target));
+            if (write_done)
+              check(data === new_value, $sformatf("write completed before the APB reset, yet %03h reads %08h", target, data));
             model.write(target, data);
             reg_check(12'h0A0);
           end
@@ -1872,8 +2383,9 @@ package fg_bench_pkg;
         join
         wait_core_seen();
         apb_access(0, ADDR_CTRL, 0, data, error, completed, 0);
-        check(completed && error === 1'b0 && data === CTRL_RESET,
-              $sformatf("CTRL after both resets: done %0d pslverr %b data %08h", completed, error, data));
+        check(completed && error === 1'b0 && data === CTRL_RESET && apb_waited <= 7,
+              $sformatf("CTRL after both resets: done %0d pslverr %b data %08h, access cycles %0d",
+                        completed, error, data, apb_waited));
         read_all_counters();
         random_traffic(300, 20);
         drain();
@@ -1885,8 +2397,12 @@ package fg_bench_pkg;
     // Test: memory test mode
     // ========================================================================
 
+    // Start, then BIST_STATUS polled back to back until done. March C- makes
+    // ten accesses to each of 256 words, so done cannot come sooner than
+    // 2,560 cycles after the start.
     task bist_run(output logic [31:0] status);
       int start;
+      int polls;
       logic [31:0] data;
       logic error;
       bit completed;
@@ -1899,16 +2415,56 @@ package fg_bench_pkg;
 
       // A second start while running is ignored
       apb_access(1, ADDR_BIST_CTRL, 32'h1, data, error, completed);
+      polls = 0;
       forever begin
-        apb_access(0, ADDR_BIST_STATUS, 0, status, error, completed);
+        apb_access(0, ADDR_BIST_STATUS, 0, status, error, completed, 1, 1);
+        polls++;
         check(completed && error === 1'b0, "BIST status read failed");
-        if (status[1] === 1'b1 && status[0] === 1'b0) break;
+        check(!(status[0] === 1'b1 && status[1] === 1'b1), $sformatf("BIST_STATUS %08h shows done while busy", status));
+        check(status[2] === |status[27:16] && status[15:3] === '0 && status[31:28] === '0,
+              $sformatf("BIST_STATUS %08h: fail does not follow the flags", status));
+        if (status[1] === 1'b1) begin
+          check(apb_end_cycle - start >= 10 * 256,
+                $sformatf("BIST done within %0d cycles of the start", apb_end_cycle - start));
+          break;
+        end
+        check(status[0] === 1'b1, $sformatf("BIST_STATUS %08h: neither busy nor done", status));
         if (apb_start_cycle - start > 6000) begin
           fail($sformatf("BIST still running %0d cycles after the start: %08h", apb_start_cycle - start, status));
           break;
         end
       end
-      $display("BIST: status %08h within %0d cycles of the start", status, apb_end_cycle - start);
+      $display("BIST: status %08h within %0d cycles of the start, %0d polls", status, apb_end_cycle - start, polls);
+
+      // Done and the flags hold once the test has ended
+      clocks(50);
+      apb_access(0, ADDR_BIST_STATUS, 0, data, error, completed);
+      check(data === status, $sformatf("BIST_STATUS changed after done: %08h, then %08h", status, data));
+    endtask
+
+    // Leaving memory test mode in mid-test stops the test, which then shows
+    // neither busy nor done; a new start runs it in full
+    task bist_abandon();
+      logic [31:0] data;
+      logic error;
+      bit completed;
+
+      apb_access(1, ADDR_BIST_CTRL, 32'h1, data, error, completed);
+      clocks(600 + rng.below(1500));
+      @(posedge vif.clk);
+      #(drive_delay);
+      vif.mbist_mode = 1'b0;
+      clocks(20);
+      apb_access(0, ADDR_BIST_STATUS, 0, data, error, completed);
+      check(completed && error === 1'b0 && data[1:0] === 2'b00,
+            $sformatf("BIST_STATUS %08h after leaving memory test mode in mid-test", data));
+      @(posedge vif.clk);
+      #(drive_delay);
+      vif.mbist_mode = 1'b1;
+      clocks(20);
+      apb_access(0, ADDR_BIST_STATUS, 0, data, error, completed);
+      check(completed && error === 1'b0 && data[1:0] === 2'b00,
+            $sformatf("BIST_STATUS %08h after memory test mode returned", data));
     endtask
 
     task test_mbist();
@@ -1928,6 +2484,7 @@ package fg_bench_pkg;
       for (int i = 0; i < 200; i++) push(plain_vector(1, TYPE_TCP), 0);
       bist_run(status);
       check(status === 32'h0000_0002, $sformatf("clean BIST status %08h", status));
+      bist_abandon();
 
       // Stuck bit in the macro named by the plusarg
       if (!$value$plusargs("sram_fault=%s", pattern)) pattern = "";
@@ -2009,7 +2566,11 @@ package fg_bench_pkg;
       release_request = 0;
       outputs_defined = 0;
       apb_defined = 0;
-      rise_pcycle = 0;
+      rise_pcycle = -1;
+      core_fall_pcycle = -1;
+      pclk_time = 0;
+      state_reads = 0;
+      reset_completions = 0;
       hit_count = 0;
       descriptors = 0;
       virus_vectors = 0;

@@ -72,6 +72,7 @@ package fg_model_pkg;
   localparam logic [11:0] ADDR_SEED9       = 12'h044;
   localparam logic [11:0] ADDR_COUNTER1    = 12'h084;
   localparam logic [11:0] ADDR_AGED        = 12'h0B0;
+  localparam logic [11:0] ADDR_TRAIN_STATE = 12'h0B4;
   localparam logic [11:0] ADDR_BIST_CTRL   = 12'h100;
   localparam logic [11:0] ADDR_BIST_STATUS = 12'h104;
 
@@ -370,6 +371,14 @@ package fg_model_pkg;
     bit          first_seen [SETS][WAYS];
     int          count      [SETS][WAYS];
     logic [15:0] last_tick  [SETS][WAYS];
+    int          last_access [SETS][WAYS];
+
+    // TRAIN_STATE and the cycles at which it changed
+    logic [31:0] train_state;
+    int          state_access;
+    int          state_cycles[$];
+    logic [31:0] state_values[$];
+    logic [31:0] state_before;
 
     // Walk depth as INFO reports it, and the latency that follows
     int          depth;
@@ -390,6 +399,14 @@ package fg_model_pkg;
     logic [295:0] active_seed;
     logic [295:0] next_seed;
     bit           seed_window;
+
+    // Tick offset left open by a tick_shift change that lands at an unknown
+    // cycle of its transfer; the next TRAIN_STATE read settles it
+    bit           tick_known;
+    bit           tick_pending;
+    int           tick_window_start;
+    int           tick_window_end;
+    int           tick_deltas[$];
 
     // Counters: totals never clear, a clear moves the base
     longint unsigned total [COUNTERS];
@@ -427,8 +444,17 @@ package fg_model_pkg;
           first_seen[s][w] = 0;
           count[s][w] = 0;
           last_tick[s][w] = '0;
+          last_access[s][w] = 0;
           train_key[s][w] = '0;
         end
+      train_state = '0;
+      state_access = -1;
+      state_cycles.delete();
+      state_values.delete();
+      state_before = '0;
+      tick_known = 1;
+      tick_pending = 0;
+      tick_deltas.delete();
       cycle = 0;
       tick = '0;
       aging_pointer = 0;
@@ -623,10 +649,12 @@ package fg_model_pkg;
           e.d.reason = REASON_BAD;
         end else begin
           e.d.verdict = VERDICT_FRAGMENT;
-          if (e.first) first_seen[s][hit_way] = 1;
         end
+        if (e.first) first_seen[s][hit_way] = 1;
         if (count[s][hit_way] < 16383) count[s][hit_way]++;
         last_tick[s][hit_way] = now;
+        last_access[s][hit_way] = cycle;
+        write_back(s, hit_way);
       end else begin
         int victim;
         misses++;
@@ -654,6 +682,8 @@ package fg_model_pkg;
         first_seen[s][victim] = e.first;
         count[s][victim] = 1;
         last_tick[s][victim] = now;
+        last_access[s][victim] = cycle;
+        write_back(s, victim);
         total[COUNT_INSERTS]++;
         e.d.hit = 1'b0;
         e.d.way = 2'(victim);
@@ -665,6 +695,19 @@ package fg_model_pkg;
         end
       end
       e.done = 1;
+    endfunction
+
+    // TRAIN_STATE takes the written-back train in the cycle two after the
+    // read phase, which is the model cycle of the access
+    function void write_back(int s, int w);
+      train_state = {bad[s][w], first_seen[s][w], 14'(count[s][w]), last_tick[s][w]};
+      state_access = cycle;
+      state_cycles.push_back(cycle);
+      state_values.push_back(train_state);
+      while (state_cycles.size() > 64) begin
+        void'(state_cycles.pop_front());
+        state_before = state_values.pop_front();
+      end
     endfunction
 
     function void age_set(int s, logic [15:0] now);
@@ -737,6 +780,7 @@ package fg_model_pkg;
       if (addr <= ADDR_SEED_COMMIT) return 1;
       if (addr >= ADDR_SEED0 && addr <= ADDR_SEED9) return 1;
       if (is_counter(addr)) return 1;
+      if (addr == ADDR_TRAIN_STATE) return 1;
       if (addr == ADDR_BIST_CTRL || addr == ADDR_BIST_STATUS) return 1;
       return 0;
     endfunction
@@ -757,6 +801,7 @@ package fg_model_pkg;
         return word;
       end
       if (is_counter(addr)) return counter_value(counter_number(addr));
+      if (addr == ADDR_TRAIN_STATE) return train_state;
       return '0;
     endfunction
 
@@ -771,6 +816,111 @@ package fg_model_pkg;
         for (int b = 0; b < 32; b++)
           if (32 * n + b < 296) shadow_seed[32 * n + b] = data[b];
       end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Tick shift change and TRAIN_STATE
+    // ------------------------------------------------------------------------
+
+    function bit listed(int values[$], int value);
+      foreach (values[i]) if (values[i] == value) return 1;
+      return 0;
+    endfunction
+
+    function bit tick_step(int c, logic [3:0] shift);
+      int mask;
+      mask = (1 << int'(shift)) - 1;
+      return (c & mask) == mask;
+    endfunction
+
+    // CTRL write whose transfer began at model cycle first. The model applies
+    // the new shift from now, the block from some cycle between first and
+    // now, which leaves the tick off by one of a few amounts.
+    function void write_ctrl(logic [31:0] data, int first);
+      logic [3:0] old_shift;
+      logic [3:0] new_shift;
+      int deltas[$];
+      old_shift = ctrl[11:8];
+      ctrl = data & 32'h0000_0F01;
+      new_shift = ctrl[11:8];
+      if (first < 0) first = 0;
+      for (int landing = first; landing <= cycle; landing++) begin
+        int delta;
+        delta = 0;
+        for (int c = landing; c < cycle; c++) delta += int'(tick_step(c, new_shift)) - int'(tick_step(c, old_shift));
+        delta = delta & 16'hFFFF;
+        if (!listed(deltas, delta)) deltas.push_back(delta);
+      end
+      if (deltas.size() == 1 && deltas[0] == 0) return;
+      if (tick_pending) begin
+        tick_known = 0;
+        return;
+      end
+      tick_pending = 1;
+      tick_window_start = first;
+      tick_window_end = cycle;
+      tick_deltas = deltas;
+    endfunction
+
+    // Value of TRAIN_STATE for a read between model cycles first and last.
+    // Returns an empty string when the value fits; a read at an idle point
+    // settles an open tick offset.
+    function string train_state_mismatch(logic [31:0] got, int first, int last);
+      logic [31:0] mask;
+      logic [31:0] allowed[$];
+      bit settle;
+
+      mask = 32'hFFFF_FFFF;
+      settle = 0;
+      if (!tick_known || (tick_pending && state_access >= tick_window_start && state_access <= tick_window_end)) begin
+        mask = 32'hFFFF_0000;
+      end else if (tick_pending && state_access > tick_window_end) begin
+        mask = 32'hFFFF_0000;
+        settle = 1;
+      end
+
+      // Value at the start of the transfer and every later one
+      begin
+        logic [31:0] start_value;
+        start_value = state_before;
+        foreach (state_cycles[i]) if (state_cycles[i] <= first) start_value = state_values[i];
+        allowed.push_back(start_value);
+        foreach (state_cycles[i])
+          if (state_cycles[i] > first && state_cycles[i] <= last && state_values[i] != allowed[$])
+            allowed.push_back(state_values[i]);
+      end
+
+      foreach (allowed[i])
+        if ((allowed[i] & mask) == (got & mask)) begin
+          if (settle && allowed.size() == 1) return settle_tick(got[15:0]);
+          return "";
+        end
+      begin
+        string note;
+        note = "";
+        if (mask[15:0] == 0) note = ", tick not compared";
+        return $sformatf("TRAIN_STATE reads %08h (bad %0d first %0d count %0d tick %0d), model %08h (bad %0d first %0d count %0d tick %0d)%s",
+                         got, got[31], got[30], got[29:16], got[15:0],
+                         train_state, train_state[31], train_state[30], train_state[29:16], train_state[15:0], note);
+      end
+    endfunction
+
+    function string settle_tick(logic [15:0] got_tick);
+      logic [15:0] delta;
+      delta = got_tick - train_state[15:0];
+      if (!listed(tick_deltas, int'(delta)))
+        return $sformatf("TRAIN_STATE tick %0d, model %0d: the CTRL write in cycles %0d to %0d cannot account for %0d ticks",
+                         got_tick, train_state[15:0], tick_window_start, tick_window_end, delta);
+      tick = tick + delta;
+      for (int s = 0; s < SETS; s++)
+        for (int w = 0; w < WAYS; w++)
+          if (valid[s][w] && last_access[s][w] > tick_window_end) last_tick[s][w] += delta;
+      train_state[15:0] += delta;
+      foreach (state_cycles[i])
+        if (state_cycles[i] > tick_window_end) state_values[i][15:0] += delta;
+      tick_pending = 0;
+      tick_deltas.delete();
+      return "";
     endfunction
 
     // Seed commit window: vectors inside it may use either seed
