@@ -15,7 +15,8 @@ export FLOW_HOME
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan place flow-checks picture check-floorplan check-floorplan-case early equivalence ci-flow clean FORCE
+.PHONY: ci ci-function signoff handoff
+.PHONY: all synth floorplan place cts grt route final eco views bump-sources layout flow-checks picture check-floorplan check-floorplan-case early equivalence ci-flow clean FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -24,8 +25,10 @@ all: place
 
 # A stage reruns when the content of its inputs changes. Each stamp holds a
 # hash of the input files and settings, and is rewritten only when it differs.
+# The inputs are prerequisites too, so that an earlier stage's stamp or
+# product is brought up to date before it is hashed.
 define stamp
-$(STAMPS)/$(1).hash: FORCE
+$(STAMPS)/$(1).hash: FORCE $(2)
 	@mkdir -p $(STAMPS)
 	@{ sha256sum $(2) || echo missing; echo '$(3)'; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
@@ -97,6 +100,120 @@ $(FLOW_RESULTS)/3_place.def: $(STAMPS)/place.hash $(FLOW_RESULTS)/2_floorplan.od
 	ODB=$(FLOW_RESULTS)/3_place.odb DEF=$@ $(PNR_COMMAND) flow/export_def.tcl
 	$(MAKE) --no-print-directory picture
 
+# ----------------------------------------------------------------------------
+# Clock tree, routing and finishing
+# ----------------------------------------------------------------------------
+
+CTS_SCRIPTS   := $(addprefix flow/,cts_prepare.tcl cts_repair.tcl)
+FINAL_SCRIPTS := flow/final_layers.tcl
+
+# Fast corner libraries, in the order of the slow ones
+FAST_LIBS = $(subst _SS_,_FF_,$(SYNTH_LIBS))
+
+# Figures of a stage at both corners: stage, mode, wire model, database
+stage_figures = STAGE=$(1) MODE=$(2) WIRES=$(3) ODB=$(4) SDC=constraints/$(2).sdc \
+                SLOW_LIBS="$(SYNTH_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+                $(PNR_COMMAND) flow/stage_figures.tcl > $(FLOW_LOGS)/figures_$(1)_$(2).log 2>&1; \
+                grep "^Figures" $(FLOW_LOGS)/figures_$(1)_$(2).log
+
+$(eval $(call stamp,cts,$(STAMPS)/place.hash flow/config.mk $(CTS_SCRIPTS) $(SDC_FILES),))
+$(eval $(call stamp,route,$(STAMPS)/cts.hash flow/config.mk,))
+$(eval $(call stamp,final,$(STAMPS)/route.hash flow/config.mk $(FINAL_SCRIPTS),))
+
+cts: $(FLOW_RESULTS)/4_cts.odb
+$(FLOW_RESULTS)/4_cts.odb: $(STAMPS)/cts.hash $(FLOW_RESULTS)/3_place.def
+	rm -f $(FLOW_RESULTS)/4_* $(FLOW_LOGS)/4_*
+	$(ORFS) do-cts
+	$(call stage_figures,cts,flow,placement,$(FLOW_RESULTS)/4_cts.odb)
+
+# Global routing is judged on its own before detailed routing starts
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+route: $(FLOW_RESULTS)/5_route.odb
+$(FLOW_RESULTS)/5_1_grt.odb: $(STAMPS)/route.hash $(FLOW_RESULTS)/4_cts.odb
+	rm -f $(FLOW_RESULTS)/5_* $(FLOW_LOGS)/5_*
+	$(ORFS) do-5_1_grt
+	$(call stage_figures,grt,flow,global,$(FLOW_RESULTS)/5_1_grt.odb)
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, DEF and GDS, with the timing of each mode on extracted wires
+final: $(FLOW_RESULTS)/6_final.gds
+$(FLOW_RESULTS)/6_final.gds: $(STAMPS)/final.hash $(FLOW_RESULTS)/5_route.odb
+	rm -f $(FLOW_RESULTS)/6_* $(FLOW_LOGS)/6_*
+	$(ORFS) do-finish do-gds
+	$(call stage_figures,final,func,extracted,$(FLOW_RESULTS)/6_final.odb)
+	$(call stage_figures,final,shift,extracted,$(FLOW_RESULTS)/6_final.odb)
+	$(call stage_figures,final,mbist,extracted,$(FLOW_RESULTS)/6_final.odb)
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+# A repair on the routed database. Its result stands as a flow variant of its
+# own, whose final report and GDS the flow then makes, and the sign-off files
+# are copied from there.
+ECO_DIR     := $(CURDIR)/$(BUILD)/eco
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/$(TOP)/eco
+ECO_LOGS    := $(FLOW_WORK)/logs/asap7/$(TOP)/eco
+ECO_SETUP_MARGIN ?= 5
+ECO_HOLD_MARGIN  ?= 12
+
+$(eval $(call stamp,eco,$(STAMPS)/final.hash eco/eco.tcl $(SDC_FILES),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN)))
+
+eco: $(ECO_DIR)/$(TOP).gds
+$(ECO_DIR)/$(TOP).gds: $(STAMPS)/eco.hash $(FLOW_RESULTS)/6_final.gds
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS) && mkdir -p $(ECO_DIR) $(ECO_RESULTS) $(ECO_LOGS)
+	rm -f $(ECO_DIR)/$(TOP).* $(ECO_DIR)/eco.log $(ECO_DIR)/eco_route_drc.rpt $(ECO_DIR)/before.spef $(ECO_DIR)/after.spef
+	ODB_IN=$(FLOW_RESULTS)/6_final.odb ODB_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_DIR=$(ECO_DIR) \
+	FLOW_SDC=constraints/flow.sdc SLOW_LIBS="$(SYNTH_LIBS)" FAST_LIBS="$(FAST_LIBS)" DONT_USE_CELLS="$(DONT_USE)" \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) OR_SEED=42 \
+	  $(PNR_COMMAND) eco/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
+	@grep -E "^ECO" $(ECO_DIR)/eco.log
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(ECO_RESULTS)/6_final.def $(ECO_DIR)/$(TOP).def
+	cp $(ECO_RESULTS)/6_final.v $(ECO_DIR)/$(TOP).v
+	cp $(ECO_RESULTS)/6_final.gds $@.new && mv $@.new $@
+	$(call stage_figures,eco,func,extracted,$(ECO_RESULTS)/6_final.odb)
+	$(call stage_figures,eco,shift,extracted,$(ECO_RESULTS)/6_final.odb)
+	$(call stage_figures,eco,mbist,extracted,$(ECO_RESULTS)/6_final.odb)
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Timing views of the final layout, one session for each corner, with the
+# abstract LEF, netlist, parasitics and functional constraints beside them
+VIEW_DIR := $(CURDIR)/$(BUILD)/views
+view_session = VIEW_CORNER=$(1) VIEW_LIBS="$(2)" VIEW_LEF="$(3)" VIEW_DIR=$(VIEW_DIR) \
+               ODB=$(ECO_RESULTS)/6_final.odb SPEF=$(ECO_RESULTS)/6_final.spef VIEW_SDC=constraints/func.sdc \
+               $(PNR_COMMAND) flow/views.tcl > $(VIEW_DIR)/views_$(1).log 2>&1 \
+               || { tail -20 $(VIEW_DIR)/views_$(1).log; exit 1; }
+
+$(eval $(call stamp,views,$(STAMPS)/eco.hash flow/views.tcl $(SDC_FILES),))
+
+views: $(VIEW_DIR)/$(TOP).lef
+$(VIEW_DIR)/$(TOP).lef: $(STAMPS)/views.hash $(ECO_DIR)/$(TOP).gds
+	rm -rf $(VIEW_DIR) && mkdir -p $(VIEW_DIR)
+	$(call view_session,slow,$(SYNTH_LIBS),$(VIEW_DIR)/$(TOP).lef.new)
+	$(call view_session,fast,$(FAST_LIBS),)
+	cp $(ECO_DIR)/$(TOP).gds $(ECO_DIR)/$(TOP).v $(VIEW_DIR)/
+	cp $(ECO_RESULTS)/6_final.spef $(VIEW_DIR)/$(TOP).spef
+	mv $@.new $@
+
+# ----------------------------------------------------------------------------
+# Supply bumps
+# ----------------------------------------------------------------------------
+
+# Feed points of the supply bumps for the drop analysis, from the final layout
+POWER_SOURCES := signoff/$(TOP).power.toml
+
+bump-sources: $(POWER_SOURCES)
+$(POWER_SOURCES): $(ECO_DIR)/$(TOP).gds scripts/bump_sources.tcl
+	tclsh scripts/bump_sources.tcl $(ECO_DIR)/$(TOP).def $@ | tail -1
+
+layout: eco bump-sources views
+
 # Each mode's constraints, the macros and the supplies are checked on the
 # placed design, and the setup timing of each mode is reported by unit
 MODES := flow func shift mbist
@@ -143,9 +260,32 @@ early: $(FLOW_RESULTS)/3_place.def
 	$(SIGNOFF_EXE) run signoff/$(TOP).toml --early $(FLOW_RESULTS)/3_place.def
 
 include tools/equivalence.mk
+include scripts/checks.mk
 
 ci-flow: place flow-checks check-floorplan check-floorplan-case early equivalence
 
+# ----------------------------------------------------------------------------
+# Continuous integration, sign-off and hand-off
+# ----------------------------------------------------------------------------
+
+ci-function:
+	$(SIGNOFF_EXE) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS)
+
+ci: ci-function ci-flow
+
+# The whole sign-off on the layout built from this checkout, then the
+# project's own checks; every one runs even when an earlier one fails
+signoff: layout
+	status=0; \
+	$(SIGNOFF_EXE) run signoff/$(TOP).toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory project-checks || status=1; \
+	exit $$status
+
+handoff: views
+	mkdir -p $(VIEW_DIR)/constraints
+	cp constraints/*.sdc $(VIEW_DIR)/constraints/
+	cp $(ECO_DIR)/$(TOP).def $(VIEW_DIR)/
+
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow/results $(BUILD)/flow/logs $(BUILD)/flow/reports $(BUILD)/flow/objects \
-	       $(BUILD)/equivalence $(STAMPS)
+	       $(BUILD)/equivalence $(BUILD)/eco $(BUILD)/views $(STAMPS)

@@ -33,11 +33,16 @@ export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Outline from the synthesized area with scan flops, until it is frozen
+# Outline frozen at RTL freeze. The core was sized from the synthesized
+# area with scan flops (7,635.5 um2 of cells and 14,044.8 um2 of macros)
+# at 52 % utilization and an aspect of 2.2, rounded up to whole sites and
+# rows: die 307.206 x 142.020 um.
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/outline.tcl
 export CORE_START_UTIL     = 0.52
 export CORE_ASPECT         = 2.2
 export CORE_EDGE_MARGIN    = 2.16
+export CORE_WIDTH          = 302.886
+export CORE_HEIGHT         = 137.700
 
 export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
@@ -48,6 +53,7 @@ export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 # Channels between the macros
 export WAY_CHANNEL_MIN     = 18
 export STATE_CHANNEL       = 24
+export MACRO_SPACING       = 0.216
 export MACRO_ROWS_HALO_X   = 2.16
 export MACRO_ROWS_HALO_Y   = 2.16
 export TAP_DISTANCE        = 25
@@ -68,3 +74,41 @@ export SCAN_CHAINS                   = 16
 export PLACE_DENSITY_LB_ADDON        = 0.20
 export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The clock pin sits at the middle of the south edge, below the central
+# channel, so the root stands there
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_prepare.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
+export CLOCK_WIRE_LAYER       = M5
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 50
+
+# Repair waits for the constraints to be read again behind the tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC               = $(PROJECT_DIR)/constraints/flow.sdc
+
+# Margins in ps. The macros' inputs ask about 50 ps of hold at both corners,
+# and sign-off read hold 1 ps worse than the flow's own extraction.
+export HOLD_SLACK_MARGIN      = 15
+export SETUP_SLACK_MARGIN     = 5
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export OR_SEED                      = 42
+# ASAP7 has no antenna rules
+export SKIP_ANTENNA_REPAIR          = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+
+# Fillers without decap, whose metal could meet the routed wires
+export FILL_CELLS           = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_layers.tcl

@@ -55,7 +55,8 @@ foreach column [dict get $geometry columns] {
     } else {
         # Ways 0 and 1 in the west column, 2 and 3 in the east, lower way at the bottom
         foreach way [expr {$index == 0 ? {0 1} : {2 3}}] level {0 1} {
-            fix_macro [lindex [dict get $state_macros $way] 0] $x [expr {$y + $level * [dict get $geometry state_height]}] $orient
+            set level_y [expr {$y + $level * ([dict get $geometry state_height] + [dict get $geometry stack_spacing])}]
+            fix_macro [lindex [dict get $state_macros $way] 0] $x $level_y $orient
         }
     }
 }

@@ -25,34 +25,25 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
 set core_x0  [dict get $geometry core_x0]
-set core_y0  [dict get $geometry core_y0]
-set row_top  [dict get $geometry row_top]
-set block    [ord::get_db_block]
-set core_y1  [ord::dbu_to_microns [[$block getCoreArea] yMax]]
 foreach channel [dict get $geometry channels] {
     if {[dict get $channel name] eq "state"} { set central $channel }
 }
 set state_x0 [dict get [lindex [dict get $geometry columns] 4] x]
 set state_x1 [expr {[dict get [lindex [dict get $geometry columns] 5] x] + [dict get $geometry width]}]
 
-# M5 over the north band: wide pitch, so that the north pins' routes keep
-# their tracks. Over the central channel four times as dense, since its merge
-# and clock root draw most. Over the macros the macro grids add their own.
-set m5_pitch 10.8
+# M5 at the stock pitch, over the central channel twice as dense, since its
+# merge and clock root draw most. The north pins' routes use under a tenth of
+# M5 in the north band. Over the macros the macro grids add their own.
+set m5_pitch 5.4
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 1.0
-set dense [expr {$m5_pitch / 4}]
+set dense 2.7
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $dense \
     -offset [expr {[dict get $central x0] - $core_x0 + $dense / 2}] \
     -number_of_straps [expr {int(([dict get $central x1] - [dict get $central x0]) / $dense)}]
 
-# M6 twice as dense over the macro row as over the north band
-set m6_row   4.32
-set m6_north 8.64
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_row -offset 1.0 \
-    -number_of_straps [expr {int(($row_top - $core_y0) / $m6_row)}]
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_north \
-    -offset [expr {$row_top - $core_y0 + 1.0}] \
-    -number_of_straps [expr {int(($core_y1 - $row_top - 1.0) / $m6_north)}]
+# M6 at one pitch over the macro row and the north band. The north band's top
+# rows lie farthest from the bumps and dropped most at twice this pitch.
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.0
 
 # M7 twice as dense over the state columns and the central channel
 set m7_pitch 10.8
@@ -61,9 +52,10 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.2 -pitch [expr {$m7_
     -offset [expr {$state_x0 - $core_x0 + $m7_pitch / 4}] \
     -number_of_straps [expr {int(($state_x1 - $state_x0) / ($m7_pitch / 2))}]
 
-# M8 and M9 for the bumps, two straps of each net under a 20 um bump
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.0 -offset 2.0
+# M8 and M9 for the bumps, three or four straps of each net under a 16 um
+# bump. M9 is thin, so the pitch rather than the width carries the current.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 2.0
 
 # Vias. Cut pitches on V6 and V8 keep the kit's via spacing.
 add_pdn_connect -grid core -layers {M1 M2}

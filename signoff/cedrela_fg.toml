@@ -2,12 +2,12 @@
 # cedrela_fg.toml   sign-off configuration of the flat block
 # ============================================================================
 
-include = "signoff/cedrela_fg.limits.toml"
+include = ["signoff/cedrela_fg.limits.toml", "signoff/cedrela_fg.power.toml"]
 design  = "design.json"
 patience = 3
 
 [vars]
-layout = "build/flow/results/asap7/cedrela_fg/base/6_final"
+layout = "build/eco/cedrela_fg"
 
 [files]
 synth = "build/synth/cedrela_fg.v"

@@ -1,0 +1,112 @@
+# ============================================================================
+# cts_repair.tcl   macro clocks, constraints and repair after the tree
+# ============================================================================
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Macro clock pins on the register tree
+# ----------------------------------------------------------------------------
+
+# Each macro takes a leaf buffer of its own, a copy of the register leaf
+# nearest its clock pin, driven from that leaf's parent net. A macro clock pin
+# loads as much as 40 flops, so on a shared leaf it would arrive late.
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Output pins of the leaf buffers under a net, those that drive registers
+proc leaf_drivers {root_net} {
+    set leaves {}
+    set pending [list $root_net]
+    set seen {}
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        set driver ""
+        set has_register 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm; continue }
+            set master [[$iterm getInst] getMaster]
+            if {[$master isSequential] && ![string match ICG* [$master getName]]} { set has_register 1; continue }
+            if {[regexp {^(BUF|INV)} [$master getName]]} {
+                set output [[$iterm getInst] findITerm Y]
+                if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+            }
+        }
+        if {$has_register && $driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            lappend leaves $driver
+        }
+    }
+    return $leaves
+}
+
+set index 0
+foreach entry $::macro_clock_pins {
+    lassign $entry name net_name
+    set leaves [leaf_drivers [$block findNet $net_name]]
+    if {![llength $leaves]} { error "no register leaf on $net_name for macro $name" }
+    set pin [[$block findInst $name] findITerm clk]
+    lassign [pin_centre $pin] px py
+    set best ""
+    set best_distance 0
+    foreach driver $leaves {
+        lassign [pin_centre $driver] dx dy
+        set distance [expr {abs($dx - $px) + abs($dy - $py)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $driver
+            set best_distance $distance
+        }
+    }
+
+    set leaf   [$best getInst]
+    set parent [[$leaf findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [$leaf getMaster] "clkbuf_macro_$index"]
+    set net    [odb::dbNet_create $block "clk_macro_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    $buffer setLocation $px $py
+    $buffer setPlacementStatus PLACED
+
+    # The parent may have been sized for a light load; the copy and the
+    # macro's wire call for at least the leaf's strength
+    set upper [[[$parent getFirstOutput] getInst] getMaster]
+    if {[regexp {x(\d+)} [$upper getName] -> upper_size] && [regexp {x(\d+)} [[$leaf getMaster] getName] -> leaf_size]
+        && $upper_size < $leaf_size} {
+        [[$parent getFirstOutput] getInst] swapMaster [$leaf getMaster]
+    }
+    puts [format "Macro %s clocked by %s beside its pin, a copy of %s from %.1f um away" $name \
+        [$buffer getName] [$leaf getName] [ord::dbu_to_microns $best_distance]]
+    incr index
+}
+global_connect
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Constraints with the tree in place
+# ----------------------------------------------------------------------------
+
+# Port delays now count from the registers' mean clock arrival, so the
+# constraints are read again before any repair
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+repair_design_helper
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min

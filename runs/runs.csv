@@ -1,0 +1,10 @@
+run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
+r02,2026-12-25,4e9328e,cts,27.3,0.0,1.6,,,8637.7,macro clock pins on the nearest register leaf; skew 79.1 ps at SS
+r02,2026-12-25,4e9328e,cts,41.7,0.0,10.0,,,8641.6,a leaf buffer per macro and its parent sized up; skew 50.4 ps at SS
+r03,2026-12-25,4e9328e,route,40.0,0.0,10.1,0,8,9056.9,abutting macros; 8 M4 spacing markers and 1756 set aside; timing at global route
+r03,2026-12-25,4e9328e,route,19.7,0.0,10.2,0,0,9019.4,0.216 um between back-to-back macros and 0.240 um between stacked ones; timing at global route
+r04,2026-12-25,280e8eb,final,23.2,0.0,6.3,0,0,9019.4,first GDS; sign-off slack: setup +34.3 ps SS and hold +5.6 ps FF
+r05,2026-12-25,280e8eb,final,21.6,0.0,9.7,0,0,9155.3,hold margin 15 ps in the flow
+r05,2026-12-25,280e8eb,eco,21.5,0.0,15.7,0,0,9294.4,1737 hold buffers; sign-off slack: setup +29.6 ps SS and hold +14.3 ps FF
+r06,2026-12-25,280e8eb,eco,21.5,0.0,15.7,0,0,9294.4,bump-fed drop 2.38% VDD and 2.33% VSS; top of the north band worst
+r06,2026-12-25,280e8eb,eco,25.0,0.0,14.6,0,0,9362.2,M5 5.4 um and M6 4.32 um over the north band and M8/M9 5.4 um; drop 0.87% VDD and 1.12% VSS
