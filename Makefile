@@ -15,7 +15,7 @@ export FLOW_HOME
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-.PHONY: ci ci-function signoff handoff
+.PHONY: ci ci-function signoff handoff layout-picture
 .PHONY: all synth floorplan place cts grt route final eco views bump-sources layout flow-checks picture check-floorplan check-floorplan-case early equivalence ci-flow clean FORCE
 all: place
 
@@ -280,6 +280,12 @@ signoff: layout
 	$(SIGNOFF_EXE) run signoff/$(TOP).toml -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory project-checks || status=1; \
 	exit $$status
+
+# The README's picture of the routed layout, reduced to 800 pixels and 48 colours
+layout-picture: $(ECO_DIR)/$(TOP).gds
+	QT_QPA_PLATFORM=offscreen DEF=$(ECO_DIR)/$(TOP).def PNG=$(ECO_DIR)/layout.png \
+	  $(VIEW_EXE) -no_init -exit flow/layout_picture.tcl > $(ECO_DIR)/layout_picture.log 2>&1
+	convert $(ECO_DIR)/layout.png -resize 800x -colors 48 doc/cedrela_fg_layout.png
 
 handoff: views
 	mkdir -p $(VIEW_DIR)/constraints
