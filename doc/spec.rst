@@ -277,8 +277,13 @@ The macros take 14,045 um\ :sup:`2` (eight of 16.72 x 84 um and four of
 16.72 x 42 um). About 10,500 flip-flops as scan cells and the rest of the
 48,000 cells take about 7,000 um\ :sup:`2`, and the hold buffers on the
 1,400 macro inputs about 400 um\ :sup:`2`. At 52 % utilization the core is
-about 300 x 137 um, a ratio of 2.2:1. The outline is recomputed from the
-first synthesis and frozen at RTL freeze.
+about 300 x 137 um, a ratio of 2.2:1.
+
+The outline was frozen at RTL freeze from the synthesized netlist. Its
+cells take 7,635.5 um\ :sup:`2` as scan cells, so at 52 % and 2.2:1, rounded
+up to whole sites and rows, the core is 302.886 x 137.700 um. A margin of
+2.16 um on every side puts the macro origins on both the row grid and the
+M4 track grid, so the die is 307.206 x 142.020 um.
 
 9.2 Macro row
 -------------
@@ -287,7 +292,8 @@ The twelve macros stand in one row flush with the south core edge, all
 unrotated or mirrored so that their M4 pins face a channel. From west to
 east the row holds way 0 and way 1, then the four 256x64 macros stacked in
 two columns of two, then way 2 and way 3. Each way's source and destination
-macros face each other across a channel of at least 18 um that holds the
+macros face each other across a channel of at least 18 um (27.56 um in the
+frozen outline) that holds the
 way's comparator and key copy. The rows in a channel are long enough to
 carry well taps, because ASAP7 allows 30 um from any cell to a tap. The
 stacked state macros face a central channel of about 24 um that holds the
