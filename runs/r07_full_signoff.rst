@@ -28,7 +28,12 @@ SS, TT and FF, except ``record``, which found no row in
    SIGNOFF FAIL cedrela_fg (not signed off): 28 passed; failed: record
 
 The run was then repeated with ``--record`` on the same layout, which wrote
-``runs/signoff.csv``. Its verdict is given at the end of this record.
+``runs/signoff.csv`` in 22 minutes and gave the verdict below.
+
+.. code-block:: text
+
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS cedrela_fg: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The main figures of the first run are listed below.
 

@@ -8,3 +8,4 @@ r05,2026-12-25,280e8eb,final,21.6,0.0,9.7,0,0,9155.3,hold margin 15 ps in the fl
 r05,2026-12-25,280e8eb,eco,21.5,0.0,15.7,0,0,9294.4,1737 hold buffers; sign-off slack: setup +29.6 ps SS and hold +14.3 ps FF
 r06,2026-12-25,280e8eb,eco,21.5,0.0,15.7,0,0,9294.4,bump-fed drop 2.38% VDD and 2.33% VSS; top of the north band worst
 r06,2026-12-25,280e8eb,eco,25.0,0.0,14.6,0,0,9362.2,M5 5.4 um and M6 4.32 um over the north band and M8/M9 5.4 um; drop 0.87% VDD and 1.12% VSS
+r07,2026-12-25,e65e613,signoff,31.4,0.0,14.2,0,0,9362.2,whole sign-off: SIGNOFF PASS with --record; skew 27.1 ps; drop 1.12%
