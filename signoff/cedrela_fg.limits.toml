@@ -87,3 +87,11 @@ min = 1062.5
 [[goal]]
 figure = "bench_latency_cycles"
 max = 15
+
+# ---------------------------------------------------------------- outline
+# Fixed at RTL freeze: die 307.206 x 142.020 um, core 302.886 x 137.700 um (2.2:1),
+# 52 % starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 43629.0
+max = 43630.0

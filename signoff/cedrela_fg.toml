@@ -53,7 +53,7 @@ to_ns    = "virus_end_ns"
 [[allow]]
 what   = "unread_input"
 names  = ["hv_data[0]", "hv_data[1]", "hv_data[2]", "hv_data[3]", "hv_data[4]", "hv_data[5]", "hv_data[6]", "hv_data[7]", "hv_data[8]", "hv_data[9]", "hv_data[10]", "hv_data[11]", "hv_data[12]", "hv_data[13]", "hv_data[14]", "hv_data[15]", "hv_data[16]", "hv_data[17]", "hv_data[18]", "hv_data[19]", "hv_data[20]", "hv_data[21]", "hv_data[22]", "hv_data[23]", "hv_data[24]", "hv_data[25]", "hv_data[26]", "hv_data[27]", "hv_data[28]", "hv_data[29]", "hv_data[30]", "hv_data[31]", "hv_data[32]", "hv_data[33]", "hv_data[34]", "hv_data[35]", "hv_data[36]", "hv_data[37]", "hv_data[38]", "hv_data[39]", "hv_data[40]", "hv_data[41]", "hv_data[42]", "hv_data[43]", "hv_data[44]", "hv_data[45]", "hv_data[46]", "hv_data[47]", "hv_data[56]", "hv_data[57]", "hv_data[58]", "hv_data[59]", "hv_data[60]", "hv_data[61]", "hv_data[62]", "hv_data[63]", "hv_data[1040]", "hv_data[1041]", "hv_data[1042]", "hv_data[1043]", "hv_data[1044]", "hv_data[1045]", "hv_data[1046]", "hv_data[1047]", "hv_data[1048]", "hv_data[1049]", "hv_data[1050]", "hv_data[1051]", "hv_data[1052]", "hv_data[1053]", "hv_data[1054]", "hv_data[1055]", "hv_data[1056]", "hv_data[1057]", "hv_data[1058]", "hv_data[1059]", "hv_data[1060]", "hv_data[1061]", "hv_data[1062]", "hv_data[1063]", "hv_data[1064]", "hv_data[1065]", "hv_data[1066]", "hv_data[1067]", "hv_data[1068]", "hv_data[1069]", "hv_data[1070]", "hv_data[1071]", "hv_data[1072]", "hv_data[1073]", "hv_data[1074]", "hv_data[1075]", "hv_data[1076]", "hv_data[1077]", "hv_data[1078]", "hv_data[1079]", "hv_data[1080]", "hv_data[1081]", "hv_data[1082]", "hv_data[1083]", "hv_data[1084]", "hv_data[1085]", "hv_data[1086]", "hv_data[1087]"]
-reason = "base header bytes 0 to 5 and 7, the port number and the timestamp are carried for the reassembly stage and never read by the checks"
+reason = "base header bytes 0 to 5 and 7, the ingress port number and the timestamp are fields that the checks do not use (port and register interface, section 2), and the descriptor does not carry them"
 
 [[allow]]
 what   = "unread_input"
