@@ -15,7 +15,7 @@ export FLOW_HOME
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-.PHONY: ci ci-function signoff handoff layout-picture
+.PHONY: ci ci-function signoff handoff handoff-commit layout-picture
 .PHONY: all synth floorplan place cts grt route final eco views bump-sources layout flow-checks picture check-floorplan check-floorplan-case early equivalence ci-flow clean FORCE
 all: place
 
@@ -183,23 +183,51 @@ $(ECO_DIR)/$(TOP).gds: $(STAMPS)/eco.hash $(FLOW_RESULTS)/6_final.gds
 # ----------------------------------------------------------------------------
 
 # Timing views of the final layout, one session for each corner, with the
-# abstract LEF, netlist, parasitics and functional constraints beside them
+# abstract LEF beside them
 VIEW_DIR := $(CURDIR)/$(BUILD)/views
+VIEW_LIBERTY := $(VIEW_DIR)/$(TOP)_ss.lib $(VIEW_DIR)/$(TOP)_ff.lib
 view_session = VIEW_CORNER=$(1) VIEW_LIBS="$(2)" VIEW_LEF="$(3)" VIEW_DIR=$(VIEW_DIR) \
                ODB=$(ECO_RESULTS)/6_final.odb SPEF=$(ECO_RESULTS)/6_final.spef VIEW_SDC=constraints/func.sdc \
                $(PNR_COMMAND) flow/views.tcl > $(VIEW_DIR)/views_$(1).log 2>&1 \
                || { tail -20 $(VIEW_DIR)/views_$(1).log; exit 1; }
 
-$(eval $(call stamp,views,$(STAMPS)/eco.hash flow/views.tcl $(SDC_FILES),))
+$(eval $(call stamp,views,$(STAMPS)/eco.hash flow/views.tcl $(SDC_FILES),$(SYNTH_LIBS)))
 
 views: $(VIEW_DIR)/$(TOP).lef
 $(VIEW_DIR)/$(TOP).lef: $(STAMPS)/views.hash $(ECO_DIR)/$(TOP).gds
 	rm -rf $(VIEW_DIR) && mkdir -p $(VIEW_DIR)
-	$(call view_session,slow,$(SYNTH_LIBS),$(VIEW_DIR)/$(TOP).lef.new)
-	$(call view_session,fast,$(FAST_LIBS),)
-	cp $(ECO_DIR)/$(TOP).gds $(ECO_DIR)/$(TOP).v $(VIEW_DIR)/
-	cp $(ECO_RESULTS)/6_final.spef $(VIEW_DIR)/$(TOP).spef
+	$(call view_session,SS,$(SYNTH_LIBS),$(VIEW_DIR)/$(TOP).lef.new)
+	$(call view_session,FF,$(FAST_LIBS),)
 	mv $@.new $@
+
+# The rest of the hand-off: layout, netlist, parasitics, constraints and
+# scan chains, and the manifest that names the commit. The SDC of each mode
+# goes with the files it sources, under the same relative paths.
+HANDOFF_SDC := $(addprefix constraints/,func.sdc shift.sdc mbist.sdc clocks.sdc derates.sdc ports.sdc crossings.sdc scan.sdc)
+HANDOFF_SCRIPTS := scripts/scan_chains.tcl scripts/manifest.tcl
+SCAN_STITCHED := $(FLOW_RESULTS)/scan_chains.txt
+
+$(eval $(call stamp,handoff,$(STAMPS)/views.hash $(HANDOFF_SDC) $(HANDOFF_SCRIPTS),$(shell git describe --always --dirty)))
+
+handoff: $(VIEW_DIR)/MANIFEST.rst
+$(VIEW_DIR)/MANIFEST.rst: $(STAMPS)/handoff.hash $(VIEW_DIR)/$(TOP).lef
+	rm -rf $(VIEW_DIR)/constraints $@
+	mkdir -p $(VIEW_DIR)/constraints
+	cp $(HANDOFF_SDC) $(VIEW_DIR)/constraints/
+	cp $(ECO_DIR)/$(TOP).gds $(ECO_DIR)/$(TOP).def $(ECO_DIR)/$(TOP).v $(VIEW_DIR)/
+	cp $(ECO_RESULTS)/6_final.spef $(VIEW_DIR)/$(TOP).spef
+	LEFS="$(CELL_LEFS)" NETLIST=$(VIEW_DIR)/$(TOP).v CHAIN_REPORT=$(VIEW_DIR)/$(TOP)_scan_chains.txt \
+	  CHAIN_ORDER=$(VIEW_DIR)/$(TOP)_scan_order.txt tclsh scripts/scan_chains.tcl > $(VIEW_DIR)/scan_chains.log 2>&1 \
+	  || { tail -20 $(VIEW_DIR)/scan_chains.log; exit 1; }
+	VIEW_DIR=$(VIEW_DIR) LAYOUT=$(ECO_DIR)/$(TOP).def STITCHED=$(SCAN_STITCHED) DESCRIBE="$$(git describe --always --dirty)" \
+	  tclsh scripts/manifest.tcl > $@.new
+	mv $@.new $@
+	@sed -n '/^Commit/p;/^Layout/p' $@
+
+# The committed views are the built ones, copied as they are
+handoff-commit: handoff
+	mkdir -p views
+	cp $(VIEW_DIR)/$(TOP).lef $(VIEW_LIBERTY) views/
 
 # ----------------------------------------------------------------------------
 # Supply bumps
@@ -286,11 +314,6 @@ layout-picture: $(ECO_DIR)/$(TOP).gds
 	QT_QPA_PLATFORM=offscreen DEF=$(ECO_DIR)/$(TOP).def PNG=$(ECO_DIR)/layout.png \
 	  $(VIEW_EXE) -no_init -exit flow/layout_picture.tcl > $(ECO_DIR)/layout_picture.log 2>&1
 	convert $(ECO_DIR)/layout.png -resize 800x -colors 48 doc/cedrela_fg_layout.png
-
-handoff: views
-	mkdir -p $(VIEW_DIR)/constraints
-	cp constraints/*.sdc $(VIEW_DIR)/constraints/
-	cp $(ECO_DIR)/$(TOP).def $(VIEW_DIR)/
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow/results $(BUILD)/flow/logs $(BUILD)/flow/reports $(BUILD)/flow/objects \

@@ -19,8 +19,28 @@ read_spef $::env(SPEF)
 
 # The view holds the tree's latency inside its arcs
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -scene $corner $::env(VIEW_DIR)/cedrela_fg_$corner.lib
+set liberty $::env(VIEW_DIR)/cedrela_fg_[string tolower $corner].lib
+write_timing_model -scene $corner $liberty
 
 if {$::env(VIEW_LEF) ne ""} {
     write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+}
+
+# Header line
+# The writer's own first line names the program and its build, which
+# changes with every tool update; the views carry their make target instead.
+proc set_header {path line} {
+    set file [open $path]
+    set text [read $file]
+    close $file
+    if {[regexp {^(/\*|#) generated-by:[^\n]*\n} $text first]} {
+        set text [string range $text [string length $first] end]
+    }
+    set file [open $path w]
+    puts -nonewline $file "$line\n$text"
+    close $file
+}
+set_header $liberty "/* cedrela_fg timing view in func mode at $corner, written by make handoff */"
+if {$::env(VIEW_LEF) ne ""} {
+    set_header $::env(VIEW_LEF) "# cedrela_fg abstract, written by make handoff"
 }
