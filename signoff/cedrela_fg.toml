@@ -97,3 +97,12 @@ scheme = "qualified"
 from   = ["u_apb.resp_rdata", "u_apb.resp_error"]
 modes  = ["func", "mbist"]
 reason = "response word held in clk flops while the acknowledge is high, and loaded in pclk on the synchronized acknowledge"
+
+# ---------------------------------------------------------------- views
+[[rebuilt]]
+committed = "views/*.lib"
+built     = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.lef"
+built     = "build/views/*.lef"
