@@ -25,7 +25,7 @@ CELL_LEFS = $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavou
             $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(m).lef)
 FAST_LIBS = $(subst _SS_,_FF_,$(SYNTH_LIBS))
 
-PROJECT_CHECKS := scan-shift reset-xprop slvt-share clock-skew outline
+PROJECT_CHECKS := scan-shift reset-xprop slvt-share clock-skew outline view-check
 CHECK_TARGETS  := $(PROJECT_CHECKS) $(addsuffix -case,$(PROJECT_CHECKS)) project-checks project-checks-cases
 
 .PHONY: $(CHECK_TARGETS)
@@ -172,6 +172,49 @@ outline-case:
 	  $(PNR_COMMAND) scripts/export_layout.tcl > $(CASE_DIR)/outline/export.log 2>&1 \
 	  || { tail -5 $(CASE_DIR)/outline/export.log; exit 1; }
 	@$(call expect_failure,outline-case,LEFS="$(CELL_LEFS)" DEF=$(CASE_DIR)/outline/floorplan.def tclsh scripts/check_outline.tcl,$(CASE_DIR)/outline.log,FAIL (core aspect|starting utilization))
+
+# ----------------------------------------------------------------------------
+# Timing views
+# ----------------------------------------------------------------------------
+
+# The views of build/views, each timed in a wrapper under the functional
+# constraints, against the routed block at the same corner. The tolerance
+# is derived in the integration notes, section 3.1.
+VIEW_CHECK_DIR = $(CHECK_DIR)/view_check
+VIEW_TOLERANCE = 30
+VIEW_TECH_LEF  = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
+# One session: corner, side, libraries, view, log, case
+define view_timing
+CORNER=$(1) SIDE=$(2) LIBS="$(3)" VIEW_LIB=$(4) VIEW_LEF=$(VIEW_DIR)/$(TOP).lef LEFS="$(VIEW_TECH_LEF) $(CELL_LEFS)" \
+  ODB=$(ECO_FINAL).odb SPEF=$(ECO_FINAL).spef SDC_DIR=$(VIEW_DIR) WORK_DIR=$(dir $(5)) CHECK_CASE=$(6) \
+  $(PNR_COMMAND) scripts/view_timing.tcl > $(5) 2>&1 \
+  || { grep -E "^(Error|\[ERROR)" $(5) | head -5; echo "FAIL view-check $(1): the $(2) timing did not run ($(5))"; exit 1; }
+endef
+
+# Flat and view timing at one corner, then their comparison
+define view_corner
+$(call view_timing,$(1),flat,$(2),,$(3)/flat_$(1).log,$(4)); \
+$(call view_timing,$(1),view,$(2),$(VIEW_DIR)/$(TOP)_$(shell echo $(1) | tr A-Z a-z).lib,$(3)/view_$(1).log,$(4)); \
+CORNER=$(1) TOLERANCE=$(VIEW_TOLERANCE) FLAT_LOG=$(3)/flat_$(1).log VIEW_LOG=$(3)/view_$(1).log tclsh scripts/view_compare.tcl
+endef
+
+view-check:
+	$(call need,view-check,$(wildcard $(ECO_FINAL).odb),ECO database)
+	$(call need,view-check,$(wildcard $(ECO_FINAL).spef),ECO parasitics)
+	@rm -rf $(VIEW_CHECK_DIR) && mkdir -p $(VIEW_CHECK_DIR)
+	@echo "Timing views of $(VIEW_DIR) against $(ECO_FINAL).odb"
+	@status=0; \
+	( $(call view_corner,SS,$(SYNTH_LIBS),$(VIEW_CHECK_DIR),) ) || status=1; \
+	( $(call view_corner,FF,$(FAST_LIBS),$(VIEW_CHECK_DIR),) ) || status=1; \
+	exit $$status
+
+# The SS view against the flat FF timing
+view-check-case:
+	$(call need,view-check-case,$(wildcard $(ECO_FINAL).odb),ECO database)
+	$(call need,view-check-case,$(wildcard $(ECO_FINAL).spef),ECO parasitics)
+	@rm -rf $(CASE_DIR)/view_check && mkdir -p $(CASE_DIR)/view_check
+	@$(call expect_failure,view-check-case,( $(call view_corner,FF,$(FAST_LIBS),$(CASE_DIR)/view_check,tests/cases/view_slow_at_fast.tcl) ),$(CASE_DIR)/view_check.log,FAIL view-check FF: clk insertion)
 
 # ----------------------------------------------------------------------------
 # All
