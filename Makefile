@@ -240,7 +240,7 @@ bump-sources: $(POWER_SOURCES)
 $(POWER_SOURCES): $(ECO_DIR)/$(TOP).gds scripts/bump_sources.tcl
 	tclsh scripts/bump_sources.tcl $(ECO_DIR)/$(TOP).def $@ | tail -1
 
-layout: eco bump-sources views
+layout: eco bump-sources handoff
 
 # Each mode's constraints, the macros and the supplies are checked on the
 # placed design, and the setup timing of each mode is reported by unit

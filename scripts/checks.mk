@@ -202,6 +202,7 @@ endef
 view-check:
 	$(call need,view-check,$(wildcard $(ECO_FINAL).odb),ECO database)
 	$(call need,view-check,$(wildcard $(ECO_FINAL).spef),ECO parasitics)
+	$(call need,view-check,$(wildcard $(VIEW_DIR)/constraints/func.sdc),hand-off from make handoff)
 	@rm -rf $(VIEW_CHECK_DIR) && mkdir -p $(VIEW_CHECK_DIR)
 	@echo "Timing views of $(VIEW_DIR) against $(ECO_FINAL).odb"
 	@status=0; \
@@ -213,6 +214,7 @@ view-check:
 view-check-case:
 	$(call need,view-check-case,$(wildcard $(ECO_FINAL).odb),ECO database)
 	$(call need,view-check-case,$(wildcard $(ECO_FINAL).spef),ECO parasitics)
+	$(call need,view-check-case,$(wildcard $(VIEW_DIR)/constraints/func.sdc),hand-off from make handoff)
 	@rm -rf $(CASE_DIR)/view_check && mkdir -p $(CASE_DIR)/view_check
 	@$(call expect_failure,view-check-case,( $(call view_corner,FF,$(FAST_LIBS),$(CASE_DIR)/view_check,tests/cases/view_slow_at_fast.tcl) ),$(CASE_DIR)/view_check.log,FAIL view-check FF: clk insertion)
 

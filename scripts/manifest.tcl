@@ -8,7 +8,7 @@ set top    cedrela_fg
 # Each file of the hand-off and what it is for
 set files [list \
     $top.gds               "merged layout with the kit cells and macros" \
-    $top.lef               "abstract, pins on M5, obstructions on M1 to M7, power on M9" \
+    $top.lef               "abstract, pins on M5, obstructions on M1 to M9, power on M9" \
     ${top}_ss.lib          "timing view at SS, func mode, written in its own session" \
     ${top}_ff.lib          "timing view at FF, func mode, written in its own session" \
     $top.v                 "scan-inserted netlist of the final layout" \
