@@ -219,6 +219,34 @@ view-check-case:
 	@$(call expect_failure,view-check-case,( $(call view_corner,FF,$(FAST_LIBS),$(CASE_DIR)/view_check,tests/cases/view_slow_at_fast.tcl) ),$(CASE_DIR)/view_check.log,FAIL view-check FF: clk insertion)
 
 # ----------------------------------------------------------------------------
+# Cell units
+# ----------------------------------------------------------------------------
+
+# The unit of every placed cell, from a DEF or a database. UNITS_LAYOUT can
+# name the final DEF instead.
+UNITS_LAYOUT ?= $(FLOW_RESULTS)/3_place.def
+UNITS_DIR     = $(BUILD)/units
+UNITS_CSV     = $(UNITS_DIR)/cell_units.csv
+units_run     = $(if $(filter %.odb,$(1)),ODB,DEF)=$(1) CSV=$(2) CHECK_CASE=$(3) $(PNR_COMMAND) scripts/cell_units.tcl
+
+.PHONY: cell-units cell-units-case
+cell-units cell-units-case: THREADS = $(CHECK_THREADS)
+
+cell-units:
+	@mkdir -p $(UNITS_DIR)
+	@$(call units_run,$(UNITS_LAYOUT),$(UNITS_CSV),) > $(UNITS_DIR)/cell_units.log 2>&1; status=$$?; \
+	  grep -E "^(Cells|Unit|FAIL)" $(UNITS_DIR)/cell_units.log; \
+	  grep -q "^Cell units written" $(UNITS_DIR)/cell_units.log && exit $$status; exit 1
+
+# A missing database, then two buffers that reach nothing
+cell-units-case:
+	@rm -rf $(CASE_DIR)/cell_units && mkdir -p $(CASE_DIR)/cell_units
+	@$(call expect_failure,cell-units-case missing,$(call units_run,$(CASE_DIR)/cell_units/missing.odb,$(CASE_DIR)/cell_units/missing.csv,),$(CASE_DIR)/cell_units/missing.log,FAIL cell-units: no database)
+	@$(call expect_failure,cell-units-case floating,$(call units_run,$(UNITS_LAYOUT),$(CASE_DIR)/cell_units/floating.csv,tests/cases/cell_units_floating.tcl),$(CASE_DIR)/cell_units/floating.log,^FAIL cell)
+	@grep -q "FAIL cell-units: 2 cell" $(CASE_DIR)/cell_units/floating.log || { echo "FAIL cell-units-case: not both buffers reported"; exit 1; }
+	@test ! -e $(CASE_DIR)/cell_units/floating.csv || { echo "FAIL cell-units-case: a table was written"; exit 1; }
+
+# ----------------------------------------------------------------------------
 # All
 # ----------------------------------------------------------------------------
 
