@@ -15,7 +15,7 @@ export FLOW_HOME
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-.PHONY: ci ci-function signoff handoff handoff-commit layout-picture
+.PHONY: ci ci-function signoff handoff handoff-commit layout-picture floorplan-picture
 .PHONY: all synth floorplan place cts grt route final eco views bump-sources layout flow-checks picture check-floorplan check-floorplan-case early equivalence ci-flow clean FORCE
 all: place
 
@@ -314,6 +314,17 @@ layout-picture: $(ECO_DIR)/$(TOP).gds
 	QT_QPA_PLATFORM=offscreen DEF=$(ECO_DIR)/$(TOP).def PNG=$(ECO_DIR)/layout.png \
 	  $(VIEW_EXE) -no_init -exit flow/layout_picture.tcl > $(ECO_DIR)/layout_picture.log 2>&1
 	convert $(ECO_DIR)/layout.png -resize 800x -colors 48 doc/cedrela_fg_layout.png
+
+# The specification's floorplan picture, cells coloured by unit, from the
+# placed DEF unless PICTURE_DEF names another
+PICTURE_DEF ?= $(FLOW_RESULTS)/3_place.def
+PYTHON_EXE  ?= python3
+
+floorplan-picture: UNITS_LAYOUT = $(PICTURE_DEF)
+floorplan-picture: cell-units
+	$(PYTHON_EXE) flow/floorplan_picture.py --def $(PICTURE_DEF) --units $(UNITS_CSV) \
+	  $(addprefix --lef ,$(CELL_LEFS)) --png $(UNITS_DIR)/floorplan.png
+	convert $(UNITS_DIR)/floorplan.png -colors 64 -strip doc/cedrela_fg_floorplan.png
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow/results $(BUILD)/flow/logs $(BUILD)/flow/reports $(BUILD)/flow/objects \
