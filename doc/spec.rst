@@ -310,6 +310,21 @@ lane's input flip-flops under their own pins, and the descriptor register
 sits under the descriptor pins. APB and the registers are at the south-west
 corner, scan and test pins at the south-east.
 
+9.4 Placement by unit
+---------------------
+
+Figure 1 shows every placed cell in the colour of its unit, with the macros
+by way, the channels, the pin bands and arrows along the data flow from the
+vector pins through the walker and the ways to the descriptor pins.
+
+.. figure:: cedrela_fg_floorplan.png
+   :width: 100%
+   :alt: placed cells by unit, walker under the vector pins, table logic to the north-east, way logic in the channels of the macro row
+
+   Figure 1. Placed layout by unit, before the clock tree and the hold
+   buffers, drawn by ``make floorplan-picture``. Logic cells take the unit
+   of the registers they drive.
+
 10. Power and clock
 ===================
 
