@@ -247,6 +247,31 @@ cell-units-case:
 	@test ! -e $(CASE_DIR)/cell_units/floating.csv || { echo "FAIL cell-units-case: a table was written"; exit 1; }
 
 # ----------------------------------------------------------------------------
+# Drop map
+# ----------------------------------------------------------------------------
+
+# Tiles of the sign-off drop analysis, read from its ir folder. IR_UNITS can
+# name a CSV of instance,unit that overrides the units taken from the names.
+IR_DIR      ?= $(BUILD)/signoff/$(TOP)/ir
+DEF         ?= $(ECO_DIR)/$(TOP).def
+IR_TILE     ?= 10
+IR_SOURCES  ?= $(POWER_SOURCES)
+IR_MAP_DIR   = $(CHECK_DIR)/ir_map
+IR_MAP       = python3 scripts/ir_map.py --def $(DEF) --tile $(IR_TILE) --sources $(IR_SOURCES) \
+               $(foreach m,$(SRAM_MASTERS),--lef $(PLATFORM_DIR)/lef/$(m).lef) $(if $(IR_UNITS),--units $(IR_UNITS))
+
+.PHONY: ir-map ir-map-case
+
+ir-map:
+	@rm -rf $(IR_MAP_DIR)
+	@echo "Drop map of $(IR_DIR) on $(DEF)"
+	@$(IR_MAP) --out $(IR_MAP_DIR) $(IR_DIR)
+
+ir-map-case:
+	@rm -rf $(CASE_DIR)/ir_map && mkdir -p $(CASE_DIR)
+	@$(call expect_failure,ir-map-case,$(IR_MAP) --out $(CASE_DIR)/ir_map tests/cases/ir_garbled,$(CASE_DIR)/ir_map.log,^FAIL ir-map: .*VDD.voltage.csv line 8)
+
+# ----------------------------------------------------------------------------
 # All
 # ----------------------------------------------------------------------------
 
