@@ -2,9 +2,9 @@
 .. interface.rst   ports, formats, registers and ordering rules
 .. ============================================================================
 
-=====================================
+======================================
 cedrela_fg port and register interface
-=====================================
+======================================
 
 cedrela_fg takes one header vector per ``clk`` cycle and returns one
 descriptor for every vector it accepts, exactly ``WALK_DEPTH`` + 7 cycles
@@ -82,14 +82,14 @@ A vector describes one packet. It holds bytes 0 to 127 of the packet,
 counted from the first byte of the IPv6 base header, and three fields added
 by the ingress pipeline.
 
-==============  ============================================================
-Bits            Content
-==============  ============================================================
-8 *i* + 7 : 8 *i*   packet byte *i*, for *i* = 0 to 127
-1039:1024       packet length in bytes, base header included
-1055:1040       ingress port number (not used by the checks)
-1087:1056       timestamp (not used by the checks)
-==============  ============================================================
+=================  ============================================================
+Bits               Content
+=================  ============================================================
+8 *i* + 7 : 8 *i*  packet byte *i*, for *i* = 0 to 127
+1039:1024          packet length in bytes, base header included
+1055:1040          ingress port number (not used by the checks)
+1087:1056          timestamp (not used by the checks)
+=================  ============================================================
 
 Multi-byte packet fields are in network order, so the most significant
 byte has the lowest byte number. Bytes at or beyond the packet length are
@@ -458,42 +458,42 @@ without an error. Bits not listed read 0.
 
 The register map is given below.
 
-=========  =================  ====  =========================================  ===================
-Address    Name               Type  Fields                                     Reset
-=========  =================  ====  =========================================  ===================
-0x000      ``INFO``           RO    [7:0] ``WALK_DEPTH``, [15:8] ways (4),     0x0100_0408
-                                    [31:16] sets (256)
-0x004      ``CTRL``           RW    [0] ``age_enable``, [11:8] ``tick_shift``  0x0000_0A01
-0x008      ``TIMEOUT``        RW    [15:0] timeout in ticks                    0x0000_0400
-0x00C      ``SEED_COMMIT``    WO    [0] write 1 to commit the seed             reads 0
-0x020      ``SEED0``          RW    seed bits 31:0                             0x6A09_E667
-0x024      ``SEED1``          RW    seed bits 63:32                            0xBB67_AE85
-0x028      ``SEED2``          RW    seed bits 95:64                            0x3C6E_F372
-0x02C      ``SEED3``          RW    seed bits 127:96                           0xA54F_F53A
-0x030      ``SEED4``          RW    seed bits 159:128                          0x510E_527F
-0x034      ``SEED5``          RW    seed bits 191:160                          0x9B05_688C
-0x038      ``SEED6``          RW    seed bits 223:192                          0x1F83_D9AB
-0x03C      ``SEED7``          RW    seed bits 255:224                          0x5BE0_CD19
-0x040      ``SEED8``          RW    seed bits 287:256                          0xCBBB_9D5D
-0x044      ``SEED9``          RW    [7:0] seed bits 295:288                    0x0000_00C1
-0x084      ``DROP_INCOMPLETE`` RW0  drops with reason 1                        0
-0x088      ``DROP_REPEATED``  RW0   drops with reason 2                        0
-0x08C      ``DROP_BAD``       RW0   drops with reason 3                        0
-0x090      ``DROP_LONG``      RW0   drops with reason 4                        0
-0x094      ``DROP_MALFORMED`` RW0   drops with reason 5                        0
-0x098      ``DROP_CONFLICT``  RW0   drops with reason 6                        0
-0x09C      ``DROP_BEYOND``    RW0   drops with reason 7                        0
-0x0A0      ``VECTORS``        RW0   descriptors sent                           0
-0x0A4      ``ACCESSES``       RW0   table accesses (slot conflicts excluded)   0
-0x0A8      ``INSERTS``        RW0   trains inserted                            0
-0x0AC      ``EVICTIONS``      RW0   valid trains replaced by an insert         0
-0x0B0      ``AGED``           RW0   trains cleared by aging                    0
-0x0B4      ``TRAIN_STATE``    RO    [15:0] tick, [29:16] count, [30] first     0
-                                    seen, [31] bad
-0x100      ``BIST_CTRL``      WO    [0] write 1 to start the memory test       reads 0
-0x104      ``BIST_STATUS``    RO    [0] busy, [1] done, [2] fail,              0
-                                    [27:16] fail flag of each macro
-=========  =================  ====  =========================================  ===================
+=========  =======================  ====  =========================================  ===================
+Address    Name                     Type  Fields                                     Reset
+=========  =======================  ====  =========================================  ===================
+0x000      ``INFO``                 RO    [7:0] ``WALK_DEPTH``, [15:8] ways (4),     0x0100_0408
+                                          [31:16] sets (256)
+0x004      ``CTRL``                 RW    [0] ``age_enable``, [11:8] ``tick_shift``  0x0000_0A01
+0x008      ``TIMEOUT``              RW    [15:0] timeout in ticks                    0x0000_0400
+0x00C      ``SEED_COMMIT``          WO    [0] write 1 to commit the seed             reads 0
+0x020      ``SEED0``                RW    seed bits 31:0                             0x6A09_E667
+0x024      ``SEED1``                RW    seed bits 63:32                            0xBB67_AE85
+0x028      ``SEED2``                RW    seed bits 95:64                            0x3C6E_F372
+0x02C      ``SEED3``                RW    seed bits 127:96                           0xA54F_F53A
+0x030      ``SEED4``                RW    seed bits 159:128                          0x510E_527F
+0x034      ``SEED5``                RW    seed bits 191:160                          0x9B05_688C
+0x038      ``SEED6``                RW    seed bits 223:192                          0x1F83_D9AB
+0x03C      ``SEED7``                RW    seed bits 255:224                          0x5BE0_CD19
+0x040      ``SEED8``                RW    seed bits 287:256                          0xCBBB_9D5D
+0x044      ``SEED9``                RW    [7:0] seed bits 295:288                    0x0000_00C1
+0x084      ``DROP_INCOMPLETE``      RW0   drops with reason 1                        0
+0x088      ``DROP_REPEATED``        RW0   drops with reason 2                        0
+0x08C      ``DROP_BAD``             RW0   drops with reason 3                        0
+0x090      ``DROP_LONG``            RW0   drops with reason 4                        0
+0x094      ``DROP_MALFORMED``       RW0   drops with reason 5                        0
+0x098      ``DROP_CONFLICT``        RW0   drops with reason 6                        0
+0x09C      ``DROP_BEYOND``          RW0   drops with reason 7                        0
+0x0A0      ``VECTORS``              RW0   descriptors sent                           0
+0x0A4      ``ACCESSES``             RW0   table accesses (slot conflicts excluded)   0
+0x0A8      ``INSERTS``              RW0   trains inserted                            0
+0x0AC      ``EVICTIONS``            RW0   valid trains replaced by an insert         0
+0x0B0      ``AGED``                 RW0   trains cleared by aging                    0
+0x0B4      ``TRAIN_STATE``          RO    [15:0] tick, [29:16] count, [30] first     0
+                                          seen, [31] bad
+0x100      ``BIST_CTRL``            WO    [0] write 1 to start the memory test       reads 0
+0x104      ``BIST_STATUS``          RO    [0] busy, [1] done, [2] fail,              0
+                                          [27:16] fail flag of each macro
+=========  =======================  ====  =========================================  ===================
 
 ``TRAIN_STATE`` holds the state of the train touched by the most recent
 table access, as it was written back. It changes in the cycle two after

@@ -63,25 +63,25 @@ chains, and its latency of 15 cycles meets the bound exactly.
 Each unit below is one RTL file. Memories, clock gates and synchronizers
 sit behind wrappers.
 
-==================  =================================================================
-Unit                Function
-==================  =================================================================
-``fg_ingress``      input register for the vector and its valid
-``fg_walker``       position decode, then one extension header per cycle
-``fg_hash``         keyed Toeplitz hash of the key to an 8-bit set
-``fg_rules``        classification, drop rules, lookup request
-``fg_table``        slot scheduler, valid flops, lookup, bypass, insert, update, aging
-``fg_way``          one way's three macros and its 256-bit address comparator
-``fg_desc``         descriptor delay line, result merge, output register
-``fg_apb``          APB3 slave and the request and acknowledge bridge to ``clk``
-``fg_regs``         seed, timeout, control, counters, memory test control
-``fg_mbist``        March C- engine over all twelve macros in parallel
-``fg_sram_256x128`` macro wrapper with the memory test multiplexer
-``fg_sram_256x64``  macro wrapper with the memory test multiplexer
-``fg_reset_sync``   reset synchronizer, asynchronous assertion, four stages
-``fg_bit_sync``     two-flop synchronizer
-``fg_clock_gate``   integrated clock gate wrapper
-==================  =================================================================
+===================  =================================================================
+Unit                 Function
+===================  =================================================================
+``fg_ingress``       input register for the vector and its valid
+``fg_walker``        position decode, then one extension header per cycle
+``fg_hash``          keyed Toeplitz hash of the key to an 8-bit set
+``fg_rules``         classification, drop rules, lookup request
+``fg_table``         slot scheduler, valid flops, lookup, bypass, insert, update, aging
+``fg_way``           one way's three macros and its 256-bit address comparator
+``fg_desc``          descriptor delay line, result merge, output register
+``fg_apb``           APB3 slave and the request and acknowledge bridge to ``clk``
+``fg_regs``          seed, timeout, control, counters, memory test control
+``fg_mbist``         March C- engine over all twelve macros in parallel
+``fg_sram_256x128``  macro wrapper with the memory test multiplexer
+``fg_sram_256x64``   macro wrapper with the memory test multiplexer
+``fg_reset_sync``    reset synchronizer, asynchronous assertion, four stages
+``fg_bit_sync``      two-flop synchronizer
+``fg_clock_gate``    integrated clock gate wrapper
+===================  =================================================================
 
 3. Pipeline
 ===========
@@ -195,13 +195,13 @@ victim choice.
 
 The block has two clocks and three sign-off modes, listed below.
 
-========  ===========================  ==========  =========  ==========
+========  ===========================  ==========  ===========  ==========
 Mode      ``clk``                      ``pclk``    ``scan_en``  Notes
-========  ===========================  ==========  =========  ==========
-func      941 ps                       10 ns       0          ``test_mode`` 0, ``mbist_mode`` 0
-shift     10 ns                        10 ns       1          ``test_mode`` 1
-mbist     941 ps                       10 ns       0          ``mbist_mode`` 1
-========  ===========================  ==========  =========  ==========
+========  ===========================  ==========  ===========  ==========
+func      941 ps                       10 ns       0            ``test_mode`` 0, ``mbist_mode`` 0
+shift     10 ns                        10 ns       1            ``test_mode`` 1
+mbist     941 ps                       10 ns       0            ``mbist_mode`` 1
+========  ===========================  ==========  ===========  ==========
 
 The clocks are asynchronous. Uncertainty is 30 ps for setup and 8 ps for
 hold. Setup is signed off at SS and hold at SS and FF, with 5 % on-chip

@@ -2,9 +2,9 @@
 .. r04_first_layout.rst   first layout to GDS and its sign-off timing
 .. ============================================================================
 
-=========================================
+===========================================
 First layout to GDS and its sign-off timing
-=========================================
+===========================================
 
 The flow ran from the scan netlist through the tree, global and detailed
 routing, fill, the final report and the GDS merge, with a hold margin of
