@@ -41,6 +41,31 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $dense \
     -offset [expr {[dict get $central x0] - $core_x0 + $dense / 2}] \
     -number_of_straps [expr {int(([dict get $central x1] - [dict get $central x0]) / $dense)}]
 
+# Rail ends at the channel edges
+# The rows in each channel stop at the macros' halos, and where the global M5
+# pitch leaves the last strap pair several microns inside, the cells at the
+# rail ends are fed through that length of 18 nm rail. A pair just inside
+# each row end feeds them directly. The central channel's dense straps
+# already reach its row ends.
+set row_halo $::env(MACRO_ROWS_HALO_X)
+set pair [expr {2 * 0.12 + 0.072}]
+set reach 1.5
+foreach channel [dict get $geometry channels] {
+    if {[dict get $channel name] eq "state"} continue
+    set row_x0 [expr {[dict get $channel x0] + $row_halo}]
+    set row_x1 [expr {[dict get $channel x1] - $row_halo}]
+    set first [expr {ceil(($row_x0 - $core_x0 - 1.0) / $m5_pitch) * $m5_pitch + $core_x0 + 1.0}]
+    set last  [expr {floor(($row_x1 - $pair - $core_x0 - 1.0) / $m5_pitch) * $m5_pitch + $core_x0 + 1.0 + $pair}]
+    if {$first - $row_x0 > $reach} {
+        add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch \
+            -offset [expr {$row_x0 + 0.1 - $core_x0}] -number_of_straps 1
+    }
+    if {$row_x1 - $last > $reach} {
+        add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch \
+            -offset [expr {$row_x1 - 0.1 - $pair - $core_x0}] -number_of_straps 1
+    }
+}
+
 # M6 at one pitch over the macro row and the north band. The north band's top
 # rows lie farthest from the bumps and dropped most at twice this pitch.
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.0
