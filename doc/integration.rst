@@ -9,32 +9,56 @@ cedrela_fg integration notes
 1. Block
 ========
 
-cedrela_fg is a flat hard block. The chip places sixteen copies, one for
-each ingress port, each fed by its own ingress pipeline and feeding its own
-reassembly stage. All copies share one ``pclk`` and one APB fabric, and each
-copy has its own APB select.
+cedrela_fg is a flat hard block on the ASAP7 PDK. The chip places sixteen
+copies, one for each ingress port. Each copy is fed by its own ingress
+pipeline and feeds its own reassembly stage. All copies share one ``pclk``
+and one APB fabric, and each copy has its own APB select.
 
-The hand-off views are built by ``make handoff`` from a clean checkout
-into ``build/views`` and are listed below. The manifest of that folder
-names the commit and the layout, and gives each file's size.
+The outline was frozen at RTL freeze and is given below. Coordinates in this
+document count from the lower left corner of the die.
 
-==============  ===================================================
-View            Content
-==============  ===================================================
-GDS             merged layout with the kit cells and macros
-LEF             abstract with signal pins on M5, obstructions on M1
-                to M9, power pins on M9
-Liberty         timing views of the func mode at SS and FF, each
-                written in a session of its own with one corner
-                loaded and no driving cell on the ports
-Netlist         scan-inserted Verilog of the final layout
-DEF             final layout with placement and routing
-SPEF            parasitics of the final layout, for every corner
-SDC             one file for each mode (func, shift and mbist) with
-                the files it sources, read from the views folder
-Scan chains     length, inversion, clock and flop order of each
-                chain, traced through the final netlist
-==============  ===================================================
+=========================  ======================  ======================
+Item                       Value                   Source
+=========================  ======================  ======================
+Die                        307.206 x 142.020 um    frozen outline
+Core                       302.886 x 137.700 um    frozen outline
+Core inset from the edge   2.16 um on every side   frozen outline
+Core rows                  510 of 0.270 um         frozen outline
+=========================  ======================  ======================
+
+The ports and registers are given in *cedrela_fg port and register
+interface*, cited here as the interface document, and the block
+specification in *cedrela_fg IPv6 fragment guard*, cited as the
+specification. Figures that
+the layout decides carry the run that gave them, and most come from the
+whole sign-off run on commit ``e65e613``. They are replaced when a later
+layout is signed off.
+
+2. Views
+========
+
+2.1 View list
+-------------
+
+The chip is built from the views below. All of them describe the final
+layout of the block.
+
+================  ============================================================
+View              Content
+================  ============================================================
+GDS               merged layout with the kit cells and the macros
+LEF               abstract with the signal pins on M5, the supply pins on M9
+                  and obstructions on M1 to M9 over the whole outline
+Liberty SS        timing view at SS (0.63 V, 100 C) in func mode
+Liberty FF        timing view at FF (0.77 V, 0 C) in func mode
+Netlist           scan-inserted Verilog of the final layout, without fill, decap
+                  and tap cells
+SPEF              parasitics extracted from the final layout
+SDC               one file for each mode (func, shift and mbist), with the
+                  files that each one sources
+DEF               final layout, with the placed cells, the routing and the grid
+Scan chain list   the cells of each scan chain in chain order
+================  ============================================================
 
 ASAP7 has one set of extraction rules, so one SPEF serves the SS, TT and
 FF corners. It is the flow's own extraction of the final layout, with the
@@ -44,46 +68,178 @@ session of its own. On the signed-off layout its SPEF held 8 % less total
 capacitance (91.2 against 99.0 pF) and 1.5 % more total resistance over
 the same 65,911 nets.
 
-The LEF and the two Liberty views are also committed in ``views/``, and
-sign-off holds them equal to the ones just built. ``make handoff-commit``
-copies the built ones there after a new layout.
+Each Liberty view is written in a session of its own with one corner
+loaded, from the routed layout and its parasitics. The clock tree's
+insertion delay is inside the arcs, and the ports carry no driving cell, so
+that the chip's own drivers are not counted twice.
 
-2. Pins
-=======
+The SDC budgets count from the mean clock arrival at the block's registers.
+They are computed by a procedure of the sign-off command, so the files
+can only be read where that command is installed.
 
-The 1,442 header vector and descriptor pins are on the north edge in the
-byte-lane order of the interface document, section 1.1, on M5. The ingress
-pipeline and the reassembly stage must keep the same lane order, so that
-the chip-level routes to and from the block do not cross. Clocks, resets,
-APB, scan, test and memory-test pins are on the south edge. ``clk`` is at
-the middle of the south edge, beside ``rst_n``. APB and ``pclk`` are at the
-south-west corner, scan and test pins at the south-east.
+2.2 Rebuilding the views
+------------------------
 
-3. Timing at the boundary
+``make handoff`` rebuilds every view from a clean checkout. It runs the
+layout stages that are not up to date and writes the views to
+``build/views``, together with a manifest of the files. The LEF and the
+Liberty views are also committed in ``views/``, so that the chip can start
+without a build of the block.
+
+3. Pins and orientation
+=======================
+
+3.1 Pins
+--------
+
+Every signal pin is a 0.024 x 0.084 um shape on M5 at the die edge. The
+1,442 header vector and descriptor pins are on the north edge in the order
+of the interface document, section 1.1 (North edge pin order). The other
+pins are on the south edge in three groups.
+
+The pin positions below are taken from the LEF view of the layout signed off
+at commit ``e65e613``.
+
+===================================  =====  ==================  ================================
+Pins                                 Count  x (um)              Edge
+===================================  =====  ==================  ================================
+``hv_valid`` to ``desc_data``        1,442  0.108 to 307.116    north, 0.213 um apart on average
+APB with ``pclk`` and ``presetn``    83     20.844 to 44.460    south, way 0 channel
+``rst_n`` and ``clk``                2      153.324, 153.612    south, middle
+Test and scan                        35     269.628 to 279.420  south, way 3 channel
+===================================  =====  ==================  ================================
+
+On the north edge ``hv_data[1087]`` is at x = 231.900 um and ``desc_valid``
+at x = 232.092 um. The south pins stand 0.288 um apart, six M5 tracks.
+
+3.2 Orientation
+---------------
+
+The ingress pipeline and the reassembly stage keep lane 0 at the west end,
+and the block's north edge carries lane 0 westmost. A copy is therefore
+allowed only in an orientation that keeps lane 0 at the west end of its
+vector and descriptor pins. The orientations that keep the rows horizontal
+are listed below.
+
+==========================================  ===  ==================  ======  =======
+Orientation                                 DEF  Vector and          Lane 0  Allowed
+                                                 descriptor pins
+==========================================  ===  ==================  ======  =======
+R0                                          N    north edge          west    yes
+MX, mirrored about the horizontal axis      FS   south edge          west    yes
+MY, mirrored about the vertical axis        FN   north edge          east    no
+R180                                        S    south edge          east    no
+==========================================  ===  ==================  ======  =======
+
+Mirroring about the vertical axis reverses the west-to-east order on the
+north edge, so lane 0 of the copy would face the far end of its pipeline
+and every route would cross all the others. Mirroring about the horizontal axis
+keeps the order and moves the vector and descriptor pins to the south edge,
+with ``clk``, the APB and the scan pins on the north edge. An MX copy
+therefore takes its pipeline and its reassembly stage from the south, which
+lets two rows of copies face one shared channel. R180 combines both mirrors
+and reverses the lanes again.
+
+A turn by 90 or 270 degrees is not allowed, because it would set the rows,
+the cells' gates and the preferred direction of every layer across the
+chip's. A chip that needs lane 0 at the east end must reorder the lanes in
+its own pipeline.
+
+The pins lie on the M5 tracks of the block. A copy whose origin stands on a
+multiple of 0.048 um in x keeps them on the chip's M5 tracks, in R0 and in
+MX alike, when the chip uses the same track offsets.
+
+4. Routing over the block
 =========================
+
+Signals inside the block use M2 to M7. M8 and M9 carry only the block's
+power straps, 1.6 um wide at a pitch of 5.4 um for each net, with M8
+horizontal and M9 vertical. The 56 M9 straps of each net are the block's
+VDD and VSS pins, and they run from y = 2.151 to 139.869 um.
+
+The LEF view obstructs M1 to M9 over the whole outline. The chip therefore
+routes no signal and no supply wire over a copy, and it reaches the supply
+only from above the M9 straps, at the bumps of section 7.2. Chip signals
+pass between the copies.
+
+The block's own cells keep 2.16 um inside its edge, and only the pins reach
+the edge. The chip reaches every signal pin on M5 from outside the outline.
+The north edge holds 1,442 pins in 307 um, so each R0 copy needs a routing
+channel along its north edge (its south edge for an MX copy) in which the
+vector and descriptor routes fan out to the pipeline.
+
+5. Timing
+=========
+
+5.1 Port budgets
+----------------
 
 The block is signed off with the port budgets below, counted from the mean
 clock arrival at its registers. The chip must deliver the inputs and take
 the outputs within them.
 
-=============  ===================  ===========================================
-Ports          Budget               Meaning
-=============  ===================  ===========================================
-``hv_*``       380 ps input delay   the ingress pipeline's flops and wires use
-                                    at most 380 ps of the 941 ps period
-``desc_*``     420 ps output delay  the reassembly stage needs 420 ps after the
-                                    block's output flops
-``apb_*``      4.0 ns               input and output delay on ``pclk``
-``scan_*``     4.0 ns               shift mode only, at 10 ns
-=============  ===================  ===========================================
+=============  ====================  ============================================
+Ports          Budget                Meaning
+=============  ====================  ============================================
+``hv_*``       380 ps input delay    the ingress pipeline's flops and wires use
+                                     at most 380 ps of the 941 ps period
+``desc_*``     420 ps output delay   the reassembly stage needs 420 ps after the
+                                     block's output flops
+``apb_*``      4.0 ns                input and output delay on ``pclk``
+``scan_*``     4.0 ns                shift mode only, at 10 ns
+=============  ====================  ============================================
 
 Every input is characterized with a ``BUFx4_ASAP7_75t_R`` driver and every
 output with a 5 fF load. ``desc_valid`` and ``desc_data`` come straight from
 flip-flops, and ``hv_valid`` and ``hv_data`` go straight into flip-flops
-with only buffers between.
+with only buffers between. The minimum input and output delays are 0,
+counted from the same mean arrival.
 
-3.1 Timing views
-----------------
+5.2 Clock insertion delay
+-------------------------
+
+The insertion delay is the mean clock arrival at the registers of each
+clock, counted from its pin. The figures below come from the whole sign-off
+run on commit ``e65e613`` (figures ``clock_arrival_*``), and they are the
+same in the func, shift and mbist modes.
+
+==============================================  =========  =========  =========
+Figure                                          SS         TT         FF
+==============================================  =========  =========  =========
+``clk`` insertion delay                         329.3 ps   233.6 ps   180.2 ps
+``pclk`` insertion delay                        154.2 ps   108.8 ps   83.2 ps
+Spread of the ``clk`` port registers, func      8.6 ps     6.9 ps     6.5 ps
+==============================================  =========  =========  =========
+
+The chip's tree must reach the ``clk`` pin of each copy this much earlier
+than the flip-flops that exchange data with it, so that the port budgets of
+section 5.1 hold. The largest spread of the port registers in any mode is
+10.7 ps, in shift mode at SS. The Liberty views carry these delays in their
+arcs.
+
+5.3 Hold margin for flat timing
+-------------------------------
+
+The smallest hold slacks of the same run are given below. Every mode gives
+the same figures.
+
+==========  ===========  ===========================================================
+Corner      Hold slack   Worst path
+==========  ===========  ===========================================================
+SS          +31.7 ps     scan path inside ``u_walker``
+TT          +23.9 ps     scan path inside ``u_walker``
+FF          +14.2 ps     scan path between two ``u_hash`` stages
+FF, ports   +14.6 ps     ``hv_data[936]`` into the input register
+==========  ===========  ===========================================================
+
+On ASAP7, hold inside a block has read 4 to 6 ps worse in flat chip-level
+timing than in the block alone (sign-off closing notes,
+``signoff help closing``). About 8 to 10 ps of the 14.2 ps at FF are then
+left for the chip's own flat timing, and the chip should time the copies
+flat at FF before it closes hold at its boundary.
+
+5.4 Timing view accuracy
+------------------------
 
 A timing view has no registers of its own. Its arcs count from the edge at
 its clock pin and hold the tree's latency, so in a top that reads the view
@@ -146,38 +302,153 @@ The slack figures count from the clock edge, so the flat ones differ from
 the signed-off slack by the reference register's arrival. The scan ports
 have no hold check in the func mode.
 
-4. Clocks and resets
+6. Clocks and resets
 ====================
 
-``clk`` and ``pclk`` are asynchronous to each other. ``rst_n`` and
-``presetn`` may be asserted at any time and are released synchronously
-inside the block. The interface document, section 6, gives each reset's
-minimum length and what each side does while the other is in reset. The
-chip's reset controller must hold ``rst_n`` low for at least 64 ``clk``
-cycles and ``presetn`` for at least six ``pclk`` cycles, with both clocks
-running.
+``clk`` and ``pclk`` are asynchronous to each other. ``clk`` runs at 941 ps
+in func and mbist mode and at 10 ns in shift mode, and ``pclk`` runs at
+10 ns in every mode.
 
-5. Test
-=======
+``rst_n`` and ``presetn`` may be asserted at any time and are released
+synchronously inside the block. The interface document, section 6
+(Resets), gives what each side does while the other is in reset. The
+minimum reset lengths come from the specification, section 6.3 (Minimum
+reset lengths), and are given below.
 
-In shift mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at
-10 ns. The sixteen chains start at ``scan_in[n]`` and end at
-``scan_out[n]``. Chains 0 to 14 are clocked by ``clk``, chain 15 by
-``pclk``. The scan cells have only an inverted output, so a chain of odd
-length inverts. The hand-off lists each chain's length, inversion, clock
-and flop order, as traced through the final netlist.
+===========  ========================  ==========  =============================
+Reset        Minimum length            Time        Condition
+===========  ========================  ==========  =============================
+``rst_n``    64 ``clk`` cycles         60 ns       both clocks running
+``presetn``  6 ``pclk`` cycles         60 ns       both clocks running
+===========  ========================  ==========  =============================
 
-The memory test runs with ``mbist_mode`` at 1 and ``clk`` at its
-functional period, and is started and read over APB (interface document,
-section 7.3). The block must be reset after a memory test.
+The chip's reset controller must meet both lengths after power-up, after a
+memory test and whenever it resets a copy.
 
-6. Power
+7. Power
 ========
 
-The block has one supply, VDD, and its ground, VSS, on M9 straps. The
-chip's bumps of each rail stand at a 50 um pitch over the block, and the
-sign-off drop figures assume that each bump feeds the M9 straps under a
-16 x 16 um footprint. The static drop inside the block is signed off at
-2.4 % of the supply at power-virus power. The chip's own drop from the
-bumps down to M9 adds to it, so the chip must keep its share within what
-remains of the 3 % budget at 1.25 times that power.
+7.1 Supply and drop
+-------------------
+
+The block has one supply, VDD, and its ground, VSS. The specification
+allows a static drop of 3 % of the supply on each rail at 1.25 times
+power-virus power, counted from the chip's bumps to the cells. The block is
+signed off against 2.4 % at 1.0 times, the same limit scaled to the virus
+power itself.
+
+The drop of the block, from the feed points under the bumps to the cells,
+is given below. The 1.0 times figures come from the whole sign-off run on
+commit ``e65e613``. The 1.25 times figures are scaled from them, which holds
+for a static analysis (*cedrela_fg power-virus IR report*, section 6.2).
+
+=====  =================  =================  ===============================
+Rail   Drop at 1.0 x      Drop at 1.25 x     Left for the chip at 1.25 x
+=====  =================  =================  ===============================
+VDD    0.875 %, 6.12 mV   1.09 %, 7.65 mV    1.91 %, 13.35 mV
+VSS    1.119 %, 7.83 mV   1.40 %, 9.79 mV    1.60 %, 11.21 mV
+=====  =================  =================  ===============================
+
+The share left for the chip is 3 % of 0.70 V (21.0 mV) less the block's
+drop at 1.25 times, rail by rail. The block's own limit of 2.4 % at 1.0
+times scales to the whole 3 %, so the limit leaves the chip nothing by
+itself, and the share above is what this layout leaves. The chip's bumps,
+package and wiring down to the M9 straps must stay within it at 1.25 times
+power, and the share shrinks if a later layout drops more. Every drop figure
+rests on the estimated macro power (*cedrela_fg power-virus IR report*,
+section 3).
+
+7.2 Bump positions
+------------------
+
+The drop was analysed with the chip's bumps over the block at the positions
+below, relative to the block's origin. ``scripts/bump_sources.tcl`` writes
+them from the final DEF into ``signoff/cedrela_fg.power.toml`` (commit
+``e65e613``). Each bump feeds
+every M9 strap of its net under its footprint, at three points along each
+strap.
+
+========================  =======================  =======================
+Item                      VDD                      VSS
+========================  =======================  =======================
+Pitch                     50 um in x and y         50 um in x and y
+Offset from die centre    12.5 um west and south   12.5 um east and north
+Footprint                 16 x 16 um               16 x 16 um
+First bump (centre)       (41.103, 8.510) um       (16.103, 33.510) um
+Bumps                     6 x 3 = 18               6 x 3 = 18
+Last bump (centre)        (291.103, 108.510) um    (266.103, 133.510) um
+M9 straps under a bump    3                        3, or 2 in the east
+                                                   column
+Feed points               162                      153
+========================  =======================  =======================
+
+VDD and VSS are staggered by half a pitch in both directions. The drop
+figures hold only for a copy that sees its bumps at these positions. R0
+copies must therefore stand at origins that differ by multiples of 50 um in
+x and in y. An MX copy sees the positions mirrored about y = 71.010 um, so
+its origin must be offset by 25 um in y, modulo 50 um, from those of the R0
+copies, with the same x modulo 50 um. A copy placed any other way needs the
+supply sources written from its own bump positions and the drop analysed
+again.
+
+8. Test
+=======
+
+8.1 Scan
+--------
+
+In shift mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at
+10 ns. ``test_mode`` takes each domain's reset straight from its pin, and
+``scan_en`` selects the scan input of every scan cell and is the test
+enable of every clock gate. In functional use ``scan_en``, ``test_mode``
+and ``mbist_mode`` must be 0. Shift is the only scan mode that is signed off.
+
+The sixteen chains start at ``scan_in[n]`` and end at ``scan_out[n]``. The
+scan cells have only an inverted output, so a chain of odd length inverts
+the shifted data. The chain lengths below come from the flow's scan chain
+list of the layout signed off at commit ``e65e613``. Its 13,602 cells are
+exactly the scan cells of the final DEF, and the scan shift check traced
+the same lengths and inversions through the netlist.
+
+=============================  ===========  =========  ==============
+Chains                         Cells        Clock      Output
+=============================  ===========  =========  ==============
+0, 1, 3, 5, 7, 9, 11 and 13    901 each     ``clk``    inverted
+2, 4, 6, 8, 10, 12 and 14      902 each     ``clk``    true
+15                             80           ``pclk``   true
+=============================  ===========  =========  ==============
+
+8.2 Memory test
+---------------
+
+The memory test runs March C- on all twelve macros in parallel. It needs
+``mbist_mode`` at 1 and ``clk`` at its functional period, and it is started
+and read over APB (interface document, section 7.3, Memory test). While
+``mbist_mode`` is 1 ``hv_valid`` is ignored and ``desc_valid`` is 0. Every
+APB transfer takes four wait states at the functional ``clk`` period
+(interface document, section 7.4).
+
+The test runs in the steps below.
+
+====  ====================================================================
+Step  Action
+====  ====================================================================
+1     set ``mbist_mode`` to 1, with ``scan_en`` and ``test_mode`` at 0
+2     write 0x0000_0001 to ``BIST_CTRL`` (0x100)
+3     read ``BIST_STATUS`` (0x104) until ``busy`` (bit 0) is 0 and
+      ``done`` (bit 1) is 1
+4     read ``fail`` (bit 2) and the macro flags (bits 27:16)
+5     set ``mbist_mode`` to 0 and reset the core with ``rst_n``
+====  ====================================================================
+
+The engine makes 2,560 macro accesses, one a cycle, and ``done`` follows
+two cycles after the last read. The specification bounds the test at 6,000
+``clk`` cycles. In the bench run ``test=mbist`` of the whole sign-off run on
+commit ``e65e613``, a clean test showed ``done`` within 2,629 cycles of the
+start, and a second test with a stuck bit planted in the way 2 state macro
+showed ``fail`` and flag 8 within 2,630 cycles.
+
+A write to ``BIST_CTRL`` is ignored while ``mbist_mode`` is 0 or a test is
+running. Flag 3 *w* is the source address macro of way *w*, flag 3 *w* + 1
+its destination address macro and flag 3 *w* + 2 its state macro. The test
+overwrites the macros, so the core must be reset before traffic resumes.
