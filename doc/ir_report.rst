@@ -145,3 +145,269 @@ Mean for each bump                  9.34 mA      9.34 mA
 Mean for each feed point            1.04 mA      1.10 mA
 Largest in one grid segment         2.26 mA      2.33 mA
 ==================================  ===========  ===========
+
+5. Grid
+=======
+
+5.1 Straps
+----------
+
+The grid of the final layout is listed below. The pitch is the distance
+between two straps of the same net, and the two nets alternate. Resistance
+per square comes from the sign-off drop script (``ir/VDD.tcl``, which sets
+``::so::ohms`` for each layer and via), and resistance per um is that of
+one strap.
+
+=========  ===========  =====  =======  =======  =======  =======  ==========================
+Layer      Direction    Width  Spacing  Pitch    Ohm per  Ohm per  Where
+                        (um)   (um)     (um)     square   um
+=========  ===========  =====  =======  =======  =======  =======  ==========================
+M1, M2     horizontal   0.018  --       0.54     1.268,   27.9     every row boundary, M1
+                                                 0.832    (both)   and M2 joined all along
+M5         vertical     0.12   0.072    5.4      0.463    3.86     whole core, 56 a net
+M5         vertical     0.12   0.072    2.7      0.463    3.86     central channel, 9 a net
+M5         vertical     0.12   0.072    2.16     0.463    3.86     each 256x128 macro, 7 a net
+M5         vertical     0.12   0.072    1.08     0.463    3.86     each 256x64 macro, 14 a net
+M6         horizontal   0.288  0.096    4.32     0.380    1.32     whole core, 32 a net
+M7         vertical     0.544  0.2      10.8     0.401    0.737    whole core, 28 a net
+M7         vertical     0.544  0.2      5.4      0.401    0.737    state columns and central
+                                                                   channel, 5 VDD and 10 VSS
+M8         horizontal   1.6    1.0      5.4      0.401    0.251    whole core, 25 VDD and
+                                                                   26 VSS
+M9         vertical     1.6    1.0      5.4      0.401    0.251    whole core, 56 a net,
+                                                                   the block's supply pins
+=========  ===========  =====  =======  =======  =======  =======  ==========================
+
+The added M7 straps over the state columns were meant at 5.4 um for both
+nets. Five of the VDD straps would have overlapped regular VSS straps and
+were not drawn, so over the state columns and the central channel
+(x = 124.632 to 182.554 um) VDD has 10 M7 straps and VSS 15 (final DEF of
+commit ``e65e613``).
+
+5.2 Vias
+--------
+
+The vias between the straps are listed below. The resistance of a crossing
+is that of one cut divided by the number of cuts.
+
+=============  =========================  ===========  ========  =============
+Connection     Cuts at a crossing         Cut pitch    Ohm per   Ohm per
+                                          (um)         cut       crossing
+=============  =========================  ===========  ========  =============
+M1 to M2       one row along the rail     0.036        17.2      negligible
+M2 to M5       3 on V2, 2 on V3, 2 on V4  0.036,       17.2,     20.2
+                                          0.052,       17.2,
+                                          0.058        11.8
+M5 to M6       2 bars of 0.024 x 0.288    0.058        11.8      5.9
+M6 to M7       4 x 7                      0.078, set   8.2       0.29
+M7 to M8       21 x 7                     0.078        8.2       0.056
+M8 to M9       14 x 14                    0.114, set   6.3       0.032
+=============  =========================  ===========  ========  =============
+
+The cut pitches marked as set are given to the grid generator, because its
+default arrays on V6 and V8 break the kit's via spacing.
+
+5.3 Power density
+-----------------
+
+The band between the macro row and the north edge holds the walker, the
+hash and the key pipeline, under the 1,442 north pins. The macro row holds
+the twelve macros and the logic of their channels. The densities below sum
+the power of each instance (``power/instances.tsv``, whole sign-off run on
+commit ``e65e613``) by its position in the final DEF.
+
+=============================================  =========  ======  ==========
+Region                                         Area       Power   Density
+                                               (um2)      (mW)    (W/mm2)
+=============================================  =========  ======  ==========
+North band, y = 88.56 to 139.86 um             15,538     36.68   2.36
+Top of the north band, above y = 116.51 um     7,072      18.16   2.57
+Macro row band, macros at the estimates        26,169     44.06   1.68
+Macro row band as signed off                   26,169     81.01   3.10
+Logic of the macro row band                    12,125     12.86   1.06
+Central channel                                2,115      3.47    1.64
+One 256x128 macro at 3.0 mW                    1,404      3.00    2.14
+One 256x64 macro at 1.8 mW                     702        1.80    2.56
+=============================================  =========  ======  ==========
+
+The line y = 116.51 um is the top edge of the footprints of the highest
+VDD bumps. The top of the north band is fed only from below on VDD.
+
+5.4 Pitch of M5 and M6
+----------------------
+
+The north band draws 2.36 W/mm2 and its top 2.57 W/mm2, against 1.68 W/mm2
+for the macro row band with the macros at the specification's estimates.
+Apart from the macros themselves, the north band is the densest part of the
+die, and its top rows lie farthest from the VDD bumps. It therefore needs
+at least the local grid of the macro row. The first grid had M5 at 10.8 um
+over the whole core and M6 at 8.64 um over the north band, twice the final
+pitches, to leave room for the routes of the north pins.
+
+The local grid carries the current of the cells from the rails up to M7.
+Its drop can be estimated level by level from the current density
+*J* = *D* / *V*, where *D* is the power density and *V* = 0.70 V. A strap
+of pitch *p* collects *J* *p* per um of its length. Fed at both ends over a
+length *L*, it drops *J* *p* *r* *L*\ :sup:`2` / 8 at its middle, where *r*
+is its resistance per um. The via array at a crossing of straps of pitches
+*p*\ :sub:`1` and *p*\ :sub:`2` carries *J* *p*\ :sub:`1` *p*\ :sub:`2`.
+
+The table gives these terms at 2.57 W/mm2 for the first grid (M5 10.8 um,
+M6 8.64 um, M8 10 um) and for the final grid (M5 5.4 um, M6 4.32 um, M8
+5.4 um).
+
+==================================  ===============  =========  =========
+Level                               Current, final   First      Final
+                                    grid             grid (mV)  grid (mV)
+==================================  ===============  =========  =========
+Rails between two M5 straps         2.0 uA per um    0.81       0.20
+Via stack from M2 to M5             10.7 uA          0.43       0.22
+M5 strap between two M6 straps      19.8 uA per um   1.43       0.18
+Via from M5 to M6                   85.6 uA          2.02       0.51
+M6 strap between two M7 straps      15.9 uA per um   0.61       0.31
+Via from M6 to M7                   171 uA           0.10       0.05
+M7 strap between two M8 straps      39.6 uA per um   0.37       0.11
+Sum                                 --               5.8        1.6
+==================================  ===============  =========  =========
+
+The via from M5 to M6, with only two cuts, and the M5 strap are the largest
+terms of the first grid. The via term grows with the product of the M5 and
+M6 pitches and the strap term with the M5 pitch times the square of the M6
+pitch, so halving both pitches cuts them by four and by eight. M5 was
+therefore set to the stock pitch of 5.4 um over the whole core and M6 to
+the macro row's 4.32 um.
+
+The spreading from the bumps over M8 and M9 adds to the local drop. With
+the M9 straps of one net at a pitch of 5.4 um, the M8 and M9 mesh acts as a
+sheet of 0.401 x 5.4 / 1.6 = 1.35 ohm per square for each net (2.51 at the
+first grid's 10 um). A bump that feeds a 50 x 50 um cell at 2.57 W/mm2
+then drops about 1.4 mV to the cell's edge (2.5 mV at 10 um), taking the
+cell and the footprint as discs of the same areas. The estimate of 8.3 mV
+before and 3.0 mV after is about half of the worst 25 x 20 um tile above
+y = 120 um, which measured 16.7 and 5.2 mV (run record *Power grid against
+bump-fed drop*), because the top of the band lies beyond the last VDD bump
+row and is fed from one side. It follows the change closely, a factor of
+2.8 against the measured 3.2.
+
+Halving M5 and M6 once more would save about 1 mV of local drop, against
+a measured worst drop of 6.12 mV on VDD and a limit of 16.8 mV. It would
+also double the share of each layer that the straps cover in the band,
+from 5.8 % to 11.6 % on M5 and from 15.6 % to 31 % on M6, where the pins'
+routes run. Global routing had shown those routes to take under a tenth of
+M5 and a fifth of M6 in the north band. The pitches were left at 5.4 and
+4.32 um.
+
+5.5 Denser parts
+----------------
+
+The grid is denser in the places below.
+
+* The macros' supply pins are M4 bars across their width, reached by M5
+  straps over each macro that join the core grid's M6. Each 256x128
+  macro has seven M5 straps of each net at 2.16 um, and each 256x64 macro
+  fourteen at 1.08 um, because it draws more power for its area (2.56
+  against 2.14 W/mm2 at the estimates). The straps keep 1 um from both
+  sides of each macro, so that the signal pins' edge stays open.
+* The central channel holds the select, merge, bypass, aging and valid
+  logic and the clock root, the densest logic of the macro row
+  (1.64 W/mm2), and has M5 at 2.7 um.
+* M7 is at half its pitch over the two columns of state macros and the
+  central channel between them, which draw the most power for their area
+  in the macro row.
+* M8 and M9 are at 5.4 um, the least that two straps of 1.6 um with 1.0 um
+  between them take (5.2 um). Each 16 um bump footprint then covers three
+  straps of its net.
+
+6. Drop
+=======
+
+6.1 At 1.0 times virus power
+----------------------------
+
+The drops below come from the whole sign-off run on commit ``e65e613``
+(``ir/VDD.log`` and ``ir/VSS.log``, "Worstcase IR drop", and the report's
+``ir`` items). They rest on the estimated macro power.
+
+=====  =========  =======  =========  ======================  ==================
+Rail   Worst      Worst    Average    Worst instance          Location (um)
+       (mV)       (%)      (mV)
+=====  =========  =======  =========  ======================  ==================
+VDD    6.12       0.875    1.92       ``clkbuf_leaf_1_clk``   (104.598, 78.030),
+                                                              way 1 channel
+VSS    7.83       1.119    2.01       ``rebuffer4925``        (263.223, 9.180),
+                                                              foot of the way 3
+                                                              channel
+=====  =========  =======  =========  ======================  ==================
+
+Both rails pass the limit of 2.4 % (16.8 mV).
+
+6.2 At 1.25 times virus power
+-----------------------------
+
+The 1.25 times figures are scaled from the 1.0 times run, not analysed
+separately. The analysis is static. Each instance draws a constant current,
+its power averaged over the window divided by the fixed supply of 0.70 V,
+and the grid is a network of fixed resistors fed by ideal sources. The drop
+at every node is therefore linear in the currents, so 1.25 times the power
+of every instance gives 1.25 times every current and every drop, at the
+same places. The scaling holds as long as the extra power is spread in the
+same proportions as in the run. A workload that raises one region alone
+needs a run of its own.
+
+=====  ==========  ==========  ==============
+Rail   Drop (mV)   Drop (%)    Limit
+=====  ==========  ==========  ==============
+VDD    7.65        1.09        3 %, 21.0 mV
+VSS    9.79        1.40        3 %, 21.0 mV
+=====  ==========  ==========  ==============
+
+7. Drop maps
+============
+
+This section shows the static drop of VDD and VSS over the die at 1.0
+times virus power, as pictures drawn by ``scripts/ir_map.py`` through
+``make ir-map``.
+
+8. Worst regions
+================
+
+This section lists the regions of the die with the highest drop on each
+rail in the maps of section 7.
+
+9. Hot-spot history
+===================
+
+This section follows each hot spot through the runs that changed the grid,
+from the run record *Power grid against bump-fed drop*, the one such run so
+far.
+
+10. Not analysed
+================
+
+The analysis leaves out the items below.
+
+* Current density. Sign-off does not judge it, and the ASAP7 technology
+  LEF gives no current limits. The current of every grid segment is in
+  ``ir/VDD.current.csv`` and ``ir/VSS.current.csv`` of the sign-off run.
+* The macros' own grids. The macros are abstracts without a supply grid of
+  their own, so their current enters at their M4 supply pins and the drop
+  inside them is not known.
+* Dynamic drop. The analysis is static, with each instance at its average
+  power over the window, so current peaks within a cycle and the effect of
+  decap cells are not seen.
+* Glitch power, which the activity from a run without cell delays leaves
+  out.
+* The drop from the chip's bumps and package down to the M9 straps, whose
+  share of the budget is given in *cedrela_fg integration notes*,
+  section 7.1.
+
+The figures that rest on the estimated macro power are estimates. They are
+listed below.
+
+=====================================================  =========================
+Figure                                                 Section
+=====================================================  =========================
+Macro power, total power and the mean currents         3 and 4.2
+Density of the macro row band as signed off            5.3
+Drop of VDD and VSS at 1.0 and 1.25 times              6.1 and 6.2
+=====================================================  =========================
