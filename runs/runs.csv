@@ -10,3 +10,5 @@ r06,2026-12-25,280e8eb,eco,21.5,0.0,15.7,0,0,9294.4,bump-fed drop 2.38% VDD and 
 r06,2026-12-25,280e8eb,eco,25.0,0.0,14.6,0,0,9362.2,M5 5.4 um and M6 4.32 um over the north band and M8/M9 5.4 um; drop 0.87% VDD and 1.12% VSS
 r07,2026-12-25,e65e613,signoff,31.4,0.0,14.2,0,0,9362.2,whole sign-off: SIGNOFF PASS with --record; skew 27.1 ps; drop 1.12%
 r08,2026-12-25,b25657f,eco,55.6,0.0,14.4,5,0,9360.7,rail-end M5 pairs in the way channels; sign-off slack; drop 4.53 mV VDD and 5.28 mV VSS
+r09,2026-12-25,b25657f,eco,68.4,0.0,14.3,2,0,9400.5,second M7 set over the way channels (taken out); drop 4.77 mV VDD and 5.14 mV VSS
+r10,2026-12-25,b25657f,eco,35.8,0.0,14.5,4,0,9364.7,10-site padding around clock buffers (taken out); drop 4.55 mV VDD and 5.15 mV VSS
