@@ -272,6 +272,39 @@ ir-map-case:
 	@$(call expect_failure,ir-map-case,$(IR_MAP) --out $(CASE_DIR)/ir_map tests/cases/ir_garbled,$(CASE_DIR)/ir_map.log,^FAIL ir-map: .*VDD.voltage.csv line 8)
 
 # ----------------------------------------------------------------------------
+# Hold buffers
+# ----------------------------------------------------------------------------
+
+# Not one of the project checks: a figure for the run records. The tree and
+# global route databases, where they are there, tell the stage of each buffer.
+HOLD_DIR     = $(CHECK_DIR)/hold_buffers
+HOLD_STAGES  = 4_cts 5_1_grt
+hold_buffers = ODB=$(1) LIBS="$(FAST_LIBS)" SDC=constraints/flow.sdc CHECK_CASE=$(2) \
+               STAGES="$(foreach stage,$(HOLD_STAGES),$(stage)=$(if $(wildcard $(FLOW_RESULTS)/$(stage).odb),$(HOLD_DIR)/$(stage).names)) later=" \
+               $(PNR_COMMAND) scripts/hold_buffers.tcl
+
+.PHONY: hold-buffers hold-buffers-case
+hold-buffers hold-buffers-case: THREADS = $(CHECK_THREADS)
+
+hold-buffers:
+	$(call need,hold-buffers,$(LAYOUT_ODB),placed or routed database)
+	@rm -rf $(HOLD_DIR) && mkdir -p $(HOLD_DIR)
+	@for stage in $(HOLD_STAGES); do \
+	  if [ -s $(FLOW_RESULTS)/$$stage.odb ]; then \
+	    ODB=$(FLOW_RESULTS)/$$stage.odb NAMES=$(HOLD_DIR)/$$stage.names $(PNR_COMMAND) scripts/hold_buffers.tcl \
+	      > $(HOLD_DIR)/$$stage.log 2>&1 || { tail -5 $(HOLD_DIR)/$$stage.log; exit 1; }; \
+	  fi; \
+	done
+	@$(call hold_buffers,$(LAYOUT_ODB),) > $(HOLD_DIR)/hold_buffers.log 2>&1; status=$$?; \
+	  grep -vE "^(read|generated-by|\[INFO|\[WARNING)" $(HOLD_DIR)/hold_buffers.log; exit $$status
+
+# A hold buffer that feeds only a loose net must stop the count
+hold-buffers-case:
+	$(call need,hold-buffers-case,$(LAYOUT_ODB),placed or routed database)
+	@mkdir -p $(CASE_DIR)
+	@$(call expect_failure,hold-buffers-case,$(call hold_buffers,$(LAYOUT_ODB),tests/cases/hold_buffer_loose.tcl),$(CASE_DIR)/hold_buffers.log,FAIL hold-buffers: .* feeds no pin)
+
+# ----------------------------------------------------------------------------
 # All
 # ----------------------------------------------------------------------------
 
