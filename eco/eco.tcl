@@ -62,10 +62,11 @@ set needed [expr {
     min([dict get $before hold_slow], [dict get $before hold_fast]) < $hold_margin ||
     [dict get $before slew] > 0 || [dict get $before capacitance] > 0}]
 
+# The script runs at the top level, where return would be an error
 if {!$needed} {
     puts "ECO: nothing to repair"
     write_db $::env(ODB_OUT)
-    return
+    exit 0
 }
 
 # ----------------------------------------------------------------------------
