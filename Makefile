@@ -104,7 +104,7 @@ $(FLOW_RESULTS)/3_place.def: $(STAMPS)/place.hash $(FLOW_RESULTS)/2_floorplan.od
 # Clock tree, routing and finishing
 # ----------------------------------------------------------------------------
 
-CTS_SCRIPTS   := $(addprefix flow/,cts_prepare.tcl cts_repair.tcl)
+CTS_SCRIPTS   := $(addprefix flow/,cts_prepare.tcl cts_repair.tcl scan_leaf_order.tcl)
 FINAL_SCRIPTS := flow/final_layers.tcl
 
 # Fast corner libraries, in the order of the slow ones

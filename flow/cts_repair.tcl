@@ -84,6 +84,12 @@ foreach entry $::macro_clock_pins {
         [$buffer getName] [$leaf getName] [ord::dbu_to_microns $best_distance]]
     incr index
 }
+
+# ----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ----------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/scan_leaf_order.tcl
 global_connect
 detailed_placement
 
