@@ -55,6 +55,9 @@ SYNTH_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 # Scan flops go in after the floorplan; DFFHQx4 has no scan twin
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# Delay cells, barred by DONT_USE, that hold repair alone may use
+HOLD_CELLS = HB*xp67_ASAP7_75t_R
+
 $(eval $(call stamp,synth,$(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILES),$(TOP) $(RTL_FILES) $(SYNTH_LIBS) $(DONT_USE) $(shell $(SYNTH_EXE) --version)))
 
 # Synthesis reads a copy of the RTL, which the equivalence check reads too
@@ -80,7 +83,7 @@ FLOW_LOGS    := $(FLOW_WORK)/logs/asap7/$(TOP)/base
 FLOORPLAN_SCRIPTS := $(addprefix flow/,outline.tcl geometry.tcl pins.tcl scan_swap.tcl macros.tcl taps.tcl pdn.tcl)
 PLACE_SCRIPTS     := flow/scan_stitch.tcl
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-       WORK_HOME=$(FLOW_WORK) NUM_CORES=$(THREADS) $(FLOW_TOOL_ARGS) DONT_USE_CELLS="$(DONT_USE)" \
+       WORK_HOME=$(FLOW_WORK) NUM_CORES=$(THREADS) $(FLOW_TOOL_ARGS) DONT_USE_CELLS="$(DONT_USE)" HOLD_CELLS="$(HOLD_CELLS)" \
        SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_NETLIST)
 
 $(eval $(call stamp,floorplan,$(SYNTH_NETLIST) flow/config.mk $(FLOORPLAN_SCRIPTS) $(SDC_FILES),$(shell $(PNR_EXE) -version 2>&1 | tail -1)))
@@ -105,6 +108,7 @@ $(FLOW_RESULTS)/3_place.def: $(STAMPS)/place.hash $(FLOW_RESULTS)/2_floorplan.od
 # ----------------------------------------------------------------------------
 
 CTS_SCRIPTS   := $(addprefix flow/,cts_prepare.tcl cts_repair.tcl scan_leaf_order.tcl)
+ROUTE_SCRIPTS := flow/grt_repair.tcl
 FINAL_SCRIPTS := flow/final_layers.tcl
 
 # Fast corner libraries, in the order of the slow ones
@@ -116,8 +120,8 @@ stage_figures = STAGE=$(1) MODE=$(2) WIRES=$(3) ODB=$(4) SDC=constraints/$(2).sd
                 $(PNR_COMMAND) flow/stage_figures.tcl > $(FLOW_LOGS)/figures_$(1)_$(2).log 2>&1; \
                 grep "^Figures" $(FLOW_LOGS)/figures_$(1)_$(2).log
 
-$(eval $(call stamp,cts,$(STAMPS)/place.hash flow/config.mk $(CTS_SCRIPTS) $(SDC_FILES),))
-$(eval $(call stamp,route,$(STAMPS)/cts.hash flow/config.mk,))
+$(eval $(call stamp,cts,$(STAMPS)/place.hash flow/config.mk $(CTS_SCRIPTS) $(SDC_FILES),$(HOLD_CELLS)))
+$(eval $(call stamp,route,$(STAMPS)/cts.hash flow/config.mk $(ROUTE_SCRIPTS),))
 $(eval $(call stamp,final,$(STAMPS)/route.hash flow/config.mk $(FINAL_SCRIPTS),))
 
 cts: $(FLOW_RESULTS)/4_cts.odb
@@ -158,14 +162,14 @@ ECO_LOGS    := $(FLOW_WORK)/logs/asap7/$(TOP)/eco
 ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN  ?= 12
 
-$(eval $(call stamp,eco,$(STAMPS)/final.hash eco/eco.tcl $(SDC_FILES),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN)))
+$(eval $(call stamp,eco,$(STAMPS)/final.hash eco/eco.tcl $(SDC_FILES),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(HOLD_CELLS)))
 
 eco: $(ECO_DIR)/$(TOP).gds
 $(ECO_DIR)/$(TOP).gds: $(STAMPS)/eco.hash $(FLOW_RESULTS)/6_final.gds
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS) && mkdir -p $(ECO_DIR) $(ECO_RESULTS) $(ECO_LOGS)
 	rm -f $(ECO_DIR)/$(TOP).* $(ECO_DIR)/eco.log $(ECO_DIR)/eco_route_drc.rpt $(ECO_DIR)/before.spef $(ECO_DIR)/after.spef
 	ODB_IN=$(FLOW_RESULTS)/6_final.odb ODB_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_DIR=$(ECO_DIR) \
-	FLOW_SDC=constraints/flow.sdc SLOW_LIBS="$(SYNTH_LIBS)" FAST_LIBS="$(FAST_LIBS)" DONT_USE_CELLS="$(DONT_USE)" \
+	FLOW_SDC=constraints/flow.sdc SLOW_LIBS="$(SYNTH_LIBS)" FAST_LIBS="$(FAST_LIBS)" DONT_USE_CELLS="$(DONT_USE)" HOLD_CELLS="$(HOLD_CELLS)" \
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) OR_SEED=42 \
 	  $(PNR_COMMAND) eco/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
 	@grep -E "^ECO" $(ECO_DIR)/eco.log

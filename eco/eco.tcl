@@ -99,7 +99,9 @@ global_route -start_incremental
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $::env(HOLD_CELLS)
 detailed_placement
 check_placement
 

@@ -100,6 +100,8 @@ export SETUP_SLACK_MARGIN     = 5
 # ----------------------------------------------------------------------------
 
 export OR_SEED                      = 42
+export SKIP_INCREMENTAL_REPAIR      = 1
+export POST_GLOBAL_ROUTE_TCL        = $(FLOW_DIR)/grt_repair.tcl
 # ASAP7 has no antenna rules
 export SKIP_ANTENNA_REPAIR          = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1

@@ -108,8 +108,13 @@ estimate_parasitics -placement
 # Repair
 # ----------------------------------------------------------------------------
 
+# The delay cells stay barred for every other repair, where they would only
+# slow paths down. One of them pads a link that takes three plain buffers.
 repair_design_helper
-repair_timing_helper
+repair_timing_helper -setup
+unset_dont_use $::env(HOLD_CELLS)
+repair_timing_helper -hold
+set_dont_use $::env(HOLD_CELLS)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
