@@ -100,7 +100,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $::env(HOLD_CELLS)
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 set_dont_use $::env(HOLD_CELLS)
 detailed_placement
 check_placement

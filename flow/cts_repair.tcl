@@ -113,7 +113,7 @@ estimate_parasitics -placement
 repair_design_helper
 repair_timing_helper -setup
 unset_dont_use $::env(HOLD_CELLS)
-repair_timing_helper -hold
+repair_timing_helper -hold -hold_missed_only
 set_dont_use $::env(HOLD_CELLS)
 detailed_placement
 check_placement -verbose

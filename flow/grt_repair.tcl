@@ -15,7 +15,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 estimate_parasitics -global_routing
 repair_timing_helper -setup
 unset_dont_use $::env(HOLD_CELLS)
-repair_timing_helper -hold
+repair_timing_helper -hold -hold_missed_only
 set_dont_use $::env(HOLD_CELLS)
 global_route -start_incremental
 detailed_placement
