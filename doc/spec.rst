@@ -256,7 +256,10 @@ Scan uses sixteen chains. Chains 0 to 14 hold the ``clk`` domain, balanced
 within 10 %, and chain 15 holds the ``pclk`` domain, so no chain mixes
 clocks. Synchronizer flip-flops stay off the chains. Flip-flops are swapped
 to scan cells after the floorplan and stitched by location after global
-placement. The scan ports are in the RTL, with the outputs tied low there.
+placement. Once the clock tree is built, each chain is reordered so that
+the flip-flops of one clock leaf follow each other, with its first and last
+flip-flops kept. The scan ports are in the RTL, with the outputs tied low
+there.
 Clock gates take ``scan_en`` as their test enable.
 
 8.2 Memory test
