@@ -12,3 +12,8 @@ r07,2026-12-25,e65e613,signoff,31.4,0.0,14.2,0,0,9362.2,whole sign-off: SIGNOFF 
 r08,2026-12-25,b25657f,eco,55.6,0.0,14.4,5,0,9360.7,rail-end M5 pairs in the way channels; sign-off slack; drop 4.53 mV VDD and 5.28 mV VSS
 r09,2026-12-25,b25657f,eco,68.4,0.0,14.3,2,0,9400.5,second M7 set over the way channels (taken out); drop 4.77 mV VDD and 5.14 mV VSS
 r10,2026-12-25,b25657f,eco,35.8,0.0,14.5,4,0,9364.7,10-site padding around clock buffers (taken out); drop 4.55 mV VDD and 5.15 mV VSS
+r11,2026-12-25,17f644a,eco,25.0,0.0,14.6,0,0,9362.2,13400 hold buffers: 6938 on scan links and 3174 at header-vector inputs; sign-off power 117.69 mW
+r11,2026-12-25,2f5242a,eco,18.0,0.0,12.2,0,0,8646.2,scan chains by clock leaf and HB cells for hold repair: 6201 hold buffers; 3253 of them at global route
+r11,2026-12-25,2f5242a,grt,18.5,0.0,15.1,0,,8644.4,setup repair -few_cells at global route: 21 cells changed but 3170 hold buffers as before; not kept
+r11,2026-12-25,03cbdc0,grt,-45.0,-575.5,12.7,0,,8554.5,tree with -max_skew 30: 3838 hold buffers and setup missed; not kept
+r11,2026-12-25,03cbdc0,eco,41.4,0.0,12.2,0,0,8520.3,hold repair pads only ends under the margin: 3894 hold buffers; power 115.04 mW; sign-off setup +48.7 ps SS and hold +11.4 ps FF; skew 28.3 ps
