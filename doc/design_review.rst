@@ -11,9 +11,11 @@ cedrela_fg design review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. A second set of cases came later from a reading
-of the plan and the requirements. Each finding below gives the failing
-case, its severity, the fix and the test or run that covers it. Runs are
-named by their plusargs in the testbench (``test=rules`` and so on).
+of the plan and the requirements, and a third (C1 to C5) from the closure
+work on the signed-off layout. Each finding below gives the failing case,
+its severity, the fix and the test or run that covers it. Bench runs are
+named by their plusargs (``test=rules`` and so on), and layout runs by the
+titles of their run records.
 
 .. list-table::
    :header-rows: 1
@@ -144,3 +146,44 @@ named by their plusargs in the testbench (``test=rules`` and so on).
      - An extension header whose first 8 bytes are not all inside the
        packet ends the walk as malformed, with no table access.
      - ``test=rules``: 44-byte packet with a Fragment Header at byte 40.
+   * - C1
+     - The grid pass that first fed the supplies at the bumps changed
+       straps only. The worst point of each rail stayed at a row end in a
+       way channel (VDD 6.12 mV, VSS 7.83 mV), where the first M5 pair
+       stood up to 4.9 um inside the rows.
+     - minor
+     - An M5 pair just inside each row end of the way channels. Extra via
+       stacks over the channels and padding around the clock buffers each
+       moved the worst drop by under 0.3 mV and were taken out.
+     - *Power-virus hot spots at the channel edges*, *Via stacks over the
+       way channels*, *Padding around the clock buffers*; the sign-off
+       ``ir`` check and ``make ir-map`` on the final layout.
+   * - C2
+     - 13,400 hold buffers, one for each register, for three endpoints
+       under zero. Scan links crossed clock leaves, the delay cells were
+       barred, and repair padded ends that already met the margin.
+     - minor
+     - Chains reordered by clock leaf after the tree, the HB delay cells
+       freed for hold repair alone, and only ends under the margin padded,
+       with the margins kept (15 ps in the flow, 12 ps in the ECO).
+     - *Hold buffers traced to their causes*; ``make hold-buffers``; the
+       sign-off ``slack`` check at FF.
+   * - C4
+     - Sign-off counts each macro at its Liberty power plus the
+       specification's estimate (about 6.1 and 4.9 mW against 3.0 and
+       1.8 mW), so the macros weigh about twice their estimate in power
+       and drop.
+     - minor
+     - None in the design. The drop still passes, and the IR report and
+       the README mark the power and every drop figure as estimates that
+       count the macros about twice.
+     - *cedrela_fg power-virus IR report*, section 3.
+   * - C5
+     - The placer puts part of way 0's compare logic in the way 1 channel
+       and part of way 3's in the way 2 channel, where the plan gives each
+       way its own channel.
+     - minor
+     - None. Timing and routing close with it, and the outline and macro
+       row are frozen.
+     - The placement picture in the specification, section 9.4; the
+       sign-off ``slack`` check.
