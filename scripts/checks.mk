@@ -260,12 +260,21 @@ IR_MAP_DIR   = $(CHECK_DIR)/ir_map
 IR_MAP       = python3 scripts/ir_map.py --def $(DEF) --tile $(IR_TILE) --sources $(IR_SOURCES) \
                $(foreach m,$(SRAM_MASTERS),--lef $(PLATFORM_DIR)/lef/$(m).lef) $(if $(IR_UNITS),--units $(IR_UNITS))
 
-.PHONY: ir-map ir-map-case
+.PHONY: ir-map ir-map-case ir-report-maps
 
 ir-map:
 	@rm -rf $(IR_MAP_DIR)
 	@echo "Drop map of $(IR_DIR) on $(DEF)"
 	@$(IR_MAP) --out $(IR_MAP_DIR) $(IR_DIR)
+
+# The IR report's maps, from the sign-off run on the final layout, with the
+# cells of each tile counted by unit
+ir-report-maps:
+	@$(MAKE) --no-print-directory cell-units UNITS_LAYOUT=$(DEF)
+	@$(MAKE) --no-print-directory ir-map IR_UNITS=$(UNITS_CSV)
+	@for rail in VDD VSS; do \
+	  convert $(IR_MAP_DIR)/$${rail}_map.png -colors 64 -strip doc/cedrela_fg_drop_$$(echo $$rail | tr A-Z a-z).png || exit 1; \
+	done
 
 ir-map-case:
 	@rm -rf $(CASE_DIR)/ir_map && mkdir -p $(CASE_DIR)
