@@ -24,7 +24,8 @@ The drop is analysed on the final layout, at the typical corner (TT,
 0.70 V, 25 C), with the supplies fed at the bump positions and the power of
 every instance averaged over the power-virus window. Every figure below
 names the run that gave it, and most come from the whole sign-off run on
-commit ``e65e613``.
+commit ``69f75db`` (run record *Closure layout and its whole sign-off
+run*).
 
 2. Workload
 ===========
@@ -44,7 +45,7 @@ The sign-off power window is set in the sign-off configuration's
 ``[power]`` table, from ``virus_start_ns`` to ``virus_end_ns``, the times
 that the bench prints when the stimulus starts and when the last
 descriptor has been drained. The bench figures below come from the whole
-sign-off run on commit ``e65e613`` (bench ``FIGURE`` lines).
+sign-off run on commit ``69f75db`` (bench ``FIGURE`` lines).
 
 ==============================  ======================  =====================
 Figure                          Value                   Goal
@@ -69,20 +70,20 @@ run.
 
 Sign-off reads power at its default corner, the typical one, in func mode
 at the signed-off periods. The figures below come from the sign-off power
-report of the whole sign-off run on commit ``e65e613`` (figures
+report of the whole sign-off run on commit ``69f75db`` (figures
 ``*_power_mw`` and ``power/instances.tsv``).
 
 ==============================  ==========  ======  ===========================
 Group                           Power (mW)  Share   Basis
 ==============================  ==========  ======  ===========================
-Macros, eight 256x128           48.73       41.4 %  24.00 estimate, 24.73
+Macros, eight 256x128           48.73       42.4 %  24.00 estimate, 24.73
                                                     Liberty
-Macros, four 256x64             19.42       16.5 %  7.20 estimate, 12.22
+Macros, four 256x64             19.42       16.9 %  7.20 estimate, 12.22
                                                     Liberty
-Registers                       25.12       21.3 %  cell Liberty
-Combinational logic             15.24       13.0 %  cell Liberty
-Clock tree                      9.18        7.8 %   cell Liberty
-Total                           117.69      100 %   --
+Registers                       25.44       22.1 %  cell Liberty
+Combinational logic             12.35       10.7 %  cell Liberty
+Clock tree and clock gates      9.13        7.9 %   cell Liberty
+Total                           115.06      100 %   --
 ==============================  ==========  ======  ===========================
 
 The macros have no power model, and the specification estimates them at
@@ -91,12 +92,13 @@ virus. Sign-off adds each estimate to whatever the macro's Liberty view
 states. The views carry power tables of their own, which give 2.87 mW of
 internal and 0.13 mW of leakage power for each instance in this run. Each
 256x128 macro therefore counts 6.05 to 6.19 mW and each 256x64 macro 4.83
-to 4.88 mW, and the macros count 68.15 mW in all against 31.2 mW by the
-specification's estimates alone. The macro figures, the total and every
-drop figure are therefore estimates (section 10).
+to 4.88 mW, and the macros count 68.14 mW in all against 31.2 mW by the
+specification's estimates alone. The macros thus weigh about twice their
+estimate, and the drop near them is read high rather than low. The macro
+figures, the total and every drop figure are estimates (section 10).
 
-The Liberty part of the total splits into 65.33 mW of internal, 19.60 mW of
-switching and 1.56 mW of leakage power. The 31.2 mW of estimates lie outside
+The Liberty part of the total splits into 62.93 mW of internal, 19.33 mW of
+switching and 1.60 mW of leakage power. The 31.2 mW of estimates lie outside
 that split.
 
 4. Supply model
@@ -140,10 +142,10 @@ same run (``ir/VDD.log`` and ``ir/VSS.log``).
 ==================================  ===========  ===========
 Current                             VDD          VSS
 ==================================  ===========  ===========
-Whole rail                          168.1 mA     168.1 mA
-Mean for each bump                  9.34 mA      9.34 mA
-Mean for each feed point            1.04 mA      1.10 mA
-Largest in one grid segment         2.26 mA      2.33 mA
+Whole rail                          164.4 mA     164.4 mA
+Mean for each bump                  9.13 mA      9.13 mA
+Mean for each feed point            1.01 mA      1.07 mA
+Largest in one grid segment         2.25 mA      2.33 mA
 ==================================  ===========  ===========
 
 5. Grid
@@ -166,6 +168,8 @@ M1, M2     horizontal   0.018  --       0.54     1.268,   27.9     every row bou
                                                  0.832    (both)   and M2 joined all along
 M5         vertical     0.12   0.072    5.4      0.463    3.86     whole core, 56 a net
 M5         vertical     0.12   0.072    2.7      0.463    3.86     central channel, 9 a net
+M5         vertical     0.12   0.072    --       0.463    3.86     one pair inside each row end
+                                                                   of ways 0, 1 and 3
 M5         vertical     0.12   0.072    2.16     0.463    3.86     each 256x128 macro, 7 a net
 M5         vertical     0.12   0.072    1.08     0.463    3.86     each 256x64 macro, 14 a net
 M6         horizontal   0.288  0.096    4.32     0.380    1.32     whole core, 32 a net
@@ -182,7 +186,11 @@ The added M7 straps over the state columns were meant at 5.4 um for both
 nets. Five of the VDD straps would have overlapped regular VSS straps and
 were not drawn, so over the state columns and the central channel
 (x = 124.632 to 182.554 um) VDD has 10 M7 straps and VSS 15 (final DEF of
-commit ``e65e613``).
+commit ``69f75db``).
+
+The way channels' rows end 2.16 um from the macros, and the global M5
+pitch left up to 4.9 um of rail before the first pair at some of those
+ends. A pair just inside each such row end feeds them (section 9).
 
 5.2 Vias
 --------
@@ -214,7 +222,9 @@ The band between the macro row and the north edge holds the walker, the
 hash and the key pipeline, under the 1,442 north pins. The macro row holds
 the twelve macros and the logic of their channels. The densities below sum
 the power of each instance (``power/instances.tsv``, whole sign-off run on
-commit ``e65e613``) by its position in the final DEF.
+commit ``e65e613``) by its position in that run's final DEF. They are the
+figures from which the pitches of section 5.4 were set, and were not
+recomputed for the closure layout.
 
 =============================================  =========  ======  ==========
 Region                                         Area       Power   Density
@@ -324,22 +334,24 @@ The grid is denser in the places below.
 6.1 At 1.0 times virus power
 ----------------------------
 
-The drops below come from the whole sign-off run on commit ``e65e613``
+The drops below come from the whole sign-off run on commit ``69f75db``
 (``ir/VDD.log`` and ``ir/VSS.log``, "Worstcase IR drop", and the report's
 ``ir`` items). They rest on the estimated macro power.
 
-=====  =========  =======  =========  ======================  ==================
-Rail   Worst      Worst    Average    Worst instance          Location (um)
+=====  =========  =======  =========  ==========================  ==================
+Rail   Worst      Worst    Average    Worst instance              Location (um)
        (mV)       (%)      (mV)
-=====  =========  =======  =========  ======================  ==================
-VDD    6.12       0.875    1.92       ``clkbuf_leaf_1_clk``   (104.598, 78.030),
-                                                              way 1 channel
-VSS    7.83       1.119    2.01       ``rebuffer4925``        (263.223, 9.180),
-                                                              foot of the way 3
-                                                              channel
-=====  =========  =======  =========  ======================  ==================
+=====  =========  =======  =========  ==========================  ==================
+VDD    4.35       0.62     1.83       ``clkbuf_leaf_9__014924_``  (216.756, 130.950),
+                                                                  top of the north
+                                                                  band
+VSS    5.31       0.76     1.91       ``clkbuf_leaf_129_clk``     (276.534, 9.180),
+                                                                  foot of the way 3
+                                                                  channel
+=====  =========  =======  =========  ==========================  ==================
 
-Both rails pass the limit of 2.4 % (16.8 mV).
+Both rails pass the limit of 2.4 % (16.8 mV) with more than half of it to
+spare.
 
 6.2 At 1.25 times virus power
 -----------------------------
@@ -357,29 +369,142 @@ needs a run of its own.
 =====  ==========  ==========  ==============
 Rail   Drop (mV)   Drop (%)    Limit
 =====  ==========  ==========  ==============
-VDD    7.65        1.09        3 %, 21.0 mV
-VSS    9.79        1.40        3 %, 21.0 mV
+VDD    5.44        0.78        3 %, 21.0 mV
+VSS    6.64        0.95        3 %, 21.0 mV
 =====  ==========  ==========  ==============
 
 7. Drop maps
 ============
 
-This section shows the static drop of VDD and VSS over the die at 1.0
-times virus power, as pictures drawn by ``scripts/ir_map.py`` through
-``make ir-map``.
+The maps below show the worst drop in each 10 um tile of the die at 1.0
+times virus power, from the node voltages of the same sign-off run. Grey
+tiles hold no node (each macro is a single node at its centre), white
+frames are the macros, dots are the bumps' feed points and red frames the
+ten worst tiles. ``scripts/ir_map.py`` draws them, and ``make
+ir-report-maps`` writes them here from the sign-off run in ``build``.
+
+.. figure:: cedrela_fg_drop_vdd.png
+   :alt: VDD drop map
+
+   VDD drop, 0.33 to 4.35 mV (``make ir-report-maps``, sign-off run on
+   commit ``69f75db``).
+
+.. figure:: cedrela_fg_drop_vss.png
+   :alt: VSS drop map
+
+   VSS drop, 0.23 to 5.31 mV (``make ir-report-maps``, sign-off run on
+   commit ``69f75db``).
+
+The VDD bumps' rows stand at y = 8.5, 58.5 and 108.5 um and the VSS rows
+at 33.5, 83.5 and 133.5 um, so the top rows of the north band are the part
+of the core farthest from VDD and the feet of the channels the part
+farthest from VSS. The maps follow that pattern.
 
 8. Worst regions
 ================
 
-This section lists the regions of the die with the highest drop on each
-rail in the maps of section 7.
+The ten worst tiles of each rail are listed below, each by its south-west
+corner in um, with the cells in it by unit (``make cell-units`` on the
+final DEF), the count of clock buffers and the macro edge it touches.
+
+The ten worst VDD tiles are these.
+
+====  =======  =====  ====  ======================  ======================================  =======  ===========
+Rank  Tile     Worst  Mean  Worst node              Cells by unit                           Clock    Macro edge
+      (um)     (mV)   (mV)                                                                  buffers
+====  =======  =====  ====  ======================  ======================================  =======  ===========
+1     210,130  4.35   2.87  clock buffer (BUFx16f)  u_walker 205, u_ingress 114             5        --
+2     110,120  4.31   2.71  clock buffer (BUFx16f)  u_walker 245, u_desc 36                 4        --
+3     210,80   4.27   2.86  fill cell               u_desc 232, u_mbist 29, u_table 4       5        --
+4     110,130  4.25   3.16  clock buffer (BUFx12)   u_walker 188, u_ingress 149, u_desc 35  4        --
+5     160,80   4.22   2.51  clock buffer (BUFx12)   u_mbist 37, u_table 27, u_desc 20       4        way 3 state
+6     160,90   4.21   2.40  clock buffer (BUFx24)   u_desc 162, u_walker 41, u_hash 6       5        --
+7     120,100  4.18   2.11  clock buffer (BUFx8)    u_walker 200, u_desc 43, u_hash 1       5        --
+8     90,130   4.13   2.66  clock buffer (BUFx16f)  u_walker 247, u_ingress 139             3        --
+9     130,120  4.13   2.02  clock buffer (BUFx16f)  u_walker 273, u_desc 7                  3        --
+10    90,90    4.06   2.52  clock buffer (BUFx16f)  u_hash 136, u_desc 108, u_regs 8        17       --
+====  =======  =====  ====  ======================  ======================================  =======  ===========
+
+The ten worst VSS tiles are these.
+
+====  ======  =====  ====  ========================  ================================  =======  ==========
+Rank  Tile    Worst  Mean  Worst node                Cells by unit                     Clock    Macro edge
+      (um)    (mV)   (mV)                                                              buffers
+====  ======  =====  ====  ========================  ================================  =======  ==========
+1     270,0   5.31   4.36  clock buffer (BUFx8)      way 3 254, u_table 5, way 0 2     4        --
+2     220,10  5.19   3.86  clock buffer (BUFx12f)    way 2 137, way 3 26, u_table 22   4        way 2 dst
+3     290,40  5.12   5.12  macro, way 3 destination  --                                0        way 3 dst
+4     260,0   5.11   4.09  BUFx10                    way 3 243, u_regs 1, u_table 1    1        way 3 src
+5     280,0   4.97   4.34  fill cell                 way 3 130                         0        way 3 dst
+6     200,10  4.70   3.75  clock buffer (BUFx8)      way 2 161, u_table 113, way 0 15  4        way 2 src
+7     200,0   4.60   4.08  fill cell                 u_table 76, way 3 45, way 2 41    2        way 2 src
+8     210,10  4.53   3.80  clock buffer (BUFx8)      u_table 154, way 2 64, way 3 48   2        --
+9     260,10  4.50   3.22  clock buffer (BUFx10)     way 3 122                         2        way 3 src
+10    210,0   4.50   3.97  BUFx8                     way 3 194, u_table 14, way 0 10   0        --
+====  ======  =====  ====  ========================  ================================  =======  ==========
+
+Nine of the ten worst VDD tiles have a clock buffer as their worst node.
+They lie in the north band, where the header, walker and descriptor
+registers sit under several gated clocks, so that one 10 um tile can hold
+five leaf buffers of different gated clocks. Padding other cells away from
+the clock buffers did not lower their drop (section 9). The worst VSS
+tiles lie at the feet of the way 2 and way 3 channels, 23 to 28 um from
+the nearest VSS feed point, among the ways' compare logic. One of them is
+the node of a macro, which stands for the macro's whole current at its
+centre.
 
 9. Hot-spot history
 ===================
 
-This section follows each hot spot through the runs that changed the grid,
-from the run record *Power grid against bump-fed drop*, the one such run so
-far.
+The runs that changed the grid, the tree or the repair are listed below
+with the drop that each left. Each run record gives the ten worst tiles of
+each rail before and after.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 12 12 12 12
+
+   * - Run record and change
+     - VDD (mV)
+     - VSS (mV)
+     - Power (mW)
+     - Kept
+   * - *Power grid against bump-fed drop*, first grid
+     - 16.7
+     - 16.3
+     - 117.2
+     - --
+   * - *Power grid against bump-fed drop*, M5, M6, M8 and M9 at the final pitches
+     - 6.12
+     - 7.83
+     - 117.7
+     - yes
+   * - *Power-virus hot spots at the channel edges*, M5 pairs at the row ends
+     - 4.53
+     - 5.28
+     - 117.8
+     - yes
+   * - *Via stacks over the way channels*, M7 at half pitch over the way channels
+     - 4.77
+     - 5.14
+     - 117.7
+     - no
+   * - *Padding around the clock buffers*, 10 sites beside each clock buffer
+     - 4.55
+     - 5.15
+     - 117.8
+     - no
+   * - *Closure layout and its whole sign-off run*, with the hold repair at its cause
+     - 4.35
+     - 5.31
+     - 115.1
+     - yes
+
+The two trials that were taken out each moved the worst drop by under
+0.3 mV, which is what a rebuilt placement alone moves it, and the work on
+hot spots stopped there. The hold repair at its cause removed 9,507 hold
+buffers, mostly from the north band, which lowered the power by 2.6 mW and
+the VDD drop there.
 
 10. Not analysed
 ================
