@@ -31,7 +31,7 @@ interface*, cited here as the interface document, and the block
 specification in *cedrela_fg IPv6 fragment guard*, cited as the
 specification. Figures that
 the layout decides carry the run that gave them, and most come from the
-whole sign-off run on commit ``e65e613``. They are replaced when a later
+whole sign-off run on commit ``69f75db``. They are replaced when a later
 layout is signed off.
 
 2. Views
@@ -98,7 +98,7 @@ of the interface document, section 1.1 (North edge pin order). The other
 pins are on the south edge in three groups.
 
 The pin positions below are taken from the LEF view of the layout signed off
-at commit ``e65e613``.
+at commit ``69f75db``.
 
 ===================================  =====  ==================  ================================
 Pins                                 Count  x (um)              Edge
@@ -200,43 +200,49 @@ counted from the same mean arrival.
 
 The insertion delay is the mean clock arrival at the registers of each
 clock, counted from its pin. The figures below come from the whole sign-off
-run on commit ``e65e613`` (figures ``clock_arrival_*``), and they are the
+run on commit ``69f75db`` (figures ``clock_arrival_*``), and they are the
 same in the func, shift and mbist modes.
 
 ==============================================  =========  =========  =========
 Figure                                          SS         TT         FF
 ==============================================  =========  =========  =========
-``clk`` insertion delay                         329.3 ps   233.6 ps   180.2 ps
-``pclk`` insertion delay                        154.2 ps   108.8 ps   83.2 ps
-Spread of the ``clk`` port registers, func      8.6 ps     6.9 ps     6.5 ps
+``clk`` insertion delay                         359.5 ps   255.0 ps   196.3 ps
+``pclk`` insertion delay                        138.1 ps   97.9 ps    76.0 ps
+Spread of the ``clk`` port registers, func      9.1 ps     9.7 ps     10.1 ps
 ==============================================  =========  =========  =========
 
 The chip's tree must reach the ``clk`` pin of each copy this much earlier
 than the flip-flops that exchange data with it, so that the port budgets of
 section 5.1 hold. The largest spread of the port registers in any mode is
-10.7 ps, in shift mode at SS. The Liberty views carry these delays in their
+12.5 ps, in shift mode at SS. The Liberty views carry these delays in their
 arcs.
 
 5.3 Hold margin for flat timing
 -------------------------------
 
-The smallest hold slacks of the same run are given below. Every mode gives
-the same figures.
+The smallest hold slacks of the same run are given below, each the least
+over the three modes.
 
 ==========  ===========  ===========================================================
 Corner      Hold slack   Worst path
 ==========  ===========  ===========================================================
-SS          +31.7 ps     scan path inside ``u_walker``
-TT          +23.9 ps     scan path inside ``u_walker``
-FF          +14.2 ps     scan path between two ``u_hash`` stages
-FF, ports   +14.6 ps     ``hv_data[936]`` into the input register
+SS          +23.2 ps     ``scan_in[1]`` into a way 0 key register, shift mode
+TT          +18.0 ps     ``scan_in[1]`` into a way 0 key register, shift mode
+FF          +6.3 ps      ``hv_data[929]`` into its input register, every mode
 ==========  ===========  ===========================================================
 
 On ASAP7, hold inside a block has read 4 to 6 ps worse in flat chip-level
 timing than in the block alone (sign-off closing notes,
-``signoff help closing``). About 8 to 10 ps of the 14.2 ps at FF are then
-left for the chip's own flat timing, and the chip should time the copies
-flat at FF before it closes hold at its boundary.
+``signoff help closing``). The 6.3 ps at FF leave about that much and no
+more. The worst paths are the header vector inputs, whose registers sit
+behind the ingress clock gate and are clocked about 32 ps after the
+reference register of the port budget, so their hold rests on the input
+delay at its least. The chip must time the copies flat at FF, with its own
+drivers on ``hv_data``, and pad those inputs on its side where flat timing
+reads them under zero. Paths from register to register read at least
+11.2 ps at FF in the router's timing of the same layout with sign-off's
+parasitics, where the worst input path reads 10.6 ps, so they keep about
+5 ps more than the inputs.
 
 5.4 Timing view accuracy
 ------------------------
@@ -267,35 +273,37 @@ arc holds its register's late latency in full, while flat timing credits
 the clock path that this register shares with the reference register
 (clock reconvergence pessimism removal). That credit is bounded by the
 reference register's early-to-late spread (51.3 ps at SS, 28.5 ps at FF),
-and reached 23.7 ps at SS. The view's first and last insertion also differ
-from the flat first and last register by up to 16.9 ps, while the mean
-agrees within 2.2 ps. The tolerance is the largest latency term measured,
-23.7 ps, with the 1.5 ps of drivers and tables, rounded up to 30 ps. The
-view therefore reads the desc and apb output slack up to 24 ps below the
-flat timing at SS.
+and reached 23.7 ps at SS on the layout of commit ``e65e613``, the largest
+latency term measured so far. The tolerance is that 23.7 ps with the 1.5 ps
+of drivers and tables, rounded up to 30 ps. The view therefore reads the
+desc and apb output slack up to 24 ps below the flat timing at SS.
 
-The measured differences are listed below, as the view's figure less the
-flat one, in ps, on the signed-off layout.
+The measured differences on the closure layout are listed below, as the
+view's figure less the flat one, in ps (``make view-check`` in the project
+checks of that layout). The output credit reached 13.9 ps at SS there. The
+view's first and last insertion differ from the flat first and last
+register by up to 19.6 ps and its mean by 11.4 ps at SS, against 2.2 ps
+on the earlier layout. That change was not traced to its cause.
 
 ==========================  =======  =======  =======  =======  =======  =======
 Figure                      Flat SS  View SS  Diff SS  Flat FF  View FF  Diff FF
 ==========================  =======  =======  =======  =======  =======  =======
-``clk`` insertion mean        328.3    328.6     +0.3    178.7    180.9     +2.2
-``clk`` insertion first       287.8    302.3    +14.5    155.0    162.9     +7.9
-``clk`` insertion last        371.8    354.9    -16.9    208.4    198.9     -9.5
-``pclk`` insertion mean       152.5    153.9     +1.4     81.9     82.9     +1.0
-``pclk`` insertion first      140.4    147.5     +7.1     75.1     79.3     +4.2
-``pclk`` insertion last       165.9    160.3     -5.6     89.3     86.5     -2.8
-``hv`` setup                  514.8    514.3     -0.5    538.1    537.6     -0.5
-``hv`` hold                  -252.2   -250.7     +1.5   -150.0   -149.2     +0.8
-``desc`` setup               -177.7   -201.4    -23.7    148.3    141.0     -7.3
-``desc`` hold                 444.2    420.8    -23.4    222.6    215.5     -7.1
-``apb`` input setup          5766.9   5767.6     +0.7   5869.8   5870.5     +0.7
-``apb`` input hold            -90.6    -91.5     -0.9    -58.8    -59.6     -0.8
-``apb`` output setup         5608.5   5596.4    -12.1   5794.4   5788.4     -6.0
-``apb`` output hold           276.8    267.1     -9.7    135.9    131.7     -4.2
-``scan`` input setup          683.3    683.7     +0.4    825.5    826.2     +0.7
-``scan`` output setup         231.1    230.2     -0.9    575.4    574.6     -0.8
+``clk`` insertion mean        358.7    370.1    +11.4    194.9    197.6     +2.7
+``clk`` insertion first       314.8    330.8    +16.0    169.0    177.6     +8.6
+``clk`` insertion last        429.0    409.4    -19.6    228.0    217.6    -10.4
+``pclk`` insertion mean       138.4    140.0     +1.6     75.8     76.8     +1.0
+``pclk`` insertion first      126.8    133.4     +6.6     68.9     73.0     +4.1
+``pclk`` insertion last       151.1    146.7     -4.4     82.8     80.7     -2.1
+``hv`` setup                  529.2    528.0     -1.2    550.0    548.9     -1.1
+``hv`` hold                  -293.5   -293.4     +0.1   -169.0   -167.5     +1.5
+``desc`` setup               -170.7   -184.6    -13.9    152.2    141.0    -11.2
+``desc`` hold                 464.2    450.6    -13.6    239.1    227.9    -11.2
+``apb`` input setup          5759.1   5760.2     +1.1   5868.7   5869.7     +1.0
+``apb`` input hold            -78.6    -80.0     -1.4    -53.8    -54.9     -1.1
+``apb`` output setup         5645.6   5632.4    -13.2   5809.1   5802.1     -7.0
+``apb`` output hold           268.4    258.1    -10.3    132.4    128.1     -4.3
+``scan`` input setup          657.3    658.8     +1.5    814.3    816.2     +1.9
+``scan`` output setup         194.3    193.6     -0.7    548.2    547.4     -0.8
 ==========================  =======  =======  =======  =======  =======  =======
 
 The slack figures count from the clock edge, so the flat ones differ from
@@ -339,14 +347,14 @@ power itself.
 
 The drop of the block, from the feed points under the bumps to the cells,
 is given below. The 1.0 times figures come from the whole sign-off run on
-commit ``e65e613``. The 1.25 times figures are scaled from them, which holds
+commit ``69f75db``. The 1.25 times figures are scaled from them, which holds
 for a static analysis (*cedrela_fg power-virus IR report*, section 6.2).
 
 =====  =================  =================  ===============================
 Rail   Drop at 1.0 x      Drop at 1.25 x     Left for the chip at 1.25 x
 =====  =================  =================  ===============================
-VDD    0.875 %, 6.12 mV   1.09 %, 7.65 mV    1.91 %, 13.35 mV
-VSS    1.119 %, 7.83 mV   1.40 %, 9.79 mV    1.60 %, 11.21 mV
+VDD    0.62 %, 4.35 mV    0.78 %, 5.44 mV    2.22 %, 15.56 mV
+VSS    0.76 %, 5.31 mV    0.95 %, 6.64 mV    2.05 %, 14.36 mV
 =====  =================  =================  ===============================
 
 The share left for the chip is 3 % of 0.70 V (21.0 mV) less the block's
@@ -364,7 +372,7 @@ section 3).
 The drop was analysed with the chip's bumps over the block at the positions
 below, relative to the block's origin. ``scripts/bump_sources.tcl`` writes
 them from the final DEF into ``signoff/cedrela_fg.power.toml`` (commit
-``e65e613``). Each bump feeds
+``69f75db``). Each bump feeds
 every M9 strap of its net under its footprint, at three points along each
 strap.
 
@@ -406,7 +414,7 @@ and ``mbist_mode`` must be 0. Shift is the only scan mode that is signed off.
 The sixteen chains start at ``scan_in[n]`` and end at ``scan_out[n]``. The
 scan cells have only an inverted output, so a chain of odd length inverts
 the shifted data. The chain lengths below come from the flow's scan chain
-list of the layout signed off at commit ``e65e613``. Its 13,602 cells are
+list of the layout signed off at commit ``69f75db``. Its 13,602 cells are
 exactly the scan cells of the final DEF, and the scan shift check traced
 the same lengths and inversions through the netlist.
 
@@ -444,7 +452,7 @@ Step  Action
 The engine makes 2,560 macro accesses, one a cycle, and ``done`` follows
 two cycles after the last read. The specification bounds the test at 6,000
 ``clk`` cycles. In the bench run ``test=mbist`` of the whole sign-off run on
-commit ``e65e613``, a clean test showed ``done`` within 2,629 cycles of the
+commit ``69f75db``, a clean test showed ``done`` within 2,629 cycles of the
 start, and a second test with a stuck bit planted in the way 2 state macro
 showed ``fail`` and flag 8 within 2,630 cycles.
 
