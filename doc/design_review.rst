@@ -168,6 +168,16 @@ titles of their run records.
        with the margins kept (15 ps in the flow, 12 ps in the ECO).
      - *Hold buffers traced to their causes*; ``make hold-buffers``; the
        sign-off ``slack`` check at FF.
+   * - C3
+     - The DRC deck runs on 93 of the die's 465 windows of 10 um in one
+       draw, so one sign-off run leaves four fifths of the die unchecked.
+     - minor
+     - Two review draws with other seeds. Together with the recorded run
+       they checked 191 of the 465 windows, with no marker. The other 274
+       windows were not checked.
+     - The recorded sign-off run on commit ``69f75db`` and the runs
+       ``--seed 2`` and ``--seed 3`` on the same layout (run record
+       *Release 1.0*).
    * - C4
      - Sign-off counts each macro at its Liberty power plus the
        specification's estimate (about 6.1 and 4.9 mW against 3.0 and
