@@ -197,3 +197,58 @@ titles of their run records.
        row are frozen.
      - The placement picture in the specification, section 9.4; the
        sign-off ``slack`` check.
+
+2. Surviving mutants
+====================
+
+The default draw of the mutant check on the closure layout's RTL and the
+review draws with seeds 2 and 3 leave the survivors below. Each one changes nothing that the port and
+register interface lets a testbench check, so no test was added for it.
+
+=============================  ==============================================  ==========================================================
+Place                          Change                                          Reason no test shows it
+=============================  ==============================================  ==========================================================
+``fg_apb.sv`` line 144         ``start`` inverted as the load condition of     The word is then loaded in every ``clk`` cycle but the
+                               ``access_wdata``                                start cycle. ``req_wdata`` is loaded at least two cycles
+                                                                               before the start and holds until the acknowledge, so the
+                                                                               access sees the same word.
+``fg_apb.sv`` line 109         ``raise`` inverted or stuck at 1 as the load    The request word then follows ``apb_paddr`` and
+                               condition of ``req_write`` or ``req_addr``      ``apb_pwrite`` one ``pclk`` cycle late. An APB master
+                                                                               holds them stable from the setup phase to the end of the
+                                                                               transfer, so the word is the same when ``clk`` loads it.
+``fg_apb.sv`` line 109         ``req_wdata`` bit 28 stuck at 1 while it is     The bit changes at the ``pclk`` edge after the raise. The
+                               not loaded                                      ``clk`` side has loaded the word within four cycles
+                                                                               (3.8 ns) of the raise and does not read it again in that
+                                                                               transfer.
+``fg_sram_256x128.sv`` line    address bit 5 of way 0's destination macro      Every functional access of the macro sees the same
+30                             inverted on the functional side of the          inversion, so each set still has a row of its own. The
+                               memory test multiplexer                         memory test takes the other input.
+``fg_reset_sync.sv`` line 49   bridge's ``clk``-side reset never asserted      The ``clk`` side then completes every request it has
+                               by ``presetn`` in functional mode               seen. The interface allows a write in flight when
+                                                                               ``presetn`` falls either outcome, and the minimum
+                                                                               ``presetn`` length lets the acknowledge fall before the
+                                                                               APB side leaves reset.
+``fg_bit_sync.sv`` line 16     acknowledge synchronizer not cleared by the     The ``clk`` side clears ``ack`` a few cycles after
+                               APB reset                                       ``presetn`` falls, so the synchronizer holds 0 long before
+                                                                               the APB side leaves reset. Both agree for every
+                                                                               ``presetn`` pulse of the minimum length.
+``fg_reset_sync.sv`` line 41   bridge's ``clk``-side reset taken through the   Assertion comes two ``clk`` cycles later and release four
+                               synchronizer in ``test_mode``                   cycles later than from the pin. The interface gives no
+                                                                               wait states for ``test_mode`` and allows either outcome
+                                                                               for a write in flight, so the shift cannot be checked.
+``fg_table.sv`` line 132       aging pointer bit 1 inverted in every cycle     The inversion cancels over each two-cycle slot, and the
+                               outside reset                                   pointer is only used in read phases, where it holds the
+                                                                               right set. It differs only from a start without a core
+                                                                               reset, which the interface does not allow.
+``fg_table.sv`` line 370       valid bit of set 164, way 0, inverted at its    The flop's hold path takes the inverted output too, so
+                               flop output                                     the stored bit toggles in every cycle that does not write
+                                                                               it. It is only read in the compare cycle of a slot, which
+                                                                               always falls in the same phase, and there the two
+                                                                               inversions cancel.
+=============================  ==============================================  ==========================================================
+
+The table run passes with either of the last two mutants on. With the
+valid bit mutant on, the inserts, hits and evictions of set 164 in that run
+give the same ways as the reference model, and the stored bit toggles as
+described. The same run fails when only the read of that valid bit is
+inverted.
