@@ -18,3 +18,6 @@ r11,2026-12-25,2f5242a,grt,18.5,0.0,15.1,0,,8644.4,setup repair -few_cells at gl
 r11,2026-12-25,03cbdc0,grt,-45.0,-575.5,12.7,0,,8554.5,tree with -max_skew 30: 3838 hold buffers and setup missed; not kept
 r11,2026-12-25,03cbdc0,eco,41.4,0.0,12.2,0,0,8520.3,hold repair pads only ends under the margin: 3894 hold buffers; power 115.04 mW; sign-off setup +48.7 ps SS and hold +11.4 ps FF; skew 28.3 ps
 r12,2026-12-25,69f75db,signoff,67.7,0.0,6.3,16,0,8508.2,closure layout: whole sign-off SIGNOFF PASS with --record; 3893 hold buffers; drop 4.35 mV VDD and 5.31 mV VSS; 115.06 mW
+r13,2026-12-25,69f75db,signoff,,,,,0,8508.2,review draw --seed 2 (mutants and DRC only): 29 of 30 and 19 of 20 mutants; 93 DRC windows clean
+r13,2026-12-25,69f75db,signoff,,,,,0,8508.2,review draw --seed 3 (mutants and DRC only): 26 of 30 and 18 of 20 mutants; 93 DRC windows clean; 191 windows over three draws
+r13,2026-12-25,3a666c3,release,67.7,0.0,6.3,16,0,8508.2,release 1.0 from a clean clone: make ci; make signoff SIGNOFF PASS; --release SIGNOFF PASS; figures equal to r12
