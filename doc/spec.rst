@@ -346,9 +346,9 @@ W/mm\ :sup:`2` for the logic. These macro figures are estimates, because
 the macros have no power model, and so is every drop figure built on them.
 The densest straps, with via stacks to the macros' M4 supply pins, lie over
 the macro row, heaviest over the state macros and the central channel.
-The rows of each way channel end 2.16 um from the macros, and an M5 pair
-stands just inside each row end, so that no cell is fed over more than
-about 1.5 um of the thin rails. *cedrela_fg power-virus IR report* gives
+The rows of each way channel end 2.16 um from the macros. Wherever the
+global M5 pitch would leave more than 1.5 um of rail beyond the last pair,
+an M5 pair stands just inside the row end. *cedrela_fg power-virus IR report* gives
 the grid layer by layer and the drop that it leaves.
 
 10.2 Clock tree
