@@ -300,8 +300,8 @@ row and is fed from one side. It follows the change closely, a factor of
 2.8 against the measured 3.2.
 
 Halving M5 and M6 once more would save about 1 mV of local drop, against
-a measured worst drop of 6.12 mV on VDD and a limit of 16.8 mV. It would
-also double the share of each layer that the straps cover in the band,
+a measured worst drop of 6.12 mV on VDD in that run (commit ``e65e613``)
+and a limit of 16.8 mV. It would also double the share of each layer that the straps cover in the band,
 from 5.8 % to 11.6 % on M5 and from 15.6 % to 31 % on M6, where the pins'
 routes run. Global routing had shown those routes to take under a tenth of
 M5 and a fifth of M6 in the north band. The pitches were left at 5.4 and
