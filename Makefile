@@ -160,7 +160,7 @@ ECO_DIR     := $(CURDIR)/$(BUILD)/eco
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/$(TOP)/eco
 ECO_LOGS    := $(FLOW_WORK)/logs/asap7/$(TOP)/eco
 ECO_SETUP_MARGIN ?= 5
-ECO_HOLD_MARGIN  ?= 12
+ECO_HOLD_MARGIN  ?= 14
 
 $(eval $(call stamp,eco,$(STAMPS)/final.hash eco/eco.tcl $(SDC_FILES),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(HOLD_CELLS)))
 

@@ -86,12 +86,17 @@ export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
 export CLOCK_WIRE_LAYER       = M5
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 50
 
+# Clock gates of the walker and descriptor pipelines, each set behind a
+# buffer of its own, and the ingress gate one tree stage earlier
+export CLOCK_GATE_CHAINS      = walker:u_ingress.*,u_walker.* descriptor:u_desc.*
+export CLOCK_CHAIN_BUFFER     = BUFx12f_ASAP7_75t_R
+export CLOCK_GATE_EARLY       = u_ingress.u_clock_gate.u_icg
+
 # Repair waits for the constraints to be read again behind the tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC               = $(PROJECT_DIR)/constraints/flow.sdc
 
-# Margins in ps. The macros' inputs ask about 50 ps of hold at both corners,
-# and sign-off read hold 1 ps worse than the flow's own extraction.
+# Margins in ps. The macros' inputs ask about 50 ps of hold at both corners.
 export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 5
 

@@ -22,3 +22,30 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 puts "Macro clock pins held off the tree: [llength $::macro_clock_pins]"
+
+# Clock gates of one pipeline behind one buffer
+# Each pipeline stage has its own clock gate, and registers copy fields from
+# one stage to the next. Where two gates hang on different branches of the
+# tree, the early and late derates of the branches that the two stages do
+# not share are charged against every copy, and hold repair pads it. The
+# gates of each pipeline get one buffer of their own before the tree is
+# built, so that its stages share the tree down to that buffer. Each entry
+# of CLOCK_GATE_CHAINS is a name and comma-separated instance patterns.
+foreach chain $::env(CLOCK_GATE_CHAINS) {
+    lassign [split $chain :] chain_name patterns
+    set pins {}
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        foreach pattern [split $patterns ,] {
+            if {[string match $pattern [$inst getName]]} {
+                lappend pins [[$inst findITerm CLK] getName]
+                break
+            }
+        }
+    }
+    if {[llength $pins] < 2} { error "clock gate chain $chain_name has [llength $pins] gates" }
+    set driver [insert_buffer -buffer_cell $::env(CLOCK_CHAIN_BUFFER) -load_pins [get_pins $pins] \
+        -buffer_name clkchain_$chain_name -net_name clkchain_$chain_name]
+    set_dont_touch $driver
+    puts "Clock gate chain $chain_name: [llength $pins] gates behind [get_full_name $driver]"
+}

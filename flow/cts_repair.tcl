@@ -86,6 +86,33 @@ foreach entry $::macro_clock_pins {
 }
 
 # ----------------------------------------------------------------------------
+# Header vector registers clocked early
+# ----------------------------------------------------------------------------
+
+# Input budgets count from the mean clock arrival and the header vector's
+# input paths are a port buffer long, so registers clocked at the mean need a
+# hold buffer on most of the 962 inputs. Each gate in CLOCK_GATE_EARLY takes
+# its clock from the input of the tree buffer that drives it, one stage
+# earlier than the tree built it. A buffer left without a load is removed.
+foreach name $::env(CLOCK_GATE_EARLY) {
+    set gate [$block findInst $name]
+    if {$gate eq "NULL"} { error "no clock gate $name" }
+    set pin [$gate findITerm CLK]
+    set net [$pin getNet]
+    set driver [[$net getFirstOutput] getInst]
+    if {![regexp {^(BUF|CKBUF)} [[$driver getMaster] getName]]} { error "$name is not driven by a tree buffer" }
+    set upper [[$driver findITerm A] getNet]
+    $pin disconnect
+    $pin connect $upper
+    puts "Clock gate $name moved from [$net getName] to [$upper getName], ahead of [$driver getName]"
+    if {[llength [$net getITerms]] == 1} {
+        puts "Tree buffer [$driver getName] has no load left and is removed"
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Scan chains by clock leaf
 # ----------------------------------------------------------------------------
 
@@ -103,6 +130,9 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# The tree before any repair, for the clock group report
+write_db $::env(RESULTS_DIR)/4_cts_tree.odb
 
 # ----------------------------------------------------------------------------
 # Repair

@@ -314,6 +314,38 @@ hold-buffers-case:
 	@$(call expect_failure,hold-buffers-case,$(call hold_buffers,$(LAYOUT_ODB),tests/cases/hold_buffer_loose.tcl),$(CASE_DIR)/hold_buffers.log,FAIL hold-buffers: .* feeds no pin)
 
 # ----------------------------------------------------------------------------
+# Clock groups
+# ----------------------------------------------------------------------------
+
+# Arrival and slack of the core clock's registers by the clock gate above
+# them, at one corner. The routed layout is read with its final SPEF; the
+# tree before repair (4_cts_tree) with placement estimates.
+GROUPS_DIR    = $(CHECK_DIR)/clock_groups
+GROUPS_CORNER ?= FF
+GROUPS_LIBS    = $(if $(filter FF,$(GROUPS_CORNER)),$(FAST_LIBS),$(SYNTH_LIBS))
+groups_run     = ODB=$(1) WIRES=$(2) SPEF=$(3) LIBS="$(GROUPS_LIBS)" SDC=constraints/func.sdc CHECK_CASE=$(4) \
+                 $(PNR_COMMAND) scripts/clock_groups.tcl
+
+.PHONY: clock-groups clock-groups-case
+clock-groups clock-groups-case: THREADS = $(CHECK_THREADS)
+
+clock-groups:
+	$(call need,clock-groups,$(ECO_FINAL).odb,routed database)
+	@rm -rf $(GROUPS_DIR) && mkdir -p $(GROUPS_DIR)
+	@for stage in tree final; do \
+	  if [ $$stage = tree ]; then odb=$(FLOW_RESULTS)/4_cts_tree.odb; wires=placement; else odb=$(ECO_FINAL).odb; wires=spef; fi; \
+	  test -s $$odb || { echo "FAIL clock-groups: no database $$odb"; exit 1; }; \
+	  $(call groups_run,$$odb,$$wires,$(ECO_FINAL).spef,) > $(GROUPS_DIR)/$$stage.log 2>&1; status=$$?; \
+	  grep -vE "^(read|generated-by|\[INFO|\[WARNING)" $(GROUPS_DIR)/$$stage.log; test $$status -eq 0 || exit $$status; \
+	done
+
+# A register on an undriven clock net must stop the report
+clock-groups-case:
+	$(call need,clock-groups-case,$(ECO_FINAL).odb,routed database)
+	@mkdir -p $(CASE_DIR)
+	@$(call expect_failure,clock-groups-case,$(call groups_run,$(ECO_FINAL).odb,spef,$(ECO_FINAL).spef,tests/cases/clock_group_loose.tcl),$(CASE_DIR)/clock_groups.log,FAIL clock-groups: .* is clocked by no gate)
+
+# ----------------------------------------------------------------------------
 # All
 # ----------------------------------------------------------------------------
 

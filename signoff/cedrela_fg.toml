@@ -98,6 +98,37 @@ from   = ["u_apb.resp_rdata", "u_apb.resp_error"]
 modes  = ["func", "mbist"]
 reason = "response word held in clk flops while the acknowledge is high, and loaded in pclk on the synchronized acknowledge"
 
+# ---------------------------------------------------------------- goals
+# Release 1.1: hold at the fast corner and setup at the slow corner in every
+# mode, with setup kept to 5 % of the period, and skew as the specification's
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min    = 0.010
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min    = 0.010
+
+[[goal]]
+figure = "hold_slack_mbist_FF_ns"
+min    = 0.010
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min    = 0.047
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min    = 0.047
+
+[[goal]]
+figure = "setup_slack_mbist_SS_ns"
+min    = 0.047
+
+[[goal]]
+figure = "clock_skew_ns"
+max    = 0.080
+
 # ---------------------------------------------------------------- views
 [[rebuilt]]
 committed = "views/*.lib"
