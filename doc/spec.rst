@@ -358,6 +358,31 @@ The tree is built to 80 ps of skew. The macros' clock pins hang on the
 register tree, not on a separate macro tree, so that the table's read and
 write paths see the same insertion delay as the flip-flops around them.
 
+Each pipeline stage of the walker and the descriptor has its own clock
+gate, and most of its registers are copies of the stage before. A copy
+between two gates hangs on the two branches below the point where the
+gates' clock paths part, and the early and late derates of both branches
+count against it. The gates of each pipeline therefore sit behind one
+clock buffer of their own, placed before the tree is built, so that the
+stages share the tree down to that buffer. There are three such groups,
+listed below.
+
+=====================  ===========================================================
+Group                  Clock gates
+=====================  ===========================================================
+Walker                 ``u_ingress`` and the eight ``u_walker`` step gates
+Descriptor walk        the eight ``u_desc`` walk stage gates
+Descriptor wait        the four ``u_desc`` wait stage gates, the fields gate and
+                       the output gate
+=====================  ===========================================================
+
+The header vector's input paths are one port buffer long and their least
+input delay counts from the mean clock arrival, so registers clocked at
+the mean would each need a delay cell. The ingress gate therefore takes its
+clock one tree stage ahead of the walker gates, and the ingress registers
+are clocked about 28 ps before the mean at FF. The copies from the ingress
+registers into walker step 1 take the hold buffers that this moves.
+
 11. Timing budgets
 ==================
 

@@ -86,9 +86,10 @@ export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
 export CLOCK_WIRE_LAYER       = M5
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 50
 
-# Clock gates of the walker and descriptor pipelines, each set behind a
-# buffer of its own, and the ingress gate one tree stage earlier
-export CLOCK_GATE_CHAINS      = walker:u_ingress.*,u_walker.* descriptor:u_desc.*
+# Clock gates of the walker pipeline, of the descriptor's walk stages and
+# of its wait and output stages, each set behind a buffer of its own, and
+# the ingress gate one tree stage earlier
+export CLOCK_GATE_CHAINS      = walker:u_ingress.*,u_walker.* walk:u_desc.g_walk* wait:u_desc.g_wait*,u_desc.u_fields_gate*,u_desc.u_output_gate*
 export CLOCK_CHAIN_BUFFER     = BUFx12f_ASAP7_75t_R
 export CLOCK_GATE_EARLY       = u_ingress.u_clock_gate.u_icg
 
