@@ -12,6 +12,13 @@ source constraints/derates.sdc
 source constraints/ports.sdc
 source constraints/crossings.sdc
 
+# Header vector hold allowance
+# The flow's extraction and its choice of reference register read the header
+# vector's input paths 6 to 9 ps better at FF than sign-off does, so the
+# flow repairs their hold against a least input delay 10 ps below that of
+# the mode constraints.
+set_input_delay {*}$core_outside -min -10 $header_ports
+
 # Mode inputs
 # scan_en, test_mode and mbist_mode only change while the clocks are stopped or
 # at the shift rate. They keep a bound of one shift cycle and no hold check.

@@ -379,9 +379,11 @@ Descriptor wait        the four ``u_desc`` wait stage gates, the fields gate and
 The header vector's input paths are one port buffer long and their least
 input delay counts from the mean clock arrival, so registers clocked at
 the mean would each need a delay cell. The ingress gate therefore takes its
-clock one tree stage ahead of the walker gates, and the ingress registers
-are clocked about 28 ps before the mean at FF. The copies from the ingress
-registers into walker step 1 take the hold buffers that this moves.
+clock one tree stage ahead of the walker gates, through one small buffer,
+and the ingress registers are clocked about 11 ps before the mean at FF
+and 13 ps at SS. The stage alone would put them 48 ps early at SS, past the
+port skew limit of 5 % of the period. The copies from the ingress registers
+into walker step 1 take the hold buffers that this moves.
 
 11. Timing budgets
 ==================

@@ -98,17 +98,26 @@ foreach name $::env(CLOCK_GATE_EARLY) {
     set gate [$block findInst $name]
     if {$gate eq "NULL"} { error "no clock gate $name" }
     set pin [$gate findITerm CLK]
-    set net [$pin getNet]
-    set driver [[$net getFirstOutput] getInst]
-    if {![regexp {^(BUF|CKBUF)} [[$driver getMaster] getName]]} { error "$name is not driven by a tree buffer" }
-    set upper [[$driver findITerm A] getNet]
-    $pin disconnect
-    $pin connect $upper
-    puts "Clock gate $name moved from [$net getName] to [$upper getName], ahead of [$driver getName]"
-    if {[llength [$net getITerms]] == 1} {
-        puts "Tree buffer [$driver getName] has no load left and is removed"
-        odb::dbInst_destroy $driver
-        odb::dbNet_destroy $net
+    for {set stage 0} {$stage < $::env(CLOCK_EARLY_STAGES)} {incr stage} {
+        set net [$pin getNet]
+        set driver [[$net getFirstOutput] getInst]
+        if {![regexp {^(BUF|CKBUF)} [[$driver getMaster] getName]]} { error "$name is not driven by a tree buffer" }
+        set upper [[$driver findITerm A] getNet]
+        $pin disconnect
+        $pin connect $upper
+        puts "Clock gate $name moved from [$net getName] to [$upper getName], ahead of [$driver getName]"
+        if {[llength [$net getITerms]] == 1} {
+            puts "Tree buffer [$driver getName] has no load left and is removed"
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+        }
+    }
+    if {$::env(CLOCK_EARLY_BUFFER) ne ""} {
+        lassign [$gate getLocation] x y
+        set buffer [insert_buffer -buffer_cell $::env(CLOCK_EARLY_BUFFER) -load_pins [get_pins [$pin getName]] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clkearly -net_name clkearly]
+        set_dont_touch $buffer
+        puts "Clock gate $name behind [get_full_name $buffer]"
     }
 }
 
