@@ -11,8 +11,9 @@ cedrela_fg design review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. A second set of cases came later from a reading
-of the plan and the requirements, and a third (C1 to C5) from the closure
-work on the signed-off layout. Each finding below gives the failing case,
+of the plan and the requirements, a third (C1 to C5) from the closure
+work on the signed-off layout, and a fourth (C6 to C10) from the work on
+release 1.1. Each finding below gives the failing case,
 its severity, the fix and the test or run that covers it. Bench runs are
 named by their plusargs (``test=rules`` and so on), and layout runs by the
 titles of their run records.
@@ -197,6 +198,61 @@ titles of their run records.
        row are frozen.
      - The placement picture in the specification, section 9.4; the
        sign-off ``slack`` check.
+   * - C6
+     - The ingress registers sat behind one clock gate and three tree
+       levels and were clocked at the mean arrival, so each of the 962
+       header vector inputs, one port buffer long, needed a delay cell
+       (1,442 hold buffers), and hold at FF was +6.3 ps, leaving no margin
+       for flat chip timing.
+     - minor
+     - The ingress gate takes its clock one tree stage ahead of the walker
+       gates through a small buffer, so the ingress registers are clocked
+       about 11 ps before the mean at FF (a full stage would break the port
+       skew limit at SS), and the flow repairs the inputs against a least
+       delay 10 ps lower (C8). Hold at FF reads +11.5 ps, and the inputs
+       are not among the ten worst paths.
+     - *Clock gates and hold at the ports*; ``make clock-groups``,
+       ``make hold-buffers``; the sign-off ``slack`` check at FF.
+   * - C7
+     - Pipeline stages under different clock gates whose gates hung on
+       different branches of the tree paid the early and late derates of
+       both branches on every copy. Step 2 to step 3 of the walker took
+       382 hold buffers, and the stage-to-stage copies 1,413 in all.
+     - minor
+     - The walker's gates, the descriptor's walk stage gates, and its wait
+       and output stage gates each sit behind a clock buffer of their
+       own, placed before the tree is built. Those copies take 1,088.
+     - *Clock gates and hold at the ports*; ``make hold-buffers``; the
+       sign-off ``clocks`` check for skew.
+   * - C8
+     - The ECO read the worst input path 6.2 ps better than sign-off, and
+       register paths up to 3.1 ps better, so its 12 ps margin gave
+       +6.3 ps at sign-off.
+     - minor
+     - The ECO's margin is the goal of +10 ps plus the largest measured
+       register-path difference, 14 ps, and the flow repairs the header
+       inputs against a least delay 10 ps lower than the mode constraints,
+       from their measured difference of 6.2 to 9.0 ps. Via resistance and
+       corner RC were ruled out as causes; the difference lies in the two
+       extractors and in the reference register that each timer picks.
+     - *Clock gates and hold at the ports*, section 5; the sign-off
+       ``slack`` check and the hold goals.
+   * - C9
+     - The run table gave 16 edges of global route overflow for the
+       closure layout, where detailed routing should start from none.
+     - minor
+     - None. Each edge is one route over the derated capacity at a macro
+       pin face or over a macro, with free physical tracks, and detailed
+       routing resolved every one. Release 1.1 ends with 3.
+     - *Global route overflow at the macro*; the sign-off ``routing``
+       check.
+   * - C10
+     - The DRC deck checks 93 of the die's 465 windows in one draw, and
+       release 1.0 checked 191 of them over three draws.
+     - minor
+     - Review draws with further seeds on the release 1.1 layout, until
+       90 % of the windows are checked or further draws stop adding any.
+     - *Release 1.1*, section 3.
 
 2. Surviving mutants
 ====================

@@ -21,3 +21,22 @@ r12,2026-12-25,69f75db,signoff,67.7,0.0,6.3,16,0,8508.2,closure layout: whole si
 r13,2026-12-25,69f75db,signoff,,,,,0,8508.2,review draw --seed 2 (mutants and DRC only): 29 of 30 and 19 of 20 mutants; 93 DRC windows clean
 r13,2026-12-25,69f75db,signoff,,,,,0,8508.2,review draw --seed 3 (mutants and DRC only): 26 of 30 and 18 of 20 mutants; 93 DRC windows clean; 191 windows over three draws
 r13,2026-12-25,3a666c3,release,67.7,0.0,6.3,16,0,8508.2,release 1.0 from a clean clone: make ci; make signoff SIGNOFF PASS; --release SIGNOFF PASS; figures equal to r12
+r14,2026-12-25,86f212b,eco,40.3,0.0,12.2,,,8552.1,variant: ingress registers asked 25 ps early with -latency_as_skew; 3835 hold buffers; sign-off setup +53.1 ps SS and hold +11.5 ps FF
+r14,2026-12-25,86f212b,eco,13.1,0.0,12.3,,,,variant: asked latency falling from 30 ps at the ingress to 3 ps at step 8; 5147 hold buffers; not kept
+r14,2026-12-25,86f212b,eco,-5.9,0.0,15.0,,,,variant: ingress registers asked 40 ps early; tree latency up to 413 ps at SS and the reset port bound missed at global route; not kept
+r14,2026-12-25,86f212b,eco,53.0,0.0,12.6,,,,variant: each pipeline's gates moved together before the tree; the tree builder put them back; 3772 hold buffers; not kept
+r14,2026-12-25,86f212b,eco,45.4,0.0,12.0,,,,variant: gates moved onto one net after the tree and repair_clock_tree -max_skew 50; skew 66 ps at SS; 3561 hold buffers; not kept
+r14,2026-12-25,86f212b,eco,35.0,0.0,12.4,,,,variant: gates moved onto one net after the tree and repair_clock_tree -no_timing; skew 63 ps at SS; 4109 hold buffers; not kept
+r14,2026-12-25,86f212b,eco,59.0,0.0,12.3,,,,variant: a clock buffer for the walker gates and one for the descriptor gates; 3346 hold buffers; sign-off hold +9.3 ps FF on hv_data[1004]; not kept
+r14,2026-12-25,86f212b,eco,-3.4,0.0,12.2,,,,variant: the same with the buffers' nets held; setup -53.9 ps at global route; not kept
+r14,2026-12-25,86f212b,eco,47.2,0.0,12.1,,,,variant: the same with a 6 ps hold allowance on the header inputs; 3894 hold buffers; sign-off hold +9.4 ps FF; not kept
+r14,2026-12-25,86f212b,eco,59.1,0.0,12.2,,,,variant: the same with the ingress gate one stage earlier; 3432 hold buffers; sign-off setup +62.4 ps SS and hold +10.6 ps FF
+r14,2026-12-25,a8aaef1,eco,59.1,0.0,14.1,,,,ECO hold margin 14 ps; 3473 hold buffers; sign-off hold +11.0 ps FF; slack electrical and routing checks passed
+r14,2026-12-25,a8aaef1,eco,60.2,0.0,14.1,,,,variant: walker gate buffer only; descriptor links took 1234 hold buffers; 3883 in all; not kept
+r14,2026-12-25,4760702,signoff,53.6,0.0,11.8,3,0,8442.6,descriptor walk and wait stages behind buffers of their own; 3015 hold buffers; whole sign-off FAIL clocks: ingress registers 48.2 ps before the mean at SS against the 47.05 ps port skew limit
+r14,2026-12-25,4760702,eco,59.5,0.0,14.1,,,,variant: a BUFx2 ahead of the early ingress gate; 3118 hold buffers; sign-off hold +5.1 ps FF on hv_data[389]; not kept
+r14,2026-12-25,4760702,eco,50.5,0.0,14.1,,,,variant: a BUFx4f ahead of the early ingress gate; 3171 hold buffers; ingress 19.8 ps early at SS; not kept
+r14,2026-12-25,4760702,eco,63.3,0.0,10.2,,,,variant: a BUFx6f ahead of the early ingress gate; 3261 hold buffers; not kept
+r14,2026-12-25,4760702,eco,43.6,0.0,14.3,,,,variant: ingress gate two stages earlier with a BUFx2; 3009 hold buffers; ingress 52.4 ps early at SS for its earliest register; not kept
+r14,2026-12-25,0fe0553,eco,44.7,0.0,14.1,3,0,8501.3,ingress gate one stage earlier through a BUFx2 and a 10 ps hold allowance on the header inputs; 3583 hold buffers; sign-off setup +62.6 ps SS and hold +11.5 ps FF
+r15,2026-12-25,0fe0553,grt,-20.5,-204.0,10.3,3,,8498.3,global route overflow: 3 edges one track over the derated capacity at the way 0 and way 1 macro pin faces; detailed route clean
