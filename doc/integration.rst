@@ -30,9 +30,12 @@ The ports and registers are given in *cedrela_fg port and register
 interface*, cited here as the interface document, and the block
 specification in *cedrela_fg IPv6 fragment guard*, cited as the
 specification. Figures that
-the layout decides carry the run that gave them, and most come from the
-whole sign-off run on commit ``69f75db``. They are replaced when a later
-layout is signed off.
+the layout decides carry the run that gave them. Sections 5.2 to 5.4 come
+from the layout of release 1.1 (whole sign-off run on commit ``0fe0553``).
+The others come from the release 1.0 run on commit ``69f75db``, and
+release 1.1 keeps what they describe (outline, pins, macros, grid, bumps,
+scan chain membership), since it changed only the clock tree below the
+gates and the hold repair. The drop of section 7.1 is that of release 1.1.
 
 2. Views
 ========
@@ -200,22 +203,24 @@ counted from the same mean arrival.
 
 The insertion delay is the mean clock arrival at the registers of each
 clock, counted from its pin. The figures below come from the whole sign-off
-run on commit ``69f75db`` (figures ``clock_arrival_*``), and they are the
-same in the func, shift and mbist modes.
+run on commit ``0fe0553`` (figures ``clock_arrival_*`` and the
+``port_skew`` items of the ``clocks`` check), and they are the same in the
+func, shift and mbist modes.
 
 ==============================================  =========  =========  =========
 Figure                                          SS         TT         FF
 ==============================================  =========  =========  =========
-``clk`` insertion delay                         359.5 ps   255.0 ps   196.3 ps
-``pclk`` insertion delay                        138.1 ps   97.9 ps    76.0 ps
-Spread of the ``clk`` port registers, func      9.1 ps     9.7 ps     10.1 ps
+``clk`` insertion delay                         360.2 ps   257.6 ps   199.6 ps
+``pclk`` insertion delay                        140.8 ps   99.5 ps    77.1 ps
+Farthest ``clk`` port register from the mean    17.5 ps    15.9 ps    15.0 ps
 ==============================================  =========  =========  =========
 
 The chip's tree must reach the ``clk`` pin of each copy this much earlier
 than the flip-flops that exchange data with it, so that the port budgets of
-section 5.1 hold. The largest spread of the port registers in any mode is
-12.5 ps, in shift mode at SS. The Liberty views carry these delays in their
-arcs.
+section 5.1 hold. The farthest port registers are the header vector input
+registers, which are clocked early on purpose (*cedrela_fg IPv6 fragment
+guard*, section 10.2), 13 ps before the mean at SS and 11 ps at FF on
+average. The Liberty views carry these delays in their arcs.
 
 5.3 Hold margin for flat timing
 -------------------------------
@@ -226,23 +231,24 @@ over the three modes.
 ==========  ===========  ===========================================================
 Corner      Hold slack   Worst path
 ==========  ===========  ===========================================================
-SS          +23.2 ps     ``scan_in[1]`` into a way 0 key register, shift mode
-TT          +18.0 ps     ``scan_in[1]`` into a way 0 key register, shift mode
-FF          +6.3 ps      ``hv_data[929]`` into its input register, every mode
+SS          +24.9 ps     a table key register into the descriptor's first wait
+                         stage (``u_table.request_key[56]`` to
+                         ``u_desc.g_wait[1].entry_q[71]``), every mode
+TT          +17.9 ps     the same path
+FF          +11.5 ps     the same path
+FF, inputs  +16.2 ps     ``hv_data[389]`` into its input register, every mode
 ==========  ===========  ===========================================================
 
 On ASAP7, hold inside a block has read 4 to 6 ps worse in flat chip-level
 timing than in the block alone (sign-off closing notes,
-``signoff help closing``). The 6.3 ps at FF leave about that much and no
-more. The worst paths are the header vector inputs, whose registers sit
-behind the ingress clock gate and are clocked about 32 ps after the
-reference register of the port budget, so their hold rests on the input
-delay at its least. The chip must time the copies flat at FF, with its own
-drivers on ``hv_data``, and pad those inputs on its side where flat timing
-reads them under zero. Paths from register to register read at least
-11.2 ps at FF in the router's timing of the same layout with sign-off's
-parasitics, where the worst input path reads 10.6 ps, so they keep about
-5 ps more than the inputs.
+``signoff help closing``). The block's paths keep at least 11.5 ps at FF,
+and its header vector inputs, which flat timing reaches through the chip's
+own drivers, 16.2 ps. The input figure was read with OpenSTA on sign-off's
+parasitics and the func mode constraints of the same run. The ingress
+registers are clocked about 11 ps before the mean, and the flow repairs the
+inputs against a least input delay 10 ps below the 0 of section 5.1, so
+that they need no padding on the chip's side. The chip must still time the
+copies flat at FF with its own drivers on ``hv_data``.
 
 5.4 Timing view accuracy
 ------------------------
@@ -278,32 +284,31 @@ latency term measured so far. The tolerance is that 23.7 ps with the 1.5 ps
 of drivers and tables, rounded up to 30 ps. The view therefore reads the
 desc and apb output slack up to 24 ps below the flat timing at SS.
 
-The measured differences on the closure layout are listed below, as the
-view's figure less the flat one, in ps (``make view-check`` in the project
-checks of that layout). The output credit reached 13.9 ps at SS there. The
-view's first and last insertion differ from the flat first and last
-register by up to 19.6 ps and its mean by 11.4 ps at SS, against 2.2 ps
-on the earlier layout. That change was not traced to its cause.
+The measured differences on the release 1.1 layout are listed below, as
+the view's figure less the flat one, in ps (``make view-check`` in the
+project checks of commit ``0fe0553``). The output credit reached 15.3 ps at
+SS there. The view's first and last insertion differ from the flat first
+and last register by up to 18.9 ps at SS, and its mean by 2.1 ps.
 
 ==========================  =======  =======  =======  =======  =======  =======
 Figure                      Flat SS  View SS  Diff SS  Flat FF  View FF  Diff FF
 ==========================  =======  =======  =======  =======  =======  =======
-``clk`` insertion mean        358.7    370.1    +11.4    194.9    197.6     +2.7
-``clk`` insertion first       314.8    330.8    +16.0    169.0    177.6     +8.6
-``clk`` insertion last        429.0    409.4    -19.6    228.0    217.6    -10.4
-``pclk`` insertion mean       138.4    140.0     +1.6     75.8     76.8     +1.0
-``pclk`` insertion first      126.8    133.4     +6.6     68.9     73.0     +4.1
-``pclk`` insertion last       151.1    146.7     -4.4     82.8     80.7     -2.1
-``hv`` setup                  529.2    528.0     -1.2    550.0    548.9     -1.1
-``hv`` hold                  -293.5   -293.4     +0.1   -169.0   -167.5     +1.5
-``desc`` setup               -170.7   -184.6    -13.9    152.2    141.0    -11.2
-``desc`` hold                 464.2    450.6    -13.6    239.1    227.9    -11.2
-``apb`` input setup          5759.1   5760.2     +1.1   5868.7   5869.7     +1.0
-``apb`` input hold            -78.6    -80.0     -1.4    -53.8    -54.9     -1.1
-``apb`` output setup         5645.6   5632.4    -13.2   5809.1   5802.1     -7.0
-``apb`` output hold           268.4    258.1    -10.3    132.4    128.1     -4.3
-``scan`` input setup          657.3    658.8     +1.5    814.3    816.2     +1.9
-``scan`` output setup         194.3    193.6     -0.7    548.2    547.4     -0.8
+``clk`` insertion mean        359.0    361.1     +2.1    198.2    203.3     +5.1
+``clk`` insertion first       312.0    327.8    +15.8    168.9    177.6     +8.7
+``clk`` insertion last        413.2    394.3    -18.9    240.2    229.1    -11.1
+``pclk`` insertion mean       143.1    144.8     +1.7     77.9     79.0     +1.1
+``pclk`` insertion first      131.3    138.1     +6.8     70.8     75.1     +4.3
+``pclk`` insertion last       156.0    151.6     -4.4     85.0     82.9     -2.1
+``hv`` setup                  531.7    531.2     -0.5    547.4    546.9     -0.5
+``hv`` hold                  -296.3   -295.2     +1.1   -167.2   -166.3     +0.9
+``desc`` setup               -216.5   -231.8    -15.3    128.9    120.9     -8.0
+``desc`` hold                 462.1    447.3    -14.8    238.8    230.8     -8.0
+``apb`` input setup          5764.4   5765.5     +1.1   5871.1   5872.2     +1.1
+``apb`` input hold            -82.5    -83.9     -1.4    -55.4    -56.7     -1.3
+``apb`` output setup         5639.7   5625.1    -14.6   5805.4   5798.4     -7.0
+``apb`` output hold           274.7    263.4    -11.3    134.9    130.4     -4.5
+``scan`` input setup          669.1    673.7     +4.6    822.6    827.1     +4.5
+``scan`` output setup         213.2    212.0     -1.2    548.4    547.5     -0.9
 ==========================  =======  =======  =======  =======  =======  =======
 
 The slack figures count from the clock edge, so the flat ones differ from
@@ -347,15 +352,21 @@ power itself.
 
 The drop of the block, from the feed points under the bumps to the cells,
 is given below. The 1.0 times figures come from the whole sign-off run on
-commit ``69f75db``. The 1.25 times figures are scaled from them, which holds
-for a static analysis (*cedrela_fg power-virus IR report*, section 6.2).
+commit ``0fe0553`` (release 1.1). The 1.25 times figures are scaled from
+them, which holds for a static analysis (*cedrela_fg power-virus IR
+report*, section 6.2).
 
 =====  =================  =================  ===============================
 Rail   Drop at 1.0 x      Drop at 1.25 x     Left for the chip at 1.25 x
 =====  =================  =================  ===============================
-VDD    0.62 %, 4.35 mV    0.78 %, 5.44 mV    2.22 %, 15.56 mV
-VSS    0.76 %, 5.31 mV    0.95 %, 6.64 mV    2.05 %, 14.36 mV
+VDD    0.66 %, 4.65 mV    0.83 %, 5.81 mV    2.17 %, 15.19 mV
+VSS    0.82 %, 5.76 mV    1.03 %, 7.20 mV    1.97 %, 13.80 mV
 =====  =================  =================  ===============================
+
+Release 1.0 dropped 4.35 mV on VDD and 5.31 mV on VSS at 1.0 times. The
+worst VSS point of release 1.1 is a buffer in the way 3 channel near the
+south edge (276.5, 9.2 um), and the worst VDD point a clock buffer just
+above the way 2 macros (205.9, 86.7 um).
 
 The share left for the chip is 3 % of 0.70 V (21.0 mV) less the block's
 drop at 1.25 times, rail by rail. The block's own limit of 2.4 % at 1.0

@@ -373,6 +373,31 @@ VDD    5.44        0.78        3 %, 21.0 mV
 VSS    6.64        0.95        3 %, 21.0 mV
 =====  ==========  ==========  ==============
 
+6.3 Release 1.1
+---------------
+
+Release 1.1 (whole sign-off run on commit ``0fe0553``) keeps the grid, the
+bumps and the placement of release 1.0 and changes the clock tree around
+the clock gates and the hold buffers. Its drops are given below. Power under
+the virus was 115.03 mW, against 115.06 mW.
+
+=====  =========  =======  =========  ==============  ==============  ==========================
+Rail   Worst      Worst    Average    At 1.25 x       At 1.25 x       Worst instance, location
+       (mV)       (%)      (mV)       (mV)            (%)             (um)
+=====  =========  =======  =========  ==============  ==============  ==========================
+VDD    4.65       0.66     1.83       5.81            0.83            ``clkbuf_2_2__f__014917_``,
+                                                                      (205.902, 86.670), just
+                                                                      above the way 2 macros
+VSS    5.76       0.82     1.91       7.20            1.03            ``rebuffer4922``,
+                                                                      (276.480, 9.180), foot of
+                                                                      the way 3 channel
+=====  =========  =======  =========  ==============  ==============  ==========================
+
+The worst VSS point lies where it lay in release 1.0, and the worst VDD
+point moved from the top of the north band to a clock buffer of a gated
+subtree above the macro row. The maps and regions of sections 7 and 8 are
+those of release 1.0.
+
 7. Drop maps
 ============
 
