@@ -250,8 +250,11 @@ titles of their run records.
      - The DRC deck checks 93 of the die's 465 windows in one draw, and
        release 1.0 checked 191 of them over three draws.
      - minor
-     - Review draws with further seeds on the release 1.1 layout, until
-       90 % of the windows are checked or further draws stop adding any.
+     - Twelve review draws with further seeds on the release 1.1 layout.
+       With the recorded run they checked 309 of the 465 windows, with no
+       marker; the other 156 were not checked. The windows of 36 seeds
+       reach 348, and 91 of the 117 windows that never come up lie mostly
+       over the macros, so 90 % is out of reach of the draws.
      - *Release 1.1*, section 3.
 
 2. Surviving mutants

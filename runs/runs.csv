@@ -40,3 +40,17 @@ r14,2026-12-25,4760702,eco,63.3,0.0,10.2,,,,variant: a BUFx6f ahead of the early
 r14,2026-12-25,4760702,eco,43.6,0.0,14.3,,,,variant: ingress gate two stages earlier with a BUFx2; 3009 hold buffers; ingress 52.4 ps early at SS for its earliest register; not kept
 r14,2026-12-25,0fe0553,eco,44.7,0.0,14.1,3,0,8501.3,ingress gate one stage earlier through a BUFx2 and a 10 ps hold allowance on the header inputs; 3583 hold buffers; sign-off setup +62.6 ps SS and hold +11.5 ps FF
 r15,2026-12-25,0fe0553,grt,-20.5,-204.0,10.3,3,,8498.3,global route overflow: 3 edges one track over the derated capacity at the way 0 and way 1 macro pin faces; detailed route clean
+r16,2026-12-25,0fe0553,signoff,62.6,0.0,11.5,3,0,8501.3,release 1.1 layout: whole sign-off SIGNOFF PASS with --record; 3583 hold buffers; 115.03 mW; drop 4.65 mV VDD and 5.76 mV VSS; skew 40.5 ps
+r16,2026-12-25,ff973c1,release,62.6,0.0,11.5,3,0,8501.3,release 1.1 from a clean clone: make ci; make signoff SIGNOFF PASS with record 21 of 21; --release SIGNOFF PASS; figures equal to the recorded run
+r16,2026-12-25,0fe0553,signoff,,,,,0,8501.3,review draw --seed 18 (DRC only): 93 windows clean; 157 windows with the draws before
+r16,2026-12-25,0fe0553,signoff,,,,,0,8501.3,review draw --seed 19 (DRC only): 93 windows clean; 198 windows with the draws before
+r16,2026-12-25,0fe0553,signoff,,,,,0,8501.3,review draw --seed 21 (DRC only): 93 windows clean; 229 windows with the draws before
+r16,2026-12-25,0fe0553,signoff,,,,,0,8501.3,review draw --seed 33 (DRC only): 93 windows clean; 250 windows with the draws before
+r16,2026-12-25,0fe0553,signoff,,,,,0,8501.3,review draw --seed 25 (DRC only): 93 windows clean; 266 windows with the draws before
+r16,2026-12-25,0fe0553,signoff,,,,,0,8501.3,review draw --seed 27 (DRC only): 93 windows clean; 277 windows with the draws before
+r16,2026-12-25,0fe0553,signoff,,,,,0,8501.3,review draw --seed 12 (DRC only): 93 windows clean; 286 windows with the draws before
+r16,2026-12-25,0fe0553,signoff,,,,,0,8501.3,review draw --seed 13 (DRC only): 93 windows clean; 294 windows with the draws before
+r16,2026-12-25,0fe0553,signoff,,,,,0,8501.3,review draw --seed 11 (DRC only): 93 windows clean; 295 windows with the draws before
+r16,2026-12-25,0fe0553,signoff,,,,,0,8501.3,review draw --seed 22 (DRC only): 93 windows clean; 300 windows with the draws before
+r16,2026-12-25,0fe0553,signoff,,,,,0,8501.3,review draw --seed 23 (DRC only): 93 windows clean; 305 windows with the draws before
+r16,2026-12-25,0fe0553,signoff,,,,,0,8501.3,review draw --seed 28 (DRC only): 93 windows clean; 309 windows with the draws before
