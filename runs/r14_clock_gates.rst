@@ -175,8 +175,12 @@ Total                                                                           
 Area (um2)                                                                                               268.7       251.2
 =======================  =================  =================  ===================  ===================  ==========  ==========
 
-The ingress registers' hold before repair is read under the mode
-constraints, without the flow's allowance. The walker steps' links now
+The 3,583 hold buffers of the new layout draw 0.39 mW under the virus
+(sign-off's ``power/instances.tsv``, summed over the ``hold*`` instances).
+Power was not split by group, and release 1.0's buffers were not summed
+before its run folder was replaced, so only the block's totals compare
+(115.06 and 115.03 mW). The ingress registers' hold before repair is read
+under the mode constraints, without the flow's allowance. The walker steps' links now
 share their tree down to the walker buffer and take half the buffers they
 took. The descriptor's links did not gain, since its gates are spread over
 160 um and the tree below their buffers still parts them early. The
