@@ -175,15 +175,15 @@ still cross leaves.
 5. Tried and not kept
 =====================
 
-``-few_cells`` for setup repair on the global routes changed 21 cells in
-place of 6,502 but left the hold repair as it was (982 ends, 3,170
-buffers). A tree built with ``-max_skew 30`` missed setup at the slow
-corner by 45.0 ps on the global routes and saved 53 hold buffers. With
-``-useful_skew 0`` the tree came out as before, since it had spent no skew
-on data paths. ``repair_clock_tree -no_timing`` on the tree database, timed
-in a session of its own, took the estimated skew from 50.9 to 46.0 ps and
-the padding needed before repair only from 47,864 to 47,701 ps, for 5.9 ps
-of setup.
+Setup repair on the global routes limited to the fewest cells changed 21
+cells in place of 6,502 but left the hold repair as it was (982 ends,
+3,170 buffers). A tree built with ``-max_skew 30`` missed setup at the slow
+corner by 45.0 ps on the global routes and saved 53 hold buffers. With no
+skew allowed for data paths the tree came out as before, since it had
+spent none on them. The tree builder's repair of the standing tree, judged
+by skew alone and timed in a session of its own, took the estimated skew
+from 50.9 to 46.0 ps and the padding needed before repair only from 47,864
+to 47,701 ps, for 5.9 ps of setup.
 
 6. Not checked
 ==============

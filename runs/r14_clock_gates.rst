@@ -62,9 +62,9 @@ result, and the hold and setup figures in the last column are sign-off's
 Try                                                 Buffers   Result
 ==================================================  ========  ===============================================
 Release 1.0 layout, flow as it stood                3,893     hold +6.3 ps FF, setup +67.7 ps SS
-Ingress registers asked 25 ps early                 3,835     hold +11.5 ps, setup +53.1 ps; 254 fewer
-(``set_clock_latency`` and ``-latency_as_skew``)              buffers at the inputs, 171 more at other
-                                                              register inputs
+Ingress registers asked 25 ps early (a negative     3,835     hold +11.5 ps, setup +53.1 ps; 254 fewer
+clock latency that the tree builder turns into                buffers at the inputs, 171 more at other
+skew on purpose)                                              register inputs
 The same at 35 and 40 ps                            --        the tree's latest register came 46 to 66 ps
                                                               later at SS, and the reset port's bound missed
                                                               by 69 to 85 ps at the tree step
@@ -72,11 +72,11 @@ Asked latency falling from 30 ps at the ingress     5,147     the tree builder d
 to 3 ps at step 8                                             instead; setup +13 ps in the ECO
 Each pipeline's gates moved together before the     3,772     the tree builder put the gates back where the
 tree                                                          placer had them
-``-clone_clock_gates``                              --        no gate was copied, and the tree came out as
+Copies of clock gates allowed in the tree           --        no gate was copied, and the tree came out as
                                                               without it
-Gates moved onto one net after the tree             --        skew 113 to 143 ps at SS; with
-                                                              ``repair_clock_tree`` 63 to 66 ps and 3,561 or
-                                                              4,109 buffers
+Gates moved onto one net after the tree             --        skew 113 to 143 ps at SS; after the tree
+                                                              builder's repair of the standing tree 63 to
+                                                              66 ps, with 3,561 or 4,109 buffers
 A buffer of its own for the walker gates            3,346     hold +9.3 ps on ``hv_data[1004]``, below the
 (ingress included) and one for the descriptor's               goal
 The same, with the buffer's net held                --        buffers of all kinds 10,993 at global route,

@@ -10,12 +10,10 @@ The run table gave 16 edges of overflow for the closure layout of release
 1.0. The figure is the router's count after the repair on global routes
 (``flow/grt_repair.tcl``), which reroutes the repaired nets incrementally.
 The congestion report of that step (``congestion_post_repair_timing.rpt``)
-places every edge, and the router's own summary line reads as follows.
-
-.. code-block:: text
-
-   [INFO GRT-0752] Incremental routing of 0 nets left an overflow of 213. Rerouting them with the nets around the congestion, in up to 3 passes.
-   [INFO GRT-9010] 16 gcell edges exceed the adjusted capacity by 16 tracks; all have free tracks.
+places every edge, and the router's summary of the step states that the 16
+edges exceed the adjusted capacity by one track each and that every one of
+them still has free tracks. The lines themselves are kept with the tool
+log excerpts in ``tools/``.
 
 1. Where it sits
 ================
@@ -41,8 +39,8 @@ They lay in two kinds of place.
 
 The capacity that global routing works with is the track count derated by
 the layer adjustments, so that detailed routing keeps room for vias and
-spacing. ``GRT-9010`` states that each of the overflowed edges still had
-free physical tracks. Detailed routing of the same layout ended with no
+spacing. The router's summary states that each of the overflowed edges
+still had free physical tracks. Detailed routing of the same layout ended with no
 violation, the ECO route ended with no violation, and sign-off's
 ``routing`` check found no marker, open or short (run record *Closure
 layout and its whole sign-off run*). The overflow therefore costs no wire
@@ -54,11 +52,8 @@ that the router could not lay, and no edge was short of real tracks.
 The layout of release 1.1 (run record *Clock gates and hold at the ports*)
 ends global routing with 3 such edges, against 16 for release 1.0. The full
 route of the step left 12, and the repair's incremental route brought them
-to 3, each one route over its adjusted capacity.
-
-.. code-block:: text
-
-   [INFO GRT-9010] 3 gcell edges exceed the adjusted capacity by 3 tracks; all have free tracks.
+to 3, each one route over its adjusted capacity and each with free tracks
+by the router's summary. They are listed below.
 
 =================  ===============  ============================================
 Edge (x, y in um)  Capacity, usage  Place

@@ -14,19 +14,19 @@ r09,2026-12-25,b25657f,eco,68.4,0.0,14.3,2,0,9400.5,second M7 set over the way c
 r10,2026-12-25,b25657f,eco,35.8,0.0,14.5,4,0,9364.7,10-site padding around clock buffers (taken out); drop 4.55 mV VDD and 5.15 mV VSS
 r11,2026-12-25,17f644a,eco,25.0,0.0,14.6,0,0,9362.2,13400 hold buffers: 6938 on scan links and 3174 at header-vector inputs; sign-off power 117.69 mW
 r11,2026-12-25,2f5242a,eco,18.0,0.0,12.2,0,0,8646.2,scan chains by clock leaf and HB cells for hold repair: 6201 hold buffers; 3253 of them at global route
-r11,2026-12-25,2f5242a,grt,18.5,0.0,15.1,0,,8644.4,setup repair -few_cells at global route: 21 cells changed but 3170 hold buffers as before; not kept
+r11,2026-12-25,2f5242a,grt,18.5,0.0,15.1,0,,8644.4,setup repair limited to the fewest cells at global route: 21 cells changed but 3170 hold buffers as before; not kept
 r11,2026-12-25,03cbdc0,grt,-45.0,-575.5,12.7,0,,8554.5,tree with -max_skew 30: 3838 hold buffers and setup missed; not kept
 r11,2026-12-25,03cbdc0,eco,41.4,0.0,12.2,0,0,8520.3,hold repair pads only ends under the margin: 3894 hold buffers; power 115.04 mW; sign-off setup +48.7 ps SS and hold +11.4 ps FF; skew 28.3 ps
 r12,2026-12-25,69f75db,signoff,67.7,0.0,6.3,16,0,8508.2,closure layout: whole sign-off SIGNOFF PASS with --record; 3893 hold buffers; drop 4.35 mV VDD and 5.31 mV VSS; 115.06 mW
 r13,2026-12-25,69f75db,signoff,,,,,0,8508.2,review draw --seed 2 (mutants and DRC only): 29 of 30 and 19 of 20 mutants; 93 DRC windows clean
 r13,2026-12-25,69f75db,signoff,,,,,0,8508.2,review draw --seed 3 (mutants and DRC only): 26 of 30 and 18 of 20 mutants; 93 DRC windows clean; 191 windows over three draws
 r13,2026-12-25,3a666c3,release,67.7,0.0,6.3,16,0,8508.2,release 1.0 from a clean clone: make ci; make signoff SIGNOFF PASS; --release SIGNOFF PASS; figures equal to r12
-r14,2026-12-25,86f212b,eco,40.3,0.0,12.2,,,8552.1,variant: ingress registers asked 25 ps early with -latency_as_skew; 3835 hold buffers; sign-off setup +53.1 ps SS and hold +11.5 ps FF
+r14,2026-12-25,86f212b,eco,40.3,0.0,12.2,,,8552.1,variant: ingress registers asked 25 ps early by a negative clock latency; 3835 hold buffers; sign-off setup +53.1 ps SS and hold +11.5 ps FF
 r14,2026-12-25,86f212b,eco,13.1,0.0,12.3,,,,variant: asked latency falling from 30 ps at the ingress to 3 ps at step 8; 5147 hold buffers; not kept
 r14,2026-12-25,86f212b,eco,-5.9,0.0,15.0,,,,variant: ingress registers asked 40 ps early; tree latency up to 413 ps at SS and the reset port bound missed at global route; not kept
 r14,2026-12-25,86f212b,eco,53.0,0.0,12.6,,,,variant: each pipeline's gates moved together before the tree; the tree builder put them back; 3772 hold buffers; not kept
-r14,2026-12-25,86f212b,eco,45.4,0.0,12.0,,,,variant: gates moved onto one net after the tree and repair_clock_tree -max_skew 50; skew 66 ps at SS; 3561 hold buffers; not kept
-r14,2026-12-25,86f212b,eco,35.0,0.0,12.4,,,,variant: gates moved onto one net after the tree and repair_clock_tree -no_timing; skew 63 ps at SS; 4109 hold buffers; not kept
+r14,2026-12-25,86f212b,eco,45.4,0.0,12.0,,,,variant: gates moved onto one net after the tree and the tree repaired with a 50 ps skew bound; skew 66 ps at SS; 3561 hold buffers; not kept
+r14,2026-12-25,86f212b,eco,35.0,0.0,12.4,,,,variant: gates moved onto one net after the tree and the tree repaired by skew alone; skew 63 ps at SS; 4109 hold buffers; not kept
 r14,2026-12-25,86f212b,eco,59.0,0.0,12.3,,,,variant: a clock buffer for the walker gates and one for the descriptor gates; 3346 hold buffers; sign-off hold +9.3 ps FF on hv_data[1004]; not kept
 r14,2026-12-25,86f212b,eco,-3.4,0.0,12.2,,,,variant: the same with the buffers' nets held; setup -53.9 ps at global route; not kept
 r14,2026-12-25,86f212b,eco,47.2,0.0,12.1,,,,variant: the same with a 6 ps hold allowance on the header inputs; 3894 hold buffers; sign-off hold +9.4 ps FF; not kept
