@@ -396,13 +396,14 @@ VSS    5.76       0.82     1.91       7.20            1.03            ``rebuffer
 The worst VSS point lies where it lay in release 1.0, and the worst VDD
 point moved from the top of the north band to a clock buffer of a gated
 subtree above the macro row. The maps and regions of sections 7 and 8 are
-those of release 1.0.
+those of release 1.1.
 
 7. Drop maps
 ============
 
 The maps below show the worst drop in each 10 um tile of the die at 1.0
-times virus power, from the node voltages of the same sign-off run. Grey
+times virus power, from the node voltages of the release 1.1 sign-off run
+(section 6.3). Grey
 tiles hold no node (each macro is a single node at its centre), white
 frames are the macros, dots are the bumps' feed points and red frames the
 ten worst tiles. ``scripts/ir_map.py`` draws them, and ``make
@@ -411,14 +412,14 @@ ir-report-maps`` writes them here from the sign-off run in ``build``.
 .. figure:: cedrela_fg_drop_vdd.png
    :alt: VDD drop map
 
-   VDD drop, 0.33 to 4.35 mV (``make ir-report-maps``, sign-off run on
-   commit ``69f75db``).
+   VDD drop, 0.34 to 4.65 mV (``make ir-report-maps``, sign-off run on
+   commit ``0fe0553``).
 
 .. figure:: cedrela_fg_drop_vss.png
    :alt: VSS drop map
 
-   VSS drop, 0.23 to 5.31 mV (``make ir-report-maps``, sign-off run on
-   commit ``69f75db``).
+   VSS drop, 0.23 to 5.76 mV (``make ir-report-maps``, sign-off run on
+   commit ``0fe0553``).
 
 The VDD bumps' rows stand at y = 8.5, 58.5 and 108.5 um and the VSS rows
 at 33.5, 83.5 and 133.5 um, so the top rows of the north band are the part
@@ -434,49 +435,48 @@ final DEF), the count of clock buffers and the macro edge it touches.
 
 The ten worst VDD tiles are these.
 
-====  =======  =====  ====  ======================  ======================================  =======  ===========
+====  =======  =====  ====  ======================  ======================================  =======  ==========
 Rank  Tile     Worst  Mean  Worst node              Cells by unit                           Clock    Macro edge
       (um)     (mV)   (mV)                                                                  buffers
-====  =======  =====  ====  ======================  ======================================  =======  ===========
-1     210,130  4.35   2.87  clock buffer (BUFx16f)  u_walker 205, u_ingress 114             5        --
-2     110,120  4.31   2.71  clock buffer (BUFx16f)  u_walker 245, u_desc 36                 4        --
-3     210,80   4.27   2.86  fill cell               u_desc 232, u_mbist 29, u_table 4       5        --
-4     110,130  4.25   3.16  clock buffer (BUFx12)   u_walker 188, u_ingress 149, u_desc 35  4        --
-5     160,80   4.22   2.51  clock buffer (BUFx12)   u_mbist 37, u_table 27, u_desc 20       4        way 3 state
-6     160,90   4.21   2.40  clock buffer (BUFx24)   u_desc 162, u_walker 41, u_hash 6       5        --
-7     120,100  4.18   2.11  clock buffer (BUFx8)    u_walker 200, u_desc 43, u_hash 1       5        --
-8     90,130   4.13   2.66  clock buffer (BUFx16f)  u_walker 247, u_ingress 139             3        --
-9     130,120  4.13   2.02  clock buffer (BUFx16f)  u_walker 273, u_desc 7                  3        --
-10    90,90    4.06   2.52  clock buffer (BUFx16f)  u_hash 136, u_desc 108, u_regs 8        17       --
-====  =======  =====  ====  ======================  ======================================  =======  ===========
+====  =======  =====  ====  ======================  ======================================  =======  ==========
+1     200,80   4.65   2.82  clock buffer (BUFx12f)  u_desc 208, u_table 11, way 2 9         9        way 2 src
+2     100,130  4.34   2.88  clock buffer (BUFx16f)  u_walker 186, u_ingress 142, u_desc 22  3        --
+3     210,130  4.32   2.84  clock buffer (BUFx16f)  u_walker 198, u_ingress 112             5        --
+4     110,130  4.27   3.14  clock buffer (BUFx12)   u_walker 180, u_ingress 145, u_desc 33  3        --
+5     210,30   4.18   2.47  clock buffer (BUFx24)   way 2 121, u_table 53, way 0 16         2        --
+6     170,130  4.18   2.64  fill cell               u_ingress 170, u_walker 154             3        --
+7     90,130   4.01   2.65  clock buffer (BUFx16f)  u_walker 238, u_ingress 136             3        --
+8     220,120  3.98   2.47  clock buffer (BUFx16f)  u_walker 265, u_desc 7                  5        --
+9     120,120  3.97   2.42  clock buffer (BUFx16f)  u_walker 259, u_desc 14                 3        --
+10    10,40    3.94   3.94  macro, way 0 source     --                                      0        way 0 src
+====  =======  =====  ====  ======================  ======================================  =======  ==========
 
 The ten worst VSS tiles are these.
 
-====  ======  =====  ====  ========================  ================================  =======  ==========
-Rank  Tile    Worst  Mean  Worst node                Cells by unit                     Clock    Macro edge
-      (um)    (mV)   (mV)                                                              buffers
-====  ======  =====  ====  ========================  ================================  =======  ==========
-1     270,0   5.31   4.36  clock buffer (BUFx8)      way 3 254, u_table 5, way 0 2     4        --
-2     220,10  5.19   3.86  clock buffer (BUFx12f)    way 2 137, way 3 26, u_table 22   4        way 2 dst
-3     290,40  5.12   5.12  macro, way 3 destination  --                                0        way 3 dst
-4     260,0   5.11   4.09  BUFx10                    way 3 243, u_regs 1, u_table 1    1        way 3 src
-5     280,0   4.97   4.34  fill cell                 way 3 130                         0        way 3 dst
-6     200,10  4.70   3.75  clock buffer (BUFx8)      way 2 161, u_table 113, way 0 15  4        way 2 src
-7     200,0   4.60   4.08  fill cell                 u_table 76, way 3 45, way 2 41    2        way 2 src
-8     210,10  4.53   3.80  clock buffer (BUFx8)      u_table 154, way 2 64, way 3 48   2        --
-9     260,10  4.50   3.22  clock buffer (BUFx10)     way 3 122                         2        way 3 src
-10    210,0   4.50   3.97  BUFx8                     way 3 194, u_table 14, way 0 10   0        --
-====  ======  =====  ====  ========================  ================================  =======  ==========
+====  =======  =====  ====  ========================  ================================  =======  ==========
+Rank  Tile     Worst  Mean  Worst node                Cells by unit                     Clock    Macro edge
+      (um)     (mV)   (mV)                                                              buffers
+====  =======  =====  ====  ========================  ================================  =======  ==========
+1     270,0    5.76   4.33  fill cell                 way 3 253, u_table 5, way 0 1     2        --
+2     200,10   5.16   3.81  clock buffer (BUFx16f)    way 2 161, u_table 109, way 0 13  2        way 2 src
+3     280,0    5.16   4.35  AO21x1                    way 3 131                         1        way 3 dst
+4     290,40   5.11   5.11  macro, way 3 destination  --                                0        way 3 dst
+5     220,0    4.85   3.96  clock buffer (BUFx10)     way 3 122, u_table 8, way 2 4     1        way 2 dst
+6     210,0    4.81   4.02  clock buffer (BUFx10)     way 3 191, u_table 16, way 2 11   1        --
+7     200,0    4.72   4.10  fill cell                 u_table 77, way 3 43, way 2 37    2        way 2 src
+8     220,10   4.72   3.86  INVx2                     way 2 138, u_table 28, way 3 26   1        way 2 dst
+9     260,0    4.62   4.01  clock buffer (BUFx10)     way 3 241, way 0 2, u_regs 1      1        way 3 src
+10    180,110  4.44   2.31  clock buffer (BUFx16f)    u_walker 248, u_desc 2            3        --
+====  =======  =====  ====  ========================  ================================  =======  ==========
 
-Nine of the ten worst VDD tiles have a clock buffer as their worst node.
-They lie in the north band, where the header, walker and descriptor
-registers sit under several gated clocks, so that one 10 um tile can hold
-five leaf buffers of different gated clocks. Padding other cells away from
-the clock buffers did not lower their drop (section 9). The worst VSS
-tiles lie at the feet of the way 2 and way 3 channels, 23 to 28 um from
-the nearest VSS feed point, among the ways' compare logic. One of them is
-the node of a macro, which stands for the macro's whole current at its
-centre.
+Eight of the ten worst VDD tiles have a clock buffer as their worst node,
+and seven lie along the top of the north band, where the header, walker and
+descriptor registers sit under several gated clocks. The worst, at 4.65 mV,
+is a tile just above the way 2 macros that holds nine clock buffers, most
+of them leaves of gated subtrees. Nine of the ten worst VSS tiles lie at
+the feet of the way 2 and way 3 channels, 14 to 28 um from the nearest VSS
+feed point, among the ways' compare logic. One of them is the node of a
+macro, which stands for the macro's whole current at its centre.
 
 9. Hot-spot history
 ===================
