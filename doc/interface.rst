@@ -157,9 +157,12 @@ Code  Name               Cause
 5     MALFORMED          AH with an odd length field, or an extension header cut off by the packet length
 6     SLOT_CONFLICT      table access lost because the spacing rule was broken
 7     EXT_BEYOND         not a first fragment, and the chain leaves the vector at an unread extension header
+8     FRAG_OVERSIZE      fragment whose reassembled payload would exceed 65,535 bytes (section 4.4)
+9     FRAG_UNALIGNED     fragment with M = 1 whose data length is not a multiple of 8 bytes (section 4.4)
 ====  =================  ======================================================
 
-Code 0 is NONE. Codes 8 to 15 are not used.
+Code 0 is NONE. Codes 10 to 15 are not used. Codes 8 and 9 are the
+fragment size checks of RFC 8200, section 4.5.
 
 4. Extension header walk
 ========================
@@ -257,10 +260,32 @@ A later fragment always ends as NONFIRST and always accesses the table. A
 first fragment that ends as UPPER is incomplete when *p* + minimum length
 is greater than 128 or greater than the packet length.
 
-A first fragment dropped by one of these rules still accesses the table
-with the Identification of its first Fragment Header, and the access marks
-the train bad. A Fragment Header that is not consumed (rules 3 and 4) makes
-no fragment, so such a vector never accesses the table.
+Two size checks then apply to every fragment that the rules above do not
+drop. Both use the packet length *L* of the vector, which counts the
+40-byte base header as in rule 4 of the walk. Every header up to and
+including the Fragment Header is a multiple of 8 bytes long from byte 0,
+so the unfragmentable part cancels out of both checks.
+
+====  ===============  ======================================================
+Code  Name             Condition
+====  ===============  ======================================================
+8     FRAG_OVERSIZE    8 x offset + *L* > 65,583, that is, the reassembled
+                       payload 8 x offset + *L* - 48 exceeds 65,535 bytes
+9     FRAG_UNALIGNED   M = 1 and *L* modulo 8 is not 0
+====  ===============  ======================================================
+
+The sum is taken without overflow (17 bits hold it). Reason 8 is tested before
+reason 9. Only a later fragment can meet reason 8, since *L* is at most
+65,535. Reason 9 can meet first and later fragments, never an atomic
+fragment. A vector that one of the walk rules drops keeps that rule's
+reason, so reasons 8 and 9 never replace reasons 1, 2, 4, 5 or 7.
+
+A first or later fragment dropped by any of these rules, reasons 1, 2, 4,
+5, 8 and 9, is a rule drop. It still accesses the table with the Identification of its
+first Fragment Header, and the access marks the train bad. A Fragment
+Header that is not consumed (rules 3 and 4) makes no fragment, so such a
+vector never accesses the table. An atomic fragment never accesses the
+table, so the rules that drop it mark no train.
 
 5. Train table
 ==============
@@ -298,8 +323,16 @@ miss        FRAGMENT; insert with count 1, tick = now   DROP with the rule's rea
 
 Every access by a first fragment sets the first-seen flag, whether or not
 a rule dropped it. An insert by any other fragment clears the flag, and a
-hit by one leaves it as it was. Rule drops only occur on first fragments,
-so an access that marks a train bad always sets first-seen too.
+hit by one leaves it as it was. A later fragment can be a rule drop
+(reasons 8 and 9). On a miss it then inserts the train with bad = 1,
+first-seen = 0 and count 1, and on a hit it sets bad and leaves first-seen
+as it was. A train marked bad by a later fragment drops every fragment
+that follows, the first fragment included, with reason 3 unless a rule
+drops it first.
+
+A rule drop's reason wins over TRAIN_BAD. Toward SLOT_CONFLICT the rule
+reasons, 8 and 9 included, all stand alike: a rule drop that loses its read
+phase is dropped with reason 6 and marks no train (section 5.5).
 
 An insert takes the lowest-numbered invalid way of the set. When all four
 are valid it takes the way whose tick is oldest, that is, with the largest
@@ -490,6 +523,8 @@ Address    Name                     Type  Fields                                
 0x0B0      ``AGED``                 RW0   trains cleared by aging                    0
 0x0B4      ``TRAIN_STATE``          RO    [15:0] tick, [29:16] count, [30] first     0
                                           seen, [31] bad
+0x0B8      ``DROP_OVERSIZE``        RW0   drops with reason 8                        0
+0x0BC      ``DROP_UNALIGNED``       RW0   drops with reason 9                        0
 0x100      ``BIST_CTRL``            WO    [0] write 1 to start the memory test       reads 0
 0x104      ``BIST_STATUS``          RO    [0] busy, [1] done, [2] fail,              0
                                           [27:16] fail flag of each macro

@@ -15,7 +15,8 @@ takes one 1,088-bit header vector per cycle and returns one 352-bit
 descriptor for every vector, at a fixed latency of ``WALK_DEPTH`` + 7
 cycles. A fragment guard drops first fragments that hide the upper-layer
 header, packets with a repeated Fragment Header, malformed or overlong
-chains, and every later fragment of a train that was marked bad.
+chains, fragments that break the size rules of RFC 8200, section 4.5, and
+every fragment that follows in a train that was marked bad.
 
 The block is one flat level, ``cedrela_fg``, built on the ASAP7 PDK at
 1.0625 GHz (941 ps) at the SS corner (0.63 V, 100 C). The chip holds sixteen
@@ -138,6 +139,26 @@ into the vector.
 
 The walk rules, end positions and classification are those of the
 interface document, section 4.
+
+4.1 Rules stage
+---------------
+
+The rules stage, cycle *D* + 1, turns the end of the walk and the Fragment
+Header fields into one drop reason, the verdict before the table and the
+lookup request. The walk reasons (1, 2, 4, 5 and 7) come first. The two
+fragment size checks (reasons 8 and 9) rank after them and need only the
+recorded offset, the M flag and the packet length: a sum of 8 x offset
+and the length (17 bits hold it, the RTL uses 18) against 65,583, and the
+three low bits of the length. The compare runs beside the walk reasons,
+but the size reasons rank after them, so the verdict, the reason and the
+mark-bad flag gain one gate level behind the compare. Run record
+*Release 1.2 functional ECO* gives the slack of these registers.
+
+Every rule drop of a fragment that is not atomic raises the lookup request
+with its mark-bad flag. Before release 1.2 only first fragments could be
+rule drops. The table takes first-seen from its own first-fragment input,
+which is unchanged, so a miss with mark-bad from a later fragment inserts a
+bad train with first-seen 0, and a hit sets bad and leaves first-seen.
 
 5. Train table
 ==============
@@ -403,3 +424,77 @@ macro read to way hit              240 ps clock to output + 10 %, bypass mux, 25
 hit to merged entry                Identification compare, victim choice on four ticks, merge
 merged entry to macro pins         a full cycle of wire for the write phase
 =================================  ====================================================
+
+12. Release 1.2 engineering change
+==================================
+
+Release 1.2 adds the fragment size checks (reasons 8 and 9, section 4.1)
+and their two counters as a functional ECO on the routed database of
+release 1.1. The outline, the pins and the place of every start cell stay
+as they are. Start cells that the patch leaves driving nothing are
+removed, and fill cells give their sites to the new cells.
+
+12.1 Start and golden netlists
+------------------------------
+
+The start is release 1.1's routed and hold-repaired database. The build
+rebuilds it from the release 1.1 RTL, which it makes by reverse-applying
+the committed RTL difference to a copy of the RTL, and compares a
+fingerprint of its cells, places and routes with the one recorded from
+release 1.1. The build stops when they differ. The golden netlist is the
+synthesis of the new RTL with the same script and settings.
+
+The RTL difference keeps every register of release 1.1 at its name and bit
+position. The new reason bit therefore leads each packed struct of the
+descriptor stages, and the two new counters follow the twelve old ones.
+
+12.2 Patch
+----------
+
+Each endpoint of the golden netlist (register data pins, clock gate
+enables, macro inputs and output ports, the scan outputs aside) is
+compared with the start by simulating both netlists with the same values
+on the register outputs, the inputs and the macro outputs, with
+``scan_en`` at 0. Random words, words biased towards ones and zeros, and
+words that set whole buses alike are used. Where an endpoint's function
+differs, the golden cone is copied in, cut at every net whose function a
+start net already computes. New registers keep their golden names. Start
+cells that no longer drive anything are removed.
+
+Simulation alone can take a rare term for absent (an address decode, a
+counter's carry). The patched start is therefore proved equal to the
+golden netlist as a combinational network between the same cut points,
+by an equivalence checker. Each counterexample becomes a block of new
+simulation words that holds its values, and the patch is derived again
+until the proof passes. The final netlist is proved again against the
+golden netlist after placement, scan and repair, and sign-off's equivalence
+check compares it with the golden netlist and the RTL.
+
+12.3 Placement, clock and scan
+------------------------------
+
+A new cell is placed at the mean of the pins it connects to and legalized
+with every start cell locked, into sites that fill cells near it give up.
+New registers take the clock leaf net of the nearest start register on the
+same clock or clock gate, at most four new sinks on one leaf, so the tree
+gains no buffer. New registers join scan chains 0 to 14 only (the
+``clk`` domain), each into the shortest chain at the link that it
+lengthens least, so the chain lengths stay within one of each other. Chain
+15 keeps the ``pclk`` domain alone. The chain list follows, and the shift
+test traces the chains from the netlist.
+
+12.4 Routing and repair
+-----------------------
+
+Nets whose pins changed lose their wires and are routed incrementally.
+Setup and hold are repaired with the start cells held, so repair adds
+buffers and sizes only new cells. Timing is read in all three modes at SS
+and FF, with clock slew and skew, by sign-off.
+
+12.5 Budgets
+------------
+
+The size checks add a 17-bit compare to the rules stage, one gate level
+ahead of the verdict, reason and mark-bad registers. The drop counters'
+compare gains one bit. The read decode gains two addresses. The run record
+gives the slack of each before and after.
