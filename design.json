@@ -63,6 +63,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=spacing",
+      "+test=size",
       "+test=apb",
       "+test=reset_core",
       "+test=reset_apb",

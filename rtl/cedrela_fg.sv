@@ -151,7 +151,7 @@ module cedrela_fg #(
 
   logic       rule_valid;
   logic [1:0] rule_verdict;
-  logic [2:0] rule_reason;
+  logic [3:0] rule_reason;
   logic       lookup_valid;
   logic       lookup_first;
   logic       lookup_mark_bad;

@@ -21,7 +21,7 @@ module fg_desc #(
   input  logic [15:0]         length,
   input  logic                rule_valid,
   input  logic [1:0]          verdict,
-  input  logic [2:0]          reason,
+  input  logic [3:0]          reason,
   input  logic [7:0]          set,
   output logic [287:0]        lookup_key,
   input  logic                result_hit,
@@ -36,9 +36,9 @@ module fg_desc #(
 );
 
   localparam logic [1:0] DROP          = 2'd3;
-  localparam logic [2:0] NONE          = 3'd0;
-  localparam logic [2:0] TRAIN_BAD     = 3'd3;
-  localparam logic [2:0] SLOT_CONFLICT = 3'd6;
+  localparam logic [3:0] NONE          = 4'd0;
+  localparam logic [3:0] TRAIN_BAD     = 4'd3;
+  localparam logic [3:0] SLOT_CONFLICT = 4'd6;
 
   // Stages from the lookup request to the table result
   localparam int WAIT = 4;
@@ -53,7 +53,10 @@ module fg_desc #(
     logic [15:0]  length;
   } fields_t;
 
+  // The reason's top bit leads each struct, so that every register of
+  // release 1.1 keeps its bit position and name
   typedef struct packed {
+    logic         reason_top;
     fields_t      fields;
     logic [1:0]   verdict;
     logic [2:0]   reason;
@@ -129,7 +132,7 @@ module fg_desc #(
 
     if (w == 1) begin : g_start
       assign valid_in = rule_valid;
-      assign entry_in = '{fields: fields_q, verdict: verdict, reason: reason, set: set};
+      assign entry_in = '{reason_top: reason[3], fields: fields_q, verdict: verdict, reason: reason[2:0], set: set};
     end else begin : g_follow
       assign valid_in = g_wait[w-1].valid_q;
       assign entry_in = g_wait[w-1].entry_q;
@@ -161,18 +164,20 @@ module fg_desc #(
 
   logic       last_valid;
   entry_t     last;
-  logic [2:0] final_reason;
+  logic [3:0] last_reason;
+  logic [3:0] final_reason;
   logic [1:0] final_verdict;
 
-  assign last_valid = g_wait[WAIT].valid_q;
-  assign last       = g_wait[WAIT].entry_q;
+  assign last_valid  = g_wait[WAIT].valid_q;
+  assign last        = g_wait[WAIT].entry_q;
+  assign last_reason = {last.reason_top, last.reason};
 
   // The table leaves hit and way 0 without an access or after a conflict
   always_comb begin
     if (result_conflict) begin
       final_reason = SLOT_CONFLICT;
-    end else if (last.reason != NONE) begin
-      final_reason = last.reason;
+    end else if (last_reason != NONE) begin
+      final_reason = last_reason;
     end else if (result_bad) begin
       final_reason = TRAIN_BAD;
     end else begin
@@ -184,13 +189,14 @@ module fg_desc #(
 
   assign event_descriptor = last_valid && !mbist_mode;
   assign event_drop       = event_descriptor && final_reason != NONE;
-  assign event_reason     = event_descriptor ? {1'b0, final_reason} : 4'd0;
+  assign event_reason     = event_descriptor ? final_reason : 4'd0;
 
   // --------------------------------------------------------------------------
   // Output register
   // --------------------------------------------------------------------------
 
   typedef struct packed {
+    logic         reason_top;
     logic         hit;
     logic         frag;
     logic [1:0]   way;
@@ -233,12 +239,12 @@ module fg_desc #(
     descriptor_q.end_type    <= last.fields.end_type;
     descriptor_q.more        <= last.fields.more;
     descriptor_q.frag_offset <= last.fields.frag_offset;
-    descriptor_q.reason      <= final_reason;
+    descriptor_q.reason_top  <= final_reason[3];
+    descriptor_q.reason      <= final_reason[2:0];
     descriptor_q.verdict     <= final_verdict;
     descriptor_q.key         <= last.fields.key;
   end
 
-  // Reason codes stop at 7, so the top reason bit is tied low
   assign desc_data = {
     descriptor_q.hit,
     descriptor_q.frag,
@@ -249,7 +255,7 @@ module fg_desc #(
     descriptor_q.end_type,
     descriptor_q.more,
     descriptor_q.frag_offset,
-    1'b0,
+    descriptor_q.reason_top,
     descriptor_q.reason,
     descriptor_q.verdict,
     descriptor_q.key

@@ -48,15 +48,27 @@ module fg_regs #(
   localparam logic [11:0] BIST_CTRL_ADDR   = 12'h100;
   localparam logic [11:0] BIST_STATUS_ADDR = 12'h104;
 
-  localparam int SEED_WORDS = 10;
-  localparam int COUNTERS   = 12;
+  localparam logic [11:0] OVERSIZE_ADDR    = 12'h0B8;
 
-  // Counter order, drop reasons 1 to 7 first
+  localparam int SEED_WORDS = 10;
+  localparam int COUNTERS   = 14;
+
+  // Counter order, drop reasons 1 to 7 first, reasons 8 and 9 last
   localparam int VECTORS   = 7;
   localparam int ACCESSES  = 8;
   localparam int INSERTS   = 9;
   localparam int EVICTIONS = 10;
   localparam int AGED      = 11;
+  localparam int OVERSIZE  = 12;
+  localparam int UNALIGNED = 13;
+
+  // Reasons 8 and 9 sit above TRAIN_STATE
+  function automatic logic [11:0] counter_address(int index);
+    if (index >= OVERSIZE) begin
+      return OVERSIZE_ADDR + 12'(4 * (index - OVERSIZE));
+    end
+    return COUNTER_ADDR + 12'(4 * index);
+  endfunction
 
   localparam logic [31:0]  INFO             = {16'd256, 8'd4, 8'(WALK_DEPTH)};
   localparam logic [3:0]   TICK_SHIFT_RESET = 4'hA;
@@ -181,6 +193,10 @@ module fg_regs #(
     assign count_step[j] = {2'b00, event_descriptor & event_drop & (event_reason == 4'(j + 1))};
   end
 
+  for (genvar j = OVERSIZE; j <= UNALIGNED; j++) begin : g_size_step
+    assign count_step[j] = {2'b00, event_descriptor & event_drop & (event_reason == 4'(j - OVERSIZE + 8))};
+  end
+
   assign count_step[VECTORS]   = {2'b00, event_descriptor};
   assign count_step[ACCESSES]  = {2'b00, event_access};
   assign count_step[INSERTS]   = {2'b00, event_insert};
@@ -188,7 +204,7 @@ module fg_regs #(
   assign count_step[AGED]      = event_aged;
 
   for (genvar j = 0; j < COUNTERS; j++) begin : g_counter
-    localparam logic [11:0] ADDRESS = COUNTER_ADDR + 12'(4 * j);
+    localparam logic [11:0] ADDRESS = counter_address(j);
 
     logic [32:0] sum;
 
@@ -246,7 +262,7 @@ module fg_regs #(
       end
     end
     for (int j = 0; j < COUNTERS; j++) begin
-      if (access_addr == COUNTER_ADDR + 12'(4 * j)) begin
+      if (access_addr == counter_address(j)) begin
         mapped     = 1'b1;
         read_value = counter[j];
       end

@@ -19,7 +19,7 @@ module fg_rules (
   input  logic [15:0] length,
   output logic        valid,
   output logic [1:0]  verdict,
-  output logic [2:0]  reason,
+  output logic [3:0]  reason,
   output logic        lookup_valid,
   output logic        lookup_first,
   output logic        lookup_mark_bad
@@ -30,12 +30,14 @@ module fg_rules (
   localparam logic [1:0] FRAGMENT = 2'd2;
   localparam logic [1:0] DROP     = 2'd3;
 
-  localparam logic [2:0] NONE             = 3'd0;
-  localparam logic [2:0] FIRST_INCOMPLETE = 3'd1;
-  localparam logic [2:0] REPEATED_FH      = 3'd2;
-  localparam logic [2:0] CHAIN_TOO_LONG   = 3'd4;
-  localparam logic [2:0] MALFORMED        = 3'd5;
-  localparam logic [2:0] EXT_BEYOND       = 3'd7;
+  localparam logic [3:0] NONE             = 4'd0;
+  localparam logic [3:0] FIRST_INCOMPLETE = 4'd1;
+  localparam logic [3:0] REPEATED_FH      = 4'd2;
+  localparam logic [3:0] CHAIN_TOO_LONG   = 4'd4;
+  localparam logic [3:0] MALFORMED        = 4'd5;
+  localparam logic [3:0] EXT_BEYOND       = 4'd7;
+  localparam logic [3:0] FRAG_OVERSIZE    = 4'd8;
+  localparam logic [3:0] FRAG_UNALIGNED   = 4'd9;
 
   // --------------------------------------------------------------------------
   // Fragment class
@@ -71,10 +73,24 @@ module fg_rules (
   assign complete  = upper_end <= 9'd128 && {7'd0, upper_end} <= length;
 
   // --------------------------------------------------------------------------
+  // Fragment size, RFC 8200 section 4.5
+  // --------------------------------------------------------------------------
+
+  // The headers ahead of the fragmentable part are multiples of 8 bytes, so
+  // the payload limit of 65,535 bytes becomes 65,583 on the packet length.
+  logic [17:0] reassembled_end;
+  logic        oversize;
+  logic        unaligned;
+
+  assign reassembled_end = {2'b00, frag_offset, 3'b000} + {2'b00, length};
+  assign oversize        = frag && reassembled_end > 18'd65583;
+  assign unaligned       = frag && more && length[2:0] != 3'd0;
+
+  // --------------------------------------------------------------------------
   // Drop reason and verdict before the table
   // --------------------------------------------------------------------------
 
-  logic [2:0] rule_reason;
+  logic [3:0] rule_reason;
   logic [1:0] rule_verdict;
 
   // A first fragment that reaches the last branch ended at its upper-layer
@@ -90,6 +106,10 @@ module fg_rules (
       rule_reason = first ? FIRST_INCOMPLETE : EXT_BEYOND;
     end else if (first && !complete) begin
       rule_reason = FIRST_INCOMPLETE;
+    end else if (oversize) begin
+      rule_reason = FRAG_OVERSIZE;
+    end else if (unaligned) begin
+      rule_reason = FRAG_UNALIGNED;
     end else begin
       rule_reason = NONE;
     end
@@ -111,8 +131,8 @@ module fg_rules (
   // Lookup request, cycle WALK_DEPTH + 2
   // --------------------------------------------------------------------------
 
-  // A first fragment dropped here still reaches the table, to mark its train
-  // bad.
+  // A fragment dropped here still reaches the table, to mark its train bad.
+  // Atomic fragments make no access, so their drops mark nothing.
   always_ff @(posedge clk) begin
     if (reset) begin
       valid           <= 1'b0;
@@ -123,7 +143,7 @@ module fg_rules (
       valid           <= walk_valid;
       lookup_valid    <= walk_valid && access;
       lookup_first    <= walk_valid && first;
-      lookup_mark_bad <= walk_valid && first && rule_reason != NONE;
+      lookup_mark_bad <= walk_valid && access && rule_reason != NONE;
     end
   end
 

@@ -519,24 +519,75 @@ package fg_bench_pkg;
       return p.vector();
     endfunction
 
-    function logic [1087:0] first_vector(train_t t, int leading, int after, logic [7:0] upper_type);
+    // Sized fragments keep to the size rules: with M = 1 the length is a
+    // multiple of 8, and 8 x offset + length stays within the limit
+    function void align_length(fg_packet p);
+      p.length = (p.length + 7) / 8 * 8;
+    endfunction
+
+    function void fit_later(fg_packet p, int at, int offset, bit more);
+      if (more) align_length(p);
+      if (8 * offset + p.length > FRAGMENT_END_LIMIT)
+        p.fragment_field(at, (FRAGMENT_END_LIMIT - p.length) / 8, more);
+    endfunction
+
+    function logic [1087:0] first_vector(train_t t, int leading, int after, logic [7:0] upper_type, bit sized = 1);
       fg_packet p;
       p = packet_for(t);
       add_options(p, leading, 8 + after * 8 + 20);
       void'(p.fragment(0, 1, t.ident));
       add_options(p, after);
       finish_packet(p, upper_type);
+      if (sized) align_length(p);
       return p.vector();
     endfunction
 
-    function logic [1087:0] later_vector(train_t t, int leading, int offset = 0);
+    function logic [1087:0] later_vector(train_t t, int leading, int offset = 0, bit sized = 1);
       fg_packet p;
+      int at;
+      bit more;
       p = packet_for(t);
       add_options(p, leading, 16);
       if (offset == 0) offset = rng.range(1, 8191);
-      void'(p.fragment(offset, rng.chance(60), t.ident));
+      more = rng.chance(60);
+      at = p.fragment(offset, more, t.ident);
       finish_packet(p, random_upper());
+      if (sized) fit_later(p, at, offset, more);
       return p.vector();
+    endfunction
+
+    // Later fragment of a given offset, M flag and packet length
+    function logic [1087:0] later_exact(train_t t, int leading, int offset, bit more, int length);
+      fg_packet p;
+      p = packet_for(t);
+      add_options(p, leading, 16);
+      void'(p.fragment(offset, more, t.ident));
+      p.upper(random_upper());
+      p.length = length;
+      return p.vector();
+    endfunction
+
+    // First fragment of a given packet length, complete from 100 bytes on
+    function logic [1087:0] first_exact(train_t t, int leading, int length);
+      fg_packet p;
+      p = packet_for(t);
+      add_options(p, leading, 36);
+      void'(p.fragment(0, 1, t.ident));
+      p.upper(TYPE_UDP);
+      p.length = length;
+      return p.vector();
+    endfunction
+
+    // Later fragment whose end, 8 x offset + length, lies within 16 bytes
+    // either side of the reassembly limit
+    function logic [1087:0] later_at_limit(train_t t, int leading);
+      int length;
+      int offset;
+      bit more;
+      length = rng.chance(50) ? rng.range(128, 1500) : rng.range(128, 65535);
+      offset = (FRAGMENT_END_LIMIT - length + rng.range(-16, 16)) / 8;
+      more = rng.chance(50);
+      return later_exact(t, leading, offset, more, length);
     endfunction
 
     function logic [1087:0] atomic_vector(train_t t, int leading, int after);
@@ -814,7 +865,7 @@ package fg_bench_pkg;
     endtask
 
     task read_all_counters();
-      for (logic [11:0] a = ADDR_COUNTER1; a <= ADDR_AGED; a += 4) reg_check(a);
+      for (int i = 0; i < COUNTER_REGISTERS; i++) reg_check(model.counter_address(i));
     endtask
 
     function logic [31:0] model_counter(int n);
@@ -939,10 +990,16 @@ package fg_bench_pkg;
           else add_option(p, (p.position <= 128 - 20 - 16 - (5 - i) * 8) && rng.chance(40) ? 16 : 8);
         end
         finish_packet(p, rng.chance(50) ? TYPE_TCP : TYPE_UDP);
+        align_length(p);
       end else begin
+        int offset;
+        bit more;
         for (int i = 0; i < 5; i++) add_option(p, rng.chance(30) ? 16 : 8);
-        void'(p.fragment(rng.range(1, 8191), rng.chance(70), t.ident));
+        offset = rng.range(1, 8191);
+        more = rng.chance(70);
+        at = p.fragment(offset, more, t.ident);
         finish_packet(p, TYPE_TCP);
+        fit_later(p, at, offset, more);
       end
       return p.vector();
     endfunction
@@ -1006,8 +1063,9 @@ package fg_bench_pkg;
     // Test: directed rule cases
     // ========================================================================
 
-    function void rule_case(string name, logic [1087:0] data, int verdict, int reason, int frag, int hit = -1);
-      push(data, 1, expect_case(name, verdict, reason, frag, hit));
+    function void rule_case(string name, logic [1087:0] data, int verdict, int reason, int frag, int hit = -1,
+                            int way = -1);
+      push(data, 1, expect_case(name, verdict, reason, frag, hit, way));
       push_idle(2);
     endfunction
 
@@ -1041,6 +1099,7 @@ package fg_bench_pkg;
       for (int i = 0; i < model.depth - 1; i++) void'(p.options(TYPE_HOP, 8));
       void'(p.fragment(200, 1, a.ident));
       finish_packet(p, TYPE_TCP);
+      align_length(p);
       rule_case("later at the walk depth", p.vector(), VERDICT_FRAGMENT, 0, 1, 0);
       p = packet_for(a);
       for (int i = 0; i < model.depth; i++) void'(p.options(TYPE_ROUTING, 8));
@@ -1176,7 +1235,7 @@ package fg_bench_pkg;
       void'(p.options(TYPE_HOP, 80));
       void'(p.fragment(0, 1, a.ident));
       p.upper(TYPE_NONE);
-      p.length = 300;
+      p.length = 304;
       rule_case("first at 120, no next header", p.vector(), VERDICT_FRAGMENT, 0, 1, 0);
       a = fresh_train();
       p = packet_for(a);
@@ -1748,6 +1807,449 @@ package fg_bench_pkg;
     endtask
 
     // ========================================================================
+    // Test: fragment size checks
+    // ========================================================================
+
+    // Later fragment of a fresh train, spaced, with its expected reason
+    function void size_case(string name, int offset, bit more, int length, int reason, int leading = 0);
+      rule_case(name, later_exact(fresh_train(), leading, offset, more, length),
+                reason == 0 ? VERDICT_FRAGMENT : VERDICT_DROP, reason, 1, 0);
+    endfunction
+
+    function logic [1087:0] atomic_exact(train_t t, int length);
+      fg_packet p;
+      p = packet_for(t);
+      void'(p.fragment(0, 0, t.ident));
+      p.upper(TYPE_UDP);
+      p.length = length;
+      return p.vector();
+    endfunction
+
+    // End of a fragment at the limit and one byte past it, and the sum at
+    // full width
+    task size_edges();
+      int offsets[24] = '{7, 8, 15, 16, 31, 32, 63, 64, 127, 128, 255, 256, 511, 512,
+                          1023, 1024, 2047, 2048, 4095, 4096, 5461, 6826, 8190, 8191};
+
+      size_case("offset 8191, length 48", 8191, 0, 48, 0);
+      size_case("offset 8191, length 55, end 65,583", 8191, 0, 55, 0);
+      size_case("offset 8191, length 56, end 65,584", 8191, 0, 56, REASON_OVERSIZE);
+      size_case("offset 8191, length 57", 8191, 0, 57, REASON_OVERSIZE);
+      size_case("offset 8191, length 1500", 8191, 0, 1500, REASON_OVERSIZE);
+      size_case("offset 8191, length 9000", 8191, 0, 9000, REASON_OVERSIZE);
+      size_case("offset 8191, length 65535", 8191, 0, 65535, REASON_OVERSIZE);
+      size_case("offset 8191 M 1, length 48", 8191, 1, 48, 0);
+      size_case("offset 8191 M 1, length 55", 8191, 1, 55, REASON_UNALIGNED);
+      size_case("offset 8191 M 1, length 56", 8191, 1, 56, REASON_OVERSIZE);
+      size_case("offset 8191 M 1, length 57", 8191, 1, 57, REASON_OVERSIZE);
+      size_case("offset 8191 M 1, length 1504", 8191, 1, 1504, REASON_OVERSIZE);
+      size_case("offset 8191 M 1, length 65535", 8191, 1, 65535, REASON_OVERSIZE);
+      size_case("offset 8191 after three headers", 8191, 1, 136, REASON_OVERSIZE, 3);
+      size_case("offset 8000, length 1583", 8000, 0, 1583, 0);
+      size_case("offset 8000, length 1584", 8000, 0, 1584, REASON_OVERSIZE);
+      size_case("offset 8000 M 1, length 1576", 8000, 1, 1576, 0);
+      size_case("offset 8000 M 1, length 1583", 8000, 1, 1583, REASON_UNALIGNED);
+      size_case("offset 8000 M 1, length 1584", 8000, 1, 1584, REASON_OVERSIZE);
+      size_case("offset 7, length 65527", 7, 0, 65527, 0);
+      size_case("offset 7, length 65535", 7, 0, 65535, REASON_OVERSIZE);
+      size_case("offset 7 M 1, length 65528", 7, 1, 65528, REASON_OVERSIZE);
+      size_case("offset 6, length 65535, end 65,583", 6, 0, 65535, 0);
+      size_case("offset 6 M 1, length 65535", 6, 1, 65535, REASON_UNALIGNED);
+      size_case("offset 1, length 65535", 1, 0, 65535, 0);
+      size_case("offset 1 M 1, length 65528", 1, 1, 65528, 0);
+
+      // Each offset bit against the limit
+      foreach (offsets[i]) begin
+        int length;
+        length = FRAGMENT_END_LIMIT - 8 * offsets[i];
+        size_case($sformatf("offset %0d, length %0d, at the limit", offsets[i], length), offsets[i], 0, length, 0);
+        size_case($sformatf("offset %0d, length %0d, past the limit", offsets[i], length + 1), offsets[i], 0, length + 1,
+                  REASON_OVERSIZE);
+        if (stimulus.size() > 64) wait_queue();
+      end
+      for (int i = 0; i < 16; i++) begin
+        int offset;
+        int length;
+        offset = rng.range(7, 8191);
+        length = FRAGMENT_END_LIMIT - 8 * offset;
+        size_case($sformatf("offset %0d at the limit", offset), offset, 0, length, 0, rng.below(3));
+        size_case($sformatf("offset %0d past the limit", offset), offset, 0, length + 1 + rng.below(8),
+                  REASON_OVERSIZE, rng.below(3));
+      end
+      drain();
+    endtask
+
+    // Length modulo 8 for first, later and atomic fragments
+    task size_alignment();
+      for (int r = 0; r < 8; r++) begin
+        rule_case($sformatf("first fragment, length 1000 + %0d", r), first_exact(fresh_train(), rng.below(3), 1000 + r),
+                  r == 0 ? VERDICT_FRAGMENT : VERDICT_DROP, r == 0 ? 0 : REASON_UNALIGNED, 1, 0);
+        size_case($sformatf("later fragment M 1, length 800 + %0d", r), 100, 1, 800 + r,
+                  r == 0 ? 0 : REASON_UNALIGNED, rng.below(3));
+        size_case($sformatf("later fragment M 0, length 800 + %0d", r), 100, 0, 800 + r, 0, rng.below(3));
+        rule_case($sformatf("atomic fragment, length 1000 + %0d", r), atomic_exact(fresh_train(), 1000 + r),
+                  VERDICT_ATOMIC, 0, 1, 0);
+        size_case($sformatf("later fragment M 1, length %0d", 65528 + r), 1, 1, 65528 + r,
+                  r == 0 ? 0 : REASON_UNALIGNED);
+      end
+      rule_case("first fragment, length 56", first_exact(fresh_train(), 0, 56), VERDICT_FRAGMENT, 0, 1, 0);
+      rule_case("first fragment, length 57", first_exact(fresh_train(), 0, 57), VERDICT_DROP, REASON_UNALIGNED, 1, 0);
+      rule_case("first fragment, length 65528", first_exact(fresh_train(), 1, 65528), VERDICT_FRAGMENT, 0, 1, 0);
+      rule_case("first fragment, length 65535", first_exact(fresh_train(), 1, 65535), VERDICT_DROP, REASON_UNALIGNED, 1, 0);
+      drain();
+    endtask
+
+    // Walk reasons keep their code; a Fragment Header that the walk does not
+    // consume makes no fragment, whatever its offset
+    task size_against_walk();
+      fg_packet p;
+      train_t a;
+
+      rule_case("first fragment, length 55, incomplete", first_exact(fresh_train(), 0, 55), VERDICT_DROP, 1, 1, 0);
+      a = fresh_train();
+      p = packet_for(a);
+      void'(p.fragment(0, 1, a.ident));
+      p.upper(TYPE_TCP);
+      p.length = 61;
+      rule_case("first fragment, length 61, tcp cut off", p.vector(), VERDICT_DROP, 1, 1, 0);
+      a = fresh_train();
+      p = packet_for(a);
+      void'(p.fragment(0, 1, a.ident));
+      void'(p.options(TYPE_DEST, 80));
+      p.upper(TYPE_HOP);
+      p.length = 1001;
+      rule_case("first fragment leaving the vector, length 1001", p.vector(), VERDICT_DROP, 1, 1, 0);
+      a = fresh_train();
+      p = packet_for(a);
+      void'(p.fragment(0, 1, a.ident));
+      void'(p.fragment(8191, 1, rng.word()));
+      p.upper(TYPE_TCP);
+      p.length = 1001;
+      rule_case("first fragment, oversize second header, length 1001", p.vector(), VERDICT_DROP, 2, 1, 0);
+      a = fresh_train();
+      p = packet_for(a);
+      void'(p.fragment(0, 1, a.ident));
+      void'(p.fragment(8191, 0, rng.word()));
+      p.upper(TYPE_TCP);
+      p.length = 1000;
+      rule_case("first fragment, oversize second header, length 1000", p.vector(), VERDICT_DROP, 2, 1, 0);
+      p = packet_for(fresh_train());
+      void'(p.fragment(0, 0, rng.word()));
+      void'(p.fragment(8191, 1, rng.word()));
+      p.upper(TYPE_TCP);
+      p.length = 1003;
+      rule_case("atomic fragment, oversize second header", p.vector(), VERDICT_DROP, 2, 1, 0, 0);
+      a = fresh_train();
+      p = packet_for(a);
+      void'(p.fragment(0, 1, a.ident));
+      for (int i = 0; i < model.depth; i++) void'(p.options(TYPE_DEST, 8));
+      p.upper(TYPE_TCP);
+      p.length = 1001;
+      rule_case("first fragment past the walk depth, length 1001", p.vector(), VERDICT_DROP, 4, 1, 0);
+      a = fresh_train();
+      p = packet_for(a);
+      void'(p.fragment(0, 1, a.ident));
+      void'(p.ah(8'd3));
+      p.upper(TYPE_TCP);
+      p.length = 1001;
+      rule_case("first fragment with odd ah, length 1001", p.vector(), VERDICT_DROP, 5, 1, 0);
+      a = fresh_train();
+      p = packet_for(a);
+      void'(p.fragment(0, 1, a.ident));
+      void'(p.options(TYPE_DEST, 8));
+      p.upper(TYPE_ROUTING);
+      p.length = 59;
+      rule_case("first fragment cut off, length 59", p.vector(), VERDICT_DROP, 5, 1, 0);
+      p = packet_for(fresh_train());
+      void'(p.fragment(0, 0, rng.word()));
+      void'(p.options(TYPE_DEST, 80));
+      p.upper(TYPE_HOP);
+      p.length = 1001;
+      rule_case("atomic fragment leaving the vector, length 1001", p.vector(), VERDICT_DROP, 7, 1, 0, 0);
+
+      // Oversize Fragment Headers that are never consumed
+      p = packet_for(fresh_train());
+      for (int i = 0; i < model.depth; i++) void'(p.options(TYPE_HOP, 8));
+      void'(p.fragment(8191, 1, rng.word()));
+      p.upper(TYPE_TCP);
+      p.length = 1501;
+      rule_case("oversize header past the walk depth", p.vector(), VERDICT_DROP, 4, 0, 0, 0);
+      p = packet_for(fresh_train());
+      void'(p.options(TYPE_DEST, 56));
+      void'(p.fragment(8191, 1, rng.word()));
+      p.upper(TYPE_TCP);
+      p.length = 100;
+      rule_case("oversize header cut off by length 100", p.vector(), VERDICT_DROP, 5, 0, 0, 0);
+      p = packet_for(fresh_train());
+      void'(p.options(TYPE_DEST, 88));
+      void'(p.fragment(8191, 1, rng.word()));
+      p.upper(TYPE_TCP);
+      p.length = 1001;
+      rule_case("oversize header at byte 128", p.vector(), VERDICT_DROP, 7, 0, 0, 0);
+      p = packet_for(fresh_train());
+      void'(p.ah(8'd5));
+      void'(p.fragment(8191, 1, rng.word()));
+      p.upper(TYPE_TCP);
+      p.length = 1001;
+      rule_case("oversize header after an odd ah", p.vector(), VERDICT_DROP, 5, 0, 0, 0);
+
+      // The eighth header is still consumed
+      a = fresh_train();
+      p = packet_for(a);
+      for (int i = 0; i < model.depth - 1; i++) void'(p.options(TYPE_ROUTING, 8));
+      void'(p.fragment(8191, 0, a.ident));
+      p.upper(TYPE_TCP);
+      p.length = 1500;
+      rule_case("oversize later fragment at the walk depth", p.vector(), VERDICT_DROP, REASON_OVERSIZE, 1, 0);
+      a = fresh_train();
+      p = packet_for(a);
+      for (int i = 0; i < model.depth - 1; i++) void'(p.options(TYPE_ROUTING, 8));
+      void'(p.fragment(64, 1, a.ident));
+      p.upper(TYPE_TCP);
+      p.length = 1501;
+      rule_case("unaligned later fragment at the walk depth", p.vector(), VERDICT_DROP, REASON_UNALIGNED, 1, 0);
+      drain();
+    endtask
+
+    // Trains marked bad by size drops, in two empty sets
+    task size_trains();
+      train_t q[5];
+      train_t r[4];
+      fg_packet p;
+      int s;
+      logic [31:0] evictions;
+      logic [31:0] value;
+
+      do s = rng.below(SETS); while (model.occupancy(s) != 0);
+      for (int i = 0; i < 5; i++) q[i] = train_in_set(s);
+
+      state_after("unaligned later fragment misses and inserts", later_exact(q[0], 0, 100, 1, 1001),
+                  VERDICT_DROP, REASON_UNALIGNED, 0, 0, 1, 0, 1);
+      state_after("clean later fragment of that train", later_exact(q[0], 1, 300, 0, 1003),
+                  VERDICT_DROP, REASON_BAD, 1, 0, 1, 0, 2);
+      state_after("clean first fragment of that train", first_exact(q[0], 0, 1000),
+                  VERDICT_DROP, REASON_BAD, 1, 0, 1, 1, 3);
+      state_after("unaligned first fragment of that train", first_exact(q[0], 0, 1001),
+                  VERDICT_DROP, REASON_UNALIGNED, 1, 0, 1, 1, 4);
+      state_after("oversize later fragment of that train", later_exact(q[0], 0, 8191, 0, 60),
+                  VERDICT_DROP, REASON_OVERSIZE, 1, 0, 1, 1, 5);
+
+      state_after("oversize later fragment misses and inserts", later_exact(q[1], 0, 8191, 1, 56),
+                  VERDICT_DROP, REASON_OVERSIZE, 0, 1, 1, 0, 1);
+      state_after("clean first fragment after an oversize insert", first_exact(q[1], 1, 1000),
+                  VERDICT_DROP, REASON_BAD, 1, 1, 1, 1, 2);
+      state_after("clean later fragment after it", later_exact(q[1], 0, 500, 1, 1000),
+                  VERDICT_DROP, REASON_BAD, 1, 1, 1, 1, 3);
+
+      state_after("clean later fragment inserts", later_exact(q[2], 0, 10, 0, 999),
+                  VERDICT_FRAGMENT, 0, 0, 2, 0, 0, 1);
+      state_after("oversize later fragment hits a good train", later_exact(q[2], 2, 8191, 0, 200),
+                  VERDICT_DROP, REASON_OVERSIZE, 1, 2, 1, 0, 2);
+      state_after("clean later fragment after the oversize hit", later_exact(q[2], 0, 20, 0, 999),
+                  VERDICT_DROP, REASON_BAD, 1, 2, 1, 0, 3);
+      state_after("unaligned later fragment of a bad train", later_exact(q[2], 0, 30, 1, 1001),
+                  VERDICT_DROP, REASON_UNALIGNED, 1, 2, 1, 0, 4);
+
+      state_after("clean first fragment inserts", first_exact(q[3], 0, 1000),
+                  VERDICT_FRAGMENT, 0, 0, 3, 0, 1, 1);
+      state_after("unaligned later fragment hits a first-seen train", later_exact(q[3], 0, 100, 1, 1001),
+                  VERDICT_DROP, REASON_UNALIGNED, 1, 3, 1, 1, 2);
+      state_after("clean first fragment after the unaligned hit", first_exact(q[3], 0, 1008),
+                  VERDICT_DROP, REASON_BAD, 1, 3, 1, 1, 3);
+
+      // Full set: a size drop that misses evicts like any insert
+      reg_read(12'h0AC, evictions);
+      state_after("unaligned later fragment misses in a full set", later_exact(q[4], 0, 100, 1, 1005),
+                  VERDICT_DROP, REASON_UNALIGNED, 0, -1, 1, 0, 1);
+      reg_read(12'h0AC, value);
+      check(value == evictions + 1, $sformatf("the fifth train of the set made %0d evictions", value - evictions));
+
+      do s = rng.below(SETS); while (model.occupancy(s) != 0);
+      for (int i = 0; i < 4; i++) r[i] = train_in_set(s);
+
+      state_after("unaligned first fragment misses and inserts", first_exact(r[0], 0, 1001),
+                  VERDICT_DROP, REASON_UNALIGNED, 0, 0, 1, 1, 1);
+      state_after("clean later fragment of that train", later_exact(r[0], 0, 100, 1, 1000),
+                  VERDICT_DROP, REASON_BAD, 1, 0, 1, 1, 2);
+
+      state_after("clean later fragment inserts", later_exact(r[1], 0, 100, 1, 1000),
+                  VERDICT_FRAGMENT, 0, 0, 1, 0, 0, 1);
+      state_after("unaligned first fragment hits a good train", first_exact(r[1], 0, 1002),
+                  VERDICT_DROP, REASON_UNALIGNED, 1, 1, 1, 1, 2);
+
+      // Rule reasons win over a train that a walk rule marked bad
+      p = packet_for(r[2]);
+      void'(p.fragment(0, 1, r[2].ident));
+      void'(p.ah(8'd3));
+      p.upper(TYPE_TCP);
+      p.length = 1000;
+      state_after("first fragment with odd ah inserts", p.vector(), VERDICT_DROP, REASON_MALFORMED, 0, 2, 1, 1, 1);
+      state_after("oversize later fragment of that train", later_exact(r[2], 0, 8191, 1, 1504),
+                  VERDICT_DROP, REASON_OVERSIZE, 1, 2, 1, 1, 2);
+      state_after("unaligned later fragment of that train", later_exact(r[2], 0, 8, 1, 1001),
+                  VERDICT_DROP, REASON_UNALIGNED, 1, 2, 1, 1, 3);
+      state_after("unaligned first fragment of that train", first_exact(r[2], 0, 1003),
+                  VERDICT_DROP, REASON_UNALIGNED, 1, 2, 1, 1, 4);
+      state_after("clean later fragment of that train", later_exact(r[2], 0, 8, 0, 1001),
+                  VERDICT_DROP, REASON_BAD, 1, 2, 1, 1, 5);
+
+      state_after("clean later fragment inserts", later_exact(r[3], 0, 4000, 0, 1000),
+                  VERDICT_FRAGMENT, 0, 0, 3, 0, 0, 1);
+      p = packet_for(r[3]);
+      void'(p.fragment(0, 1, r[3].ident));
+      for (int i = 0; i < model.depth; i++) void'(p.options(TYPE_DEST, 8));
+      p.upper(TYPE_TCP);
+      p.length = 1001;
+      state_after("unaligned first fragment past the walk depth", p.vector(), VERDICT_DROP, REASON_LONG, 1, 3, 1, 1, 2);
+    endtask
+
+    // Size drops that meet another access in one read phase
+    task size_conflicts();
+      train_t a;
+      train_t b;
+      train_t c;
+      train_t d;
+      train_t e;
+
+      a = fresh_train();
+      b = fresh_train();
+      c = fresh_train();
+      d = fresh_train();
+      e = fresh_train();
+      push(later_exact(b, 0, 50, 0, 1000), 1, expect_case("good train before the conflicts", VERDICT_FRAGMENT, 0, 1, 0));
+      push_idle(3);
+
+      // Write-phase alignment: the second vector loses its slot
+      align(1);
+      push_unspaced(later_vector(fresh_train(), 0), expect_case("leader before an oversize loser", VERDICT_FRAGMENT, 0, 1, 0));
+      push_unspaced(later_exact(a, 0, 8191, 0, 100), expect_case("oversize loser", VERDICT_DROP, REASON_CONFLICT, 1, 0, 0));
+      push_idle(3);
+      align(1);
+      push_unspaced(later_vector(fresh_train(), 0), expect_case("leader before an unaligned loser", VERDICT_FRAGMENT, 0, 1, 0));
+      push_unspaced(later_exact(b, 0, 60, 1, 1001), expect_case("unaligned loser on a good train", VERDICT_DROP, REASON_CONFLICT, 1, 0, 0));
+      push_idle(3);
+      align(1);
+      push_unspaced(later_vector(fresh_train(), 0), expect_case("leader before an unaligned first", VERDICT_FRAGMENT, 0, 1, 0));
+      push_unspaced(first_exact(c, 0, 1001), expect_case("unaligned first loser", VERDICT_DROP, REASON_CONFLICT, 1, 0, 0));
+      push_idle(3);
+      drain();
+      state_expect("size drop that lost its slot leaves the leader's state", 0, 0, 1);
+
+      // An oversize leader keeps its slot and marks its own train
+      align(1);
+      push_unspaced(later_exact(e, 0, 8191, 1, 64), expect_case("oversize leader", VERDICT_DROP, REASON_OVERSIZE, 1, 0));
+      push_unspaced(later_vector(fresh_train(), 0), expect_case("clean loser after an oversize leader", VERDICT_DROP, REASON_CONFLICT, 1, 0, 0));
+      push_idle(3);
+      drain();
+      state_expect("oversize leader inserted a bad train", 1, 0, 1);
+      push(later_exact(e, 0, 100, 0, 1000), 1, expect_case("later fragment of the oversize leader's train", VERDICT_DROP, REASON_BAD, 1, 1));
+      push_idle(3);
+      push(later_exact(a, 0, 100, 0, 1000), 1, expect_case("oversize loser left no train", VERDICT_FRAGMENT, 0, 1, 0));
+      push_idle(3);
+      push(later_exact(b, 0, 70, 0, 1000), 1, expect_case("good train stays good", VERDICT_FRAGMENT, 0, 1, 1));
+      push_idle(3);
+      push(later_exact(c, 0, 100, 0, 1000), 1, expect_case("unaligned first loser left no train", VERDICT_FRAGMENT, 0, 1, 0));
+      push_idle(3);
+
+      // Read-phase alignment: consecutive slots, the second sees the first
+      align(0);
+      push_unspaced(later_exact(d, 0, 100, 0, 1000), expect_case("even leader inserts", VERDICT_FRAGMENT, 0, 1, 0));
+      push_unspaced(later_exact(d, 0, 200, 1, 1001), expect_case("unaligned follower hits it", VERDICT_DROP, REASON_UNALIGNED, 1, 1));
+      push_idle(3);
+      drain();
+      state_expect("unaligned follower marked the leader's train", 1, 0, 2);
+    endtask
+
+    // Counters of reasons 8 and 9: only these count size drops, and each
+    // clears alone
+    task size_counters();
+      logic [31:0] counts_before[COUNTER_REGISTERS];
+      logic [31:0] counts_after[COUNTER_REGISTERS];
+      logic [31:0] value;
+      int steps[COUNTER_REGISTERS] = '{0, 0, 0, 0, 0, 0, 0, 12, 12, 12, -1, -1, 5, 7};
+
+      drain();
+      for (int i = 0; i < COUNTER_REGISTERS; i++) reg_read(model.counter_address(i), counts_before[i]);
+      for (int i = 0; i < 5; i++) push(later_exact(fresh_train(), 0, 8191, i % 2, 64 + 8 * i), 1);
+      for (int i = 0; i < 7; i++) begin
+        if (i % 2 == 0) push(first_exact(fresh_train(), 0, 1001 + i), 1);
+        else push(later_exact(fresh_train(), 0, 100, 1, 1001 + i), 1);
+      end
+      drain();
+      for (int i = 0; i < COUNTER_REGISTERS; i++) reg_read(model.counter_address(i), counts_after[i]);
+
+      // Evictions and aging are left to the model
+      for (int i = 0; i < COUNTER_REGISTERS; i++)
+        if (steps[i] >= 0)
+          check(counts_after[i] - counts_before[i] == steps[i],
+                $sformatf("counter %03h moved by %0d for 5 oversize and 7 unaligned drops, expected %0d",
+                          model.counter_address(i), counts_after[i] - counts_before[i], steps[i]));
+
+      // Clear by a write of any value, zero included
+      reg_write(ADDR_OVERSIZE, 32'h0);
+      reg_read(ADDR_OVERSIZE, value);
+      check(value == 0, $sformatf("DROP_OVERSIZE reads %0d after a write of 0", value));
+      reg_read(ADDR_UNALIGNED, value);
+      check(value == counts_after[13], "clearing DROP_OVERSIZE changed DROP_UNALIGNED");
+      for (int i = 0; i < 3; i++) push(later_exact(fresh_train(), 1, 8190, 0, 1000 + i), 1);
+      push(first_exact(fresh_train(), 0, 1004), 1);
+      drain();
+      reg_read(ADDR_OVERSIZE, value);
+      check(value == 3, $sformatf("DROP_OVERSIZE reads %0d after 3 drops from clear", value));
+      reg_write(ADDR_UNALIGNED, rng.word() | 32'h8000_0001);
+      reg_read(ADDR_UNALIGNED, value);
+      check(value == 0, $sformatf("DROP_UNALIGNED reads %0d after a clear", value));
+      reg_read(ADDR_OVERSIZE, value);
+      check(value == 3, "clearing DROP_UNALIGNED changed DROP_OVERSIZE");
+      read_all_counters();
+
+      // Clears while size drops arrive: the write wins over a count in its cycle
+      for (int round = 0; round < 4; round++) begin
+        for (int i = 0; i < 300; i++) begin
+          if (rng.chance(50)) push(later_at_limit(fresh_train(), rng.below(3)), 1);
+          else push(first_exact(fresh_train(), rng.below(3), rng.range(100, 1500)), 1);
+        end
+        clocks(40 + rng.below(40));
+        reg_write(round % 2 == 0 ? ADDR_OVERSIZE : ADDR_UNALIGNED, rng.word());
+        reg_check(ADDR_OVERSIZE);
+        reg_check(ADDR_UNALIGNED);
+        drain();
+        read_all_counters();
+      end
+    endtask
+
+    task test_size();
+      cycle_limit = 40_000;
+
+      // Reset values, neighbours and unlisted words
+      apb_expect(0, ADDR_OVERSIZE, 0, 1'b0, 32'h0);
+      apb_expect(0, ADDR_UNALIGNED, 0, 1'b0, 32'h0);
+      apb_expect(0, 12'h0C0, 0, 1'b1, 32'h0);
+      apb_expect(1, 12'h0C0, 32'hFFFF_FFFF, 1'b1, 0);
+      apb_expect(0, 12'h0B9, 0, 1'b1, 32'h0);
+      apb_expect(0, 12'h0BE, 0, 1'b1, 32'h0);
+      apb_expect(1, 12'h0BD, 32'h0, 1'b1, 0);
+      apb_expect(0, ADDR_TRAIN_STATE, 0, 1'b0, 32'h0);
+
+      size_edges();
+      size_alignment();
+      size_against_walk();
+      read_all_counters();
+      size_trains();
+      size_conflicts();
+      check_cases_seen();
+      size_counters();
+
+      // Every counter back to 0 after a core reset
+      core_reset();
+      read_all_counters();
+      apb_expect(0, ADDR_OVERSIZE, 0, 1'b0, 32'h0);
+      apb_expect(0, ADDR_UNALIGNED, 0, 1'b0, 32'h0);
+      check(reason_count[REASON_OVERSIZE] > 50 && reason_count[REASON_UNALIGNED] > 50,
+            $sformatf("%0d oversize and %0d unaligned drops", reason_count[REASON_OVERSIZE], reason_count[REASON_UNALIGNED]));
+    endtask
+
+    // ========================================================================
     // Random traffic
     // ========================================================================
 
@@ -1810,7 +2312,13 @@ package fg_bench_pkg;
         data = atomic_vector(t, rng.below(3), rng.below(3));
         return 1;
       end else if (kind < 60) begin
-        data = first_vector(t, rng.below(3), rng.below(3), random_upper());
+        int leading;
+        int after;
+        bit sized;
+        leading = rng.below(3);
+        after = rng.below(3);
+        sized = rng.chance(75);
+        data = first_vector(t, leading, after, random_upper(), sized);
         return 1;
       end else if (kind < 66) begin
         add_options(p, rng.below(2));
@@ -1821,8 +2329,15 @@ package fg_bench_pkg;
         p.length = p.position + rng.range(-20, 10);
         data = p.vector();
         return 1;
+      end else if (kind < 84) begin
+        int leading;
+        bit sized;
+        leading = rng.below(6);
+        sized = rng.chance(75);
+        data = later_vector(t, leading, 0, sized);
+        return 1;
       end else if (kind < 90) begin
-        data = later_vector(t, rng.below(6));
+        data = later_at_limit(t, rng.below(3));
         return 1;
       end else if (kind < 94) begin
         add_options(p, rng.below(2));
@@ -1876,7 +2391,7 @@ package fg_bench_pkg;
         random_traffic(1200 + rng.below(600), rng.range(5, 60));
 
         // Counter and TRAIN_STATE reads while traffic still runs
-        addr = ADDR_COUNTER1 + 12'(4 * rng.below(12));
+        addr = model.counter_address(rng.below(COUNTER_REGISTERS));
         reg_check(addr);
         reg_check(ADDR_TRAIN_STATE);
         if (rng.chance(40)) begin
@@ -1899,11 +2414,12 @@ package fg_bench_pkg;
       end
       drain();
       read_all_counters();
-      $display("random: %0d descriptors, hits %0d, misses %0d, evictions %0d, aged %0d, conflicts %0d",
-               descriptors, model.hits, model.misses, model.evictions_seen, model.aged_seen, model.conflicts);
+      $display("random: %0d descriptors, hits %0d, misses %0d, evictions %0d, aged %0d, conflicts %0d, oversize %0d, unaligned %0d",
+               descriptors, model.hits, model.misses, model.evictions_seen, model.aged_seen, model.conflicts,
+               reason_count[REASON_OVERSIZE], reason_count[REASON_UNALIGNED]);
       check(model.hits > 100 && model.misses > 100 && model.evictions_seen > 10 && model.aged_seen > 10,
             "random traffic missed a table path");
-      for (int r = 1; r <= 7; r++)
+      for (int r = 1; r <= 9; r++)
         if (r != REASON_CONFLICT) check(reason_count[r] > 0, $sformatf("random traffic never dropped for reason %0d", r));
     endtask
 
@@ -1956,9 +2472,9 @@ package fg_bench_pkg;
 
     task test_apb();
       logic [31:0] value;
-      logic [11:0] unmapped[12] = '{12'h010, 12'h014, 12'h01C, 12'h048, 12'h07C, 12'h080,
-                                    12'h0B8, 12'h0FC, 12'h108, 12'h200, 12'h800, 12'hFFC};
-      logic [11:0] unaligned[6] = '{12'h001, 12'h002, 12'h003, 12'h006, 12'h0A1, 12'h107};
+      logic [11:0] unmapped[13] = '{12'h010, 12'h014, 12'h01C, 12'h048, 12'h07C, 12'h080,
+                                    12'h0C0, 12'h0C4, 12'h0FC, 12'h108, 12'h200, 12'h800, 12'hFFC};
+      logic [11:0] unaligned[8] = '{12'h001, 12'h002, 12'h003, 12'h006, 12'h0A1, 12'h0BA, 12'h0BF, 12'h107};
       int commits;
 
       cycle_limit = 80_000;
@@ -1970,7 +2486,7 @@ package fg_bench_pkg;
       apb_expect(0, ADDR_SEED_COMMIT, 0, 1'b0, 32'h0);
       for (int i = 0; i < 10; i++)
         apb_expect(0, ADDR_SEED0 + 12'(4 * i), 0, 1'b0, i < 9 ? SEED_RESET[32 * i +: 32] : {24'h0, SEED_RESET[295:288]});
-      for (logic [11:0] a = ADDR_COUNTER1; a <= ADDR_AGED; a += 4) apb_expect(0, a, 0, 1'b0, 32'h0);
+      for (int i = 0; i < COUNTER_REGISTERS; i++) apb_expect(0, model.counter_address(i), 0, 1'b0, 32'h0);
       apb_expect(0, ADDR_TRAIN_STATE, 0, 1'b0, 32'h0);
       apb_expect(0, ADDR_BIST_CTRL, 0, 1'b0, 32'h0);
       apb_expect(0, ADDR_BIST_STATUS, 0, 1'b0, 32'h0);
@@ -2067,7 +2583,9 @@ package fg_bench_pkg;
       apb_expect(1, ADDR_TRAIN_STATE, 32'h0000_0000, 1'b0, 0);
       apb_expect(1, ADDR_TRAIN_STATE, ~model.train_state, 1'b0, 0);
       state_check("after writes to the read-only register");
-      for (logic [11:0] a = ADDR_COUNTER1; a <= ADDR_AGED; a += 4) begin
+      for (int i = 0; i < COUNTER_REGISTERS; i++) begin
+        logic [11:0] a;
+        a = model.counter_address(i);
         if (a != ADDR_AGED) check(model.counter_value(model.counter_number(a)) > 0 || a == 12'h098,
                                   $sformatf("counter %03h never counted", a));
         reg_write(a, rng.word());
@@ -2604,6 +3122,7 @@ package fg_bench_pkg;
         "table":      test_table();
         "random":     test_random();
         "spacing":    test_spacing();
+        "size":       test_size();
         "apb":        test_apb();
         "reset_core": test_reset_core();
         "reset_apb":  test_reset_apb();

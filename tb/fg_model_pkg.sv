@@ -27,6 +27,12 @@ package fg_model_pkg;
   localparam logic [3:0] REASON_MALFORMED  = 4'd5;
   localparam logic [3:0] REASON_CONFLICT   = 4'd6;
   localparam logic [3:0] REASON_BEYOND     = 4'd7;
+  localparam logic [3:0] REASON_OVERSIZE   = 4'd8;
+  localparam logic [3:0] REASON_UNALIGNED  = 4'd9;
+
+  // Largest 8 x offset + packet length whose reassembled payload fits in
+  // 65,535 bytes
+  localparam int FRAGMENT_END_LIMIT = 65_583;
 
   typedef enum int {
     END_UPPER,
@@ -45,13 +51,19 @@ package fg_model_pkg;
     CLASS_LATER
   } fragment_class_e;
 
-  // Counter numbers follow the register map from 0x084 on
+  // Counter numbers follow the register map from 0x084 on; number 13 is
+  // TRAIN_STATE and holds no counter
   localparam int COUNT_VECTORS   = 8;
   localparam int COUNT_ACCESSES  = 9;
   localparam int COUNT_INSERTS   = 10;
   localparam int COUNT_EVICTIONS = 11;
   localparam int COUNT_AGED      = 12;
-  localparam int COUNTERS        = 13;
+  localparam int COUNT_OVERSIZE  = 14;
+  localparam int COUNT_UNALIGNED = 15;
+  localparam int COUNTERS        = 16;
+
+  // Counter registers: 0x084 to 0x0B0, then 0x0B8 and 0x0BC
+  localparam int COUNTER_REGISTERS = 14;
 
   localparam logic [31:0] INFO_VALUE    = 32'h0100_0408;
   localparam logic [31:0] CTRL_RESET    = 32'h0000_0A01;
@@ -73,6 +85,8 @@ package fg_model_pkg;
   localparam logic [11:0] ADDR_COUNTER1    = 12'h084;
   localparam logic [11:0] ADDR_AGED        = 12'h0B0;
   localparam logic [11:0] ADDR_TRAIN_STATE = 12'h0B4;
+  localparam logic [11:0] ADDR_OVERSIZE    = 12'h0B8;
+  localparam logic [11:0] ADDR_UNALIGNED   = 12'h0BC;
   localparam logic [11:0] ADDR_BIST_CTRL   = 12'h100;
   localparam logic [11:0] ADDR_BIST_STATUS = 12'h104;
 
@@ -270,6 +284,21 @@ package fg_model_pkg;
     w.end_type = t;
     w.end_position = p;
     return w;
+  endfunction
+
+  // Size checks of a fragment that no walk rule dropped
+  function automatic logic [3:0] size_rule(walk_t w, logic [15:0] length);
+    if (!w.frag) return REASON_NONE;
+    if (8 * int'(w.offset) + int'(length) > FRAGMENT_END_LIMIT) return REASON_OVERSIZE;
+    if (w.more && length[2:0] != 3'd0) return REASON_UNALIGNED;
+    return REASON_NONE;
+  endfunction
+
+  // Counter of a drop reason
+  function automatic int reason_counter(logic [3:0] reason);
+    if (reason == REASON_OVERSIZE) return COUNT_OVERSIZE;
+    if (reason == REASON_UNALIGNED) return COUNT_UNALIGNED;
+    return int'(reason);
   endfunction
 
   function automatic fragment_class_e classify(walk_t w);
@@ -495,7 +524,7 @@ package fg_model_pkg;
         fg_entry e;
         e = counting.pop_front();
         total[COUNT_VECTORS]++;
-        if (e.d.verdict == VERDICT_DROP) total[e.d.reason]++;
+        if (e.d.verdict == VERDICT_DROP) total[reason_counter(e.d.reason)]++;
       end
 
       mask = (1 << int'(ctrl[11:8])) - 1;
@@ -573,10 +602,12 @@ package fg_model_pkg;
             END_ODD_AH:    e.rule = REASON_MALFORMED;
             default:       fault("first fragment ended as NONFIRST");
           endcase
+          if (e.rule == REASON_NONE) e.rule = size_rule(w, e.d.length);
         end
         CLASS_LATER: begin
           e.access = 1;
           if (w.kind != END_NONFIRST) fault("later fragment did not end as NONFIRST");
+          e.rule = size_rule(w, e.d.length);
         end
       endcase
       return e;
@@ -767,7 +798,13 @@ package fg_model_pkg;
       return v[31:0];
     endfunction
 
+    function logic [11:0] counter_address(int i);
+      if (i < 12) return ADDR_COUNTER1 + 12'(4 * i);
+      return ADDR_OVERSIZE + 12'(4 * (i - 12));
+    endfunction
+
     function bit is_counter(logic [11:0] addr);
+      if (addr == ADDR_OVERSIZE || addr == ADDR_UNALIGNED) return 1;
       return addr >= ADDR_COUNTER1 && addr <= ADDR_AGED && addr[1:0] == 2'b00;
     endfunction
 

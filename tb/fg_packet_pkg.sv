@@ -133,13 +133,10 @@ package fg_packet_pkg;
 
     function int fragment(int offset, bit more, logic [31:0] ident);
       int at;
-      logic [15:0] field;
       at = position;
-      field = {13'(offset), 2'b00, more};
       put(link, TYPE_FRAGMENT);
       put(at + 1, 8'h00);
-      put(at + 2, field[15:8]);
-      put(at + 3, field[7:0]);
+      fragment_field(at, offset, more);
       put(at + 4, ident[7:0]);
       put(at + 5, ident[15:8]);
       put(at + 6, ident[23:16]);
@@ -148,6 +145,14 @@ package fg_packet_pkg;
       position = at + 8;
       headers++;
       return at;
+    endfunction
+
+    // Offset and M flag of the Fragment Header at byte at
+    function void fragment_field(int at, int offset, bit more);
+      logic [15:0] field;
+      field = {13'(offset), 2'b00, more};
+      put(at + 2, field[15:8]);
+      put(at + 3, field[7:0]);
     endfunction
 
     // Next Header of the last header; ends the chain for the builder
