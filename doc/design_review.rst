@@ -12,8 +12,9 @@ cedrela_fg design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. A second set of cases came later from a reading
 of the plan and the requirements, a third (C1 to C5) from the closure
-work on the signed-off layout, and a fourth (C6 to C10) from the work on
-release 1.1. Each finding below gives the failing case,
+work on the signed-off layout, a fourth (C6 to C10) from the work on
+release 1.1, and a fifth (E1 to E6) from a review of the release 1.2
+specification and ECO plan by a reviewer who had no part in them. Each finding below gives the failing case,
 its severity, the fix and the test or run that covers it. Bench runs are
 named by their plusargs (``test=rules`` and so on), and layout runs by the
 titles of their run records.
@@ -256,6 +257,69 @@ titles of their run records.
        reach 348, and 91 of the 117 windows that never come up lie mostly
        over the macros, so 90 % is out of reach of the draws.
      - *Release 1.1*, section 3.
+   * - E1
+     - The ECO plan let new registers join the nearest chains with lengths
+       within one of each other. The counters lie at the south-west beside
+       the APB logic, where the nearest chain is chain 15 of the ``pclk``
+       domain, and no balance within one holds with chain 15 at 80 flops.
+     - serious
+     - New registers join chains 0 to 14 alone, each into the shortest
+       chain at the link that it lengthens least, so those chains stay
+       within one of each other and chain 15 keeps ``pclk`` alone.
+     - ``make scan-shift`` on the ECO layout; the chain lengths in run
+       record *Release 1.2 functional ECO*.
+   * - E2
+     - The patch was found by random simulation alone. The all-ones detect
+       of a new 32-bit counter is 0 on every random word, so a cut at a
+       start net that is also always 0 (a tie cell, another counter's
+       detect) would make the counter wrap instead of saturate, unseen.
+     - serious
+     - Nets that are constant on every word are never taken as cuts. The
+       patched start is proved equal to the golden netlist by an
+       equivalence checker, each counterexample feeds the simulation and
+       the patch is derived again until the proof passes. The final
+       netlist is compared with the golden netlist and the RTL by
+       sign-off.
+     - The proof in the ECO stage; the sign-off ``equiv`` and ``rtl``
+       checks; ``test=size`` and the random runs on the final netlist.
+   * - E3
+     - The 32 registers of a new counter would each take the leaf of the
+       nearest start register, loading one or two leaf buffers with up to
+       32 new sinks, and the plan re-read only the new paths.
+     - serious
+     - At most four new sinks on one leaf net. Timing, clock slew and skew
+       are read in every mode at SS and FF by sign-off.
+     - The sign-off ``slack``, ``electrical`` and ``clocks`` checks on the
+       ECO layout.
+   * - E4
+     - The list of changed registers left out ``descriptor_q`` reason bit
+       1: a later fragment with reason 8 on a bad train gave 3 (0011) in
+       release 1.1 and gives 8 (1000) now. The rules stage's reason bit 3
+       was listed as changed, though it is new.
+     - minor
+     - The plan no longer lists registers by hand. The patch derives the
+       changed endpoints, and the run record lists them.
+     - Run record *Release 1.2 functional ECO*, section 2.
+   * - E5
+     - The plan said that the size checks do not lengthen the rules stage,
+       but they rank after the walk reasons, so the verdict, reason and
+       mark-bad registers gain a gate level behind the compare.
+     - minor
+     - The specification says so (section 4.1), and the run record gives
+       the slack of those registers before and after.
+     - Run record *Release 1.2 functional ECO*, section 4.
+   * - E6
+     - The interface's list of rule drops that access the table named
+       reason 7, which only ever drops a vector without a usable Fragment
+       Header or an atomic fragment, and the specification's "the flag
+       was also the first-fragment flag" read as if the table took
+       first-seen from mark-bad.
+     - minor
+     - Reason 7 taken out of that list; the specification says that the
+       table takes first-seen from its own first-fragment input, which is
+       unchanged.
+     - ``test=size`` (a later fragment that inserts a bad train reads
+       first-seen 0 in ``TRAIN_STATE``).
 
 2. Surviving mutants
 ====================
