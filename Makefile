@@ -17,7 +17,7 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 
 .PHONY: ci ci-function signoff handoff handoff-commit layout-picture floorplan-picture
 .PHONY: all synth floorplan place cts grt route final eco views bump-sources layout flow-checks picture check-floorplan check-floorplan-case early equivalence ci-flow clean FORCE
-.PHONY: synth-1-1 release-1-1 fingerprint-case rtl-patch eco-1-2
+.PHONY: synth-1-1 release-1-1 fingerprint-case rtl-patch eco-1-2 eco-toml
 all: place
 
 # ----------------------------------------------------------------------------
@@ -243,12 +243,13 @@ ECO12_RESULTS := $(FLOW_WORK)/results/asap7/$(TOP)/eco_1_2
 ECO12_LOGS    := $(FLOW_WORK)/logs/asap7/$(TOP)/eco_1_2
 ECO12_SCRIPTS := eco/patch.py eco/netlist_dump.tcl eco/functional_eco.tcl
 ABC_EXE            ?= yosys-abc
+ECO12_SETUP_MARGIN ?= 50
 ECO_FILL_CLEARANCE ?= 3
 ECO_LEAF_SINKS     ?= 4
 ECO_LEFS = $(SYNTH_LEFS)
 ECO_MACRO_LEFS = $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(m).lef)
 
-$(eval $(call stamp,eco_1_2,$(STAMPS)/eco.hash $(SYNTH_NETLIST) $(ECO12_SCRIPTS) $(START_FINGERPRINT) $(SDC_FILES),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_FILL_CLEARANCE) $(ECO_LEAF_SINKS) $(HOLD_CELLS)))
+$(eval $(call stamp,eco_1_2,$(STAMPS)/eco.hash $(SYNTH_NETLIST) $(ECO12_SCRIPTS) $(START_FINGERPRINT) $(SDC_FILES),$(ECO12_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_FILL_CLEARANCE) $(ECO_LEAF_SINKS) $(HOLD_CELLS)))
 
 eco-1-2: $(ECO12_DIR)/$(TOP).gds
 $(ECO12_DIR)/$(TOP).gds: $(STAMPS)/eco_1_2.hash $(ECO_DIR)/fingerprint.ok $(SYNTH_NETLIST)
@@ -263,7 +264,7 @@ $(ECO12_DIR)/$(TOP).gds: $(STAMPS)/eco_1_2.hash $(ECO_DIR)/fingerprint.ok $(SYNT
 	@grep -E "^Patch:|^patch" $(ECO12_DIR)/patch.log
 	ODB_IN=$(ECO_RESULTS)/6_final.odb ODB_OUT=$(ECO12_RESULTS)/6_1_fill.odb ECO_DIR=$(ECO12_DIR) PATCH=$(ECO12_DIR)/patch.tcl \
 	FLOW_SDC=constraints/flow.sdc SLOW_LIBS="$(SYNTH_LIBS)" FAST_LIBS="$(FAST_LIBS)" DONT_USE_CELLS="$(DONT_USE)" HOLD_CELLS="$(HOLD_CELLS)" \
-	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_FILL_CLEARANCE=$(ECO_FILL_CLEARANCE) \
+	ECO_SETUP_MARGIN=$(ECO12_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_FILL_CLEARANCE=$(ECO_FILL_CLEARANCE) \
 	ECO_LEAF_SINKS=$(ECO_LEAF_SINKS) SCAN_CHAINS=16 OR_SEED=42 \
 	  /usr/bin/time -f "layout %e s" $(PNR_COMMAND) eco/functional_eco.tcl > $(ECO12_DIR)/eco.log 2>&1 || { tail -20 $(ECO12_DIR)/eco.log; exit 1; }
 	@grep -E "^ECO (patch|sweep|placement|routing|summary|after|chain)|^layout" $(ECO12_DIR)/eco.log
@@ -275,6 +276,16 @@ $(ECO12_DIR)/$(TOP).gds: $(STAMPS)/eco_1_2.hash $(ECO_DIR)/fingerprint.ok $(SYNT
 	$(call stage_figures,eco_1_2,func,extracted,$(ECO12_RESULTS)/6_final.odb)
 	$(call stage_figures,eco_1_2,shift,extracted,$(ECO12_RESULTS)/6_final.odb)
 	$(call stage_figures,eco_1_2,mbist,extracted,$(ECO12_RESULTS)/6_final.odb)
+	$(ECO_TOML_COMMAND) --out $(ECO12_DIR)/eco.toml
+	@cmp -s $(ECO12_DIR)/eco.toml $(ECO_TOML) || echo "NOTE: $(ECO_TOML) differs from this ECO's; 'make eco-toml' writes it anew"
+
+# Sign-off's frozen table and ECO goals, from the patch and the cells it removed
+ECO_TOML := signoff/$(TOP).eco.toml
+ECO_TOML_COMMAND = python3 eco/frozen_toml.py --patch $(ECO12_DIR)/patch.json --removed $(ECO12_DIR)/removed_cells.txt \
+                   --start $(BUILD)/eco/$(TOP).def
+
+eco-toml: $(ECO12_DIR)/$(TOP).gds
+	$(ECO_TOML_COMMAND) --out $(ECO_TOML)
 
 # ----------------------------------------------------------------------------
 # Hand-off views

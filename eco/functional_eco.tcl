@@ -252,7 +252,18 @@ proc distance {a b} {
     expr {abs($ax - $bx) + abs($ay - $by)}
 }
 
-# Each leaf net takes few new sinks, so that its buffer keeps its slew
+# Each leaf net takes few new sinks, so that its buffer keeps its slew, and
+# only a leaf that clocks registers alone: a leaf that also feeds a clock gate
+# or a macro arrives early, and a load there would delay the gate's subtree
+proc register_leaf {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} { return 0 }
+    }
+    return 1
+}
+
 set leaf_limit $::env(ECO_LEAF_SINKS)
 set leaf_added [dict create]
 foreach entry $new_registers {
@@ -261,6 +272,7 @@ foreach entry $new_registers {
     foreach name $siblings {
         set sibling [$block findInst $name]
         set net [[$sibling findITerm CLK] getNet]
+        if {![register_leaf $net]} continue
         if {[dict exists $leaf_added [$net getName]] && [dict get $leaf_added [$net getName]] >= $leaf_limit} continue
         set gap [distance $inst $sibling]
         if {$best eq "" || $gap < [lindex $best 0]} { set best [list $gap $sibling $net] }
@@ -289,6 +301,14 @@ proc scan_source {iterm} {
         if {$iterm eq "NULL"} { return "" }
     }
     return ""
+}
+
+# The cell that drives a scan input, a hold buffer where the link has one
+proc scan_driver {iterm} {
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} { return [$other getInst] }
+    }
+    return [$iterm getInst]
 }
 
 set next [dict create]
@@ -329,8 +349,8 @@ foreach entry $new_registers {
         set chain [dict get $chains $index]
         if {[llength $chain] != $shortest} continue
         for {set position 1} {$position < [llength $chain]} {incr position} {
-            set before [lindex $chain [expr {$position - 1}]]
-            set after  [lindex $chain $position]
+            set after [lindex $chain $position]
+            set before [scan_driver [$after findITerm SI]]
             set cost [expr {[distance $before $inst] + [distance $inst $after] - [distance $before $after]}]
             if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $index $position] }
         }
@@ -364,7 +384,8 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 repair_design
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -skip_pin_swap
+set_opt_config -close_reachable 1
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only
 set_dont_use $::env(HOLD_CELLS)
@@ -406,6 +427,73 @@ global_connect
 check_placement
 
 # ----------------------------------------------------------------------------
+# Last misses on the routed patch
+# ----------------------------------------------------------------------------
+
+# Repair on extracted wires, start cells still held; only the nets that this
+# round changes lose their wires again
+extract_parasitics -ext_model_file $rules
+write_spef $out_dir/routed.spef
+read_spef $out_dir/routed.spef
+foreach corner {slow fast} {
+    puts [format "ECO routed: %s setup %.1f ps, hold %.1f ps" $corner [worst_slack -max -scene $corner] [worst_slack -min -scene $corner]]
+}
+set fill_now {}
+foreach inst [$block getInsts] {
+    if {[is_fill $inst] && ![dict exists $cells_before [$inst getName]]} { lappend fill_now $inst }
+}
+foreach inst $fill_now { odb::dbInst_destroy $inst }
+lassign [snapshot] cells_routed nets_routed
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+
+# Start cells on the paths that still miss may change threshold voltage,
+# which keeps their footprint and their wires; the clock tree stays held
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $new_cells $inst] >= 0 || [[$inst getMaster] isBlock]} continue
+    set clock 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} { set clock 1 }
+    }
+    if {!$clock} { $inst setDoNotTouch 0 }
+}
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap -match_cell_footprint -skip_last_gasp
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $new_cells $inst] < 0} { $inst setDoNotTouch 1 }
+}
+unset_dont_use $::env(HOLD_CELLS)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only
+set_dont_use $::env(HOLD_CELLS)
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_routed [$inst getName]]} { $inst setPlacementStatus LOCKED }
+}
+detailed_placement
+check_placement
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_status $name]} { $inst setPlacementStatus [dict get $start_status $name] }
+}
+lassign [snapshot] cells_repaired nets_repaired
+set again 0
+dict for {name pins} $nets_repaired {
+    if {[dict exists $nets_routed $name] && [dict get $nets_routed $name] eq $pins} continue
+    dict set touched $name 1
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr again
+    }
+}
+puts "ECO last misses: $again nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $out_dir/eco_route_drc.rpt -or_seed $::env(OR_SEED) -droute_end_iter 64 -verbose 1
+filler_placement [dict keys $fill_masters]
+global_connect
+check_placement
+
+# ----------------------------------------------------------------------------
 # Record
 # ----------------------------------------------------------------------------
 
@@ -420,8 +508,8 @@ foreach entry $removed { puts $record "logic [lindex $entry 0]" }
 foreach name $freed { puts $record "fill $name" }
 close $record
 set added 0
-dict for {name state} $cells_after {
-    if {![dict exists $cells_before $name]} { incr added }
+foreach inst [$block getInsts] {
+    if {![is_fill $inst] && ![dict exists $cells_before [$inst getName]]} { incr added }
 }
 puts "ECO summary: [llength $new_cells] patch cells, $added cells added before fill, [llength $removed] logic cells and [llength $freed] fill cells removed, $moved start cells moved or resized, [dict size $touched] nets rerouted"
 

@@ -499,7 +499,7 @@ def main():
                 continue
             if key not in start_ends:
                 raise SystemExit(f"endpoint {inst}/{pin} is missing from the start")
-            if golden_values.get(net, 0) != start_values.get(start_ends[key], 0):
+            if key in forced or golden_values.get(net, 0) != start_values.get(start_ends[key], 0):
                 changed.append(key)
         dropped = sorted(inst for inst, _ in start_ends if inst != "PORT" and inst not in golden.masters)
 
@@ -589,39 +589,13 @@ def main():
         cone = set().union(*endpoint_cones.values()) if endpoint_cones else set()
 
         # Cone nets that unchanged endpoints read too must keep their function
-        changed_keys = set(changed)
-        read_elsewhere = set()
-        stack = [net for key, net in start_ends.items() if key not in changed_keys]
-        while stack:
-            net = stack.pop()
-            if net in read_elsewhere or net not in start.driver:
-                continue
-            read_elsewhere.add(net)
-            driver, _ = start.driver[net]
-            if driver == "PORT":
-                continue
-            master = start.masters[driver]
-            if master in macros or cells[master]["sequential"]:
-                continue
-            for input_pin, input_net in start.pins[driver].items():
-                if cells[master]["pins"][input_pin]["direction"] == "input":
-                    stack.append(input_net)
-        shared = cone & read_elsewhere
         counterpart = {}
+        copies = defaultdict(list)
         for net in sorted(cone, key=lambda name: (rank(name), name)):
             value = start_values[net]
             if value not in (0, full):
                 counterpart.setdefault(value, net)
-
-        by_function = {}
-        # Nets in the cones of changed endpoints can change with the patch
-        for net in sorted(start_values, key=lambda name: (rank(name), name)):
-            if arguments.replace_nets and net in cone:
-                continue
-            value = start_values[net]
-            if value in (0, full):
-                continue
-            by_function.setdefault(value, net)
+                copies[value].append(net)
 
         def corresponding(net):
             if not arguments.replace_nets:
@@ -631,16 +605,26 @@ def main():
                 return None
             return counterpart.get(value)
 
-        rewires = []
-        rewired = set()
+        def functions(skip):
+            found = {}
+            for net in sorted(start_values, key=lambda name: (rank(name), name)):
+                value = start_values[net]
+                if net in skip or value in (0, full):
+                    continue
+                found.setdefault(value, net)
+            return found
+
+        # First the nets at which each difference enters, and the loads that
+        # they hand over; no cone is copied yet
+        every_function = functions(set())
+        copied = []
         frontier = {}
-        blocked = set()
+        owners = defaultdict(set)
         for inst, pin in changed:
             golden_net = golden_ends[(inst, pin)]
             if ((inst, pin) in forced or corresponding(golden_net) is None
                     or restricted_values[golden_net] != start_values[start_ends[(inst, pin)]]):
-                rewires.append((inst, pin, map_net(golden_net)))
-                rewired.add((inst, pin))
+                copied.append((inst, pin))
                 continue
             stack = [golden_net]
             seen = set()
@@ -656,32 +640,55 @@ def main():
                     if master not in macros and not cells[master]["sequential"]:
                         below = [input_net for input_pin, input_net in golden.pins[driver].items()
                                  if cells[master]["pins"][input_pin]["direction"] == "input"
-                                 and golden_values[input_net] not in by_function
+                                 and golden_values[input_net] not in every_function
                                  and corresponding(input_net)]
                 if below:
                     stack.extend(below)
                 else:
                     frontier[net] = corresponding(net)
+                    owners[net].add((inst, pin))
+
+        # Synthesis can compute one function more than once: every copy in
+        # the cone hands its loads over
+        moves = []
+        moved = set((inst, pin) for inst, pin in copied)
         for golden_net, start_net in sorted(frontier.items()):
-            replacement = map_net(golden_net)
-            for load, load_pin in start.loads[start_net]:
-                if load == "PORT" or (load, load_pin) in rewired:
+            loads = [load for net in copies[start_values[start_net]] for load in start.loads[net]]
+            for load, load_pin in loads:
+                if load == "PORT" or (load, load_pin) in moved:
                     continue
                 outputs = [net for output_pin, net in start.pins[load].items()
                            if output_pin != load_pin and start.driver.get(net, (None,))[0] == load]
-                if any(net in shared for net in outputs):
-                    blocked.update(outputs)
-                    continue
-                if (load, load_pin) in start_ends and (load, load_pin) in changed or any(net in cone for net in outputs):
-                    rewires.append((load, load_pin, replacement))
-                    rewired.add((load, load_pin))
+                if (load, load_pin) in owners[golden_net] or any(net in cone for net in outputs):
+                    moves.append((load, load_pin, golden_net))
+                    moved.add((load, load_pin))
 
-        # An endpoint whose difference would pass a shared net takes its whole cone
-        more = {key for key in changed if key not in forced and endpoint_cones[key] & blocked}
-        if more:
-            forced |= more
-            print(f"Patch round {rounds}: {len(more)} endpoints take their whole cone")
-            continue
+        # Nets fed by a load that changes hands change too, so no copy may
+        # stop at them
+        downstream = set()
+        stack = [net for load, load_pin, _ in moves for pin_name, net in start.pins[load].items()
+                 if start.driver.get(net, (None,))[0] == load]
+        while stack:
+            net = stack.pop()
+            if net in downstream:
+                continue
+            downstream.add(net)
+            for load, _ in start.loads.get(net, []):
+                if load == "PORT":
+                    continue
+                master = start.masters[load]
+                if master in macros or cells[master]["sequential"]:
+                    continue
+                for output_pin, output_net in start.pins[load].items():
+                    if start.driver.get(output_net, (None,))[0] == load:
+                        stack.append(output_net)
+        by_function = functions(downstream)
+
+        rewires = [(inst, pin, map_net(golden_ends[(inst, pin)])) for inst, pin in copied]
+        rewired = set(copied)
+        for load, load_pin, golden_net in moves:
+            rewires.append((load, load_pin, map_net(golden_net)))
+            rewired.add((load, load_pin))
 
         registers = []
         for inst in new_registers:
@@ -756,11 +763,17 @@ def main():
             raise SystemExit(f"the proof neither passed nor gave a counterexample ({arguments.work}/cec_{rounds}.log)")
         print(f"Patch round {rounds}: {len(changed)} changed endpoints, {len(frontier)} replaced nets, "
               f"{len(new_cells)} new cells; counterexample on {failing.group(1)}")
+        # A replaced net can reach an endpoint that seemed unchanged: it then
+        # takes its whole cone at once, and a changed endpoint does at its
+        # second miss, with every endpoint that shares a replaced net with it
         for key in golden_ends:
             if f"po:{names[key]}" == failing.group(1):
                 failures[key] += 1
-                if failures[key] > 1:
+                if failures[key] > 1 or key not in changed:
                     forced.add(key)
+                    for net, keys in owners.items():
+                        if key in keys:
+                            forced |= keys
         if rounds >= arguments.rounds:
             raise SystemExit(f"no proof after {rounds} rounds")
         fixed = {}

@@ -13,7 +13,7 @@ CHECK_THREADS ?= 2
 CHECK_DIR      = $(BUILD)/checks
 CASE_DIR       = $(CHECK_DIR)/cases
 
-ECO_FINAL      = $(FLOW_WORK)/results/asap7/$(TOP)/eco/6_final
+ECO_FINAL      = $(FLOW_WORK)/results/asap7/$(TOP)/eco_1_2/6_final
 latest_stage   = $(firstword $(wildcard $(ECO_FINAL).$(1) $(foreach stage,$(2),$(FLOW_RESULTS)/$(stage).$(1))))
 LAYOUT_ODB    ?= $(call latest_stage,odb,6_final 5_3_fillcell 5_2_route 5_1_grt 4_cts 3_place)
 TREE_ODB      ?= $(call latest_stage,odb,6_final 5_3_fillcell 5_2_route 5_1_grt 4_cts)
@@ -253,7 +253,7 @@ cell-units-case:
 # Tiles of the sign-off drop analysis, read from its ir folder. IR_UNITS can
 # name a CSV of instance,unit that overrides the units taken from the names.
 IR_DIR      ?= $(BUILD)/signoff/$(TOP)/ir
-DEF         ?= $(ECO_DIR)/$(TOP).def
+DEF         ?= $(ECO12_DIR)/$(TOP).def
 IR_TILE     ?= 10
 IR_SOURCES  ?= $(POWER_SOURCES)
 IR_MAP_DIR   = $(CHECK_DIR)/ir_map

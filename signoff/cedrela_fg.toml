@@ -2,12 +2,12 @@
 # cedrela_fg.toml   sign-off configuration of the flat block
 # ============================================================================
 
-include = ["signoff/cedrela_fg.limits.toml", "signoff/cedrela_fg.power.toml"]
+include = ["signoff/cedrela_fg.limits.toml", "signoff/cedrela_fg.power.toml", "signoff/cedrela_fg.eco.toml"]
 design  = "design.json"
 patience = 3
 
 [vars]
-layout = "build/eco/cedrela_fg"
+layout = "build/eco_1_2/cedrela_fg"
 
 [files]
 synth = "build/synth/cedrela_fg.v"
@@ -59,11 +59,6 @@ reason = "base header bytes 0 to 5 and 7, the ingress port number and the timest
 what   = "unread_input"
 names  = ["hv_data[345]", "hv_data[346]", "hv_data[409]", "hv_data[410]", "hv_data[473]", "hv_data[474]", "hv_data[537]", "hv_data[538]", "hv_data[601]", "hv_data[602]", "hv_data[665]", "hv_data[666]", "hv_data[729]", "hv_data[730]", "hv_data[793]", "hv_data[794]", "hv_data[857]", "hv_data[858]", "hv_data[921]", "hv_data[922]", "hv_data[985]", "hv_data[986]"]
 reason = "bits 2 and 1 of byte 3 of each header position are the Fragment Header's reserved bits, and no other header kind reads byte 3"
-
-[[allow]]
-what   = "constant_output"
-names  = ["desc_data[293]"]
-reason = "bit 3 of the drop reason; codes 8 to 15 are reserved, so the bit is always 0"
 
 # ---------------------------------------------------------------- crossings
 [[crossing]]
