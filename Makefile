@@ -17,7 +17,7 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 
 .PHONY: ci ci-function signoff handoff handoff-commit layout-picture floorplan-picture
 .PHONY: all synth floorplan place cts grt route final eco views bump-sources layout flow-checks picture check-floorplan check-floorplan-case early equivalence ci-flow clean FORCE
-.PHONY: synth-1-1 release-1-1 fingerprint-case rtl-patch eco-1-2 eco-toml
+.PHONY: synth-1-1 release-1-1 fingerprint-case rtl-patch eco-patch eco-1-2 eco-toml eco-picture
 all: place
 
 # ----------------------------------------------------------------------------
@@ -249,19 +249,30 @@ ECO_LEAF_SINKS     ?= 4
 ECO_LEFS = $(SYNTH_LEFS)
 ECO_MACRO_LEFS = $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(m).lef)
 
-$(eval $(call stamp,eco_1_2,$(STAMPS)/eco.hash $(SYNTH_NETLIST) $(ECO12_SCRIPTS) $(START_FINGERPRINT) $(SDC_FILES),$(ECO12_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_FILL_CLEARANCE) $(ECO_LEAF_SINKS) $(HOLD_CELLS)))
+# The patch is derived once for each golden netlist and start layout
+PATCH_DIR := $(CURDIR)/$(BUILD)/eco_1_2_patch
+
+$(eval $(call stamp,eco_patch,$(STAMPS)/eco.hash $(SYNTH_NETLIST) eco/patch.py eco/netlist_dump.tcl $(START_FINGERPRINT),$(SYNTH_LIBS)))
+
+eco-patch: $(PATCH_DIR)/patch.tcl
+$(PATCH_DIR)/patch.tcl: $(STAMPS)/eco_patch.hash $(ECO_DIR)/fingerprint.ok $(SYNTH_NETLIST)
+	rm -rf $(PATCH_DIR) && mkdir -p $(PATCH_DIR)/proof
+	LEFS="$(ECO_LEFS)" NETLIST=$(SYNTH_NETLIST) TOP=$(TOP) DUMP=$(PATCH_DIR)/golden.txt \
+	  $(PNR_COMMAND) eco/netlist_dump.tcl > $(PATCH_DIR)/dump_golden.log 2>&1 || { tail -5 $(PATCH_DIR)/dump_golden.log; exit 1; }
+	ODB=$(ECO_RESULTS)/6_final.odb DUMP=$(PATCH_DIR)/start.txt \
+	  $(PNR_COMMAND) eco/netlist_dump.tcl > $(PATCH_DIR)/dump_start.log 2>&1 || { tail -5 $(PATCH_DIR)/dump_start.log; exit 1; }
+	/usr/bin/time -f "patch %e s" python3 eco/patch.py --golden $(PATCH_DIR)/golden.txt --start $(PATCH_DIR)/start.txt \
+	  --lib $(SYNTH_LIBS) --lef $(ECO_MACRO_LEFS) --inserted 'scan_out*' --abc $(ABC_EXE) --work $(PATCH_DIR)/proof \
+	  --tcl $@.new --summary $(PATCH_DIR)/patch.json > $(PATCH_DIR)/patch.log 2>&1 || { tail -5 $(PATCH_DIR)/patch.log; exit 1; }
+	@grep -E "^Patch:|^patch" $(PATCH_DIR)/patch.log
+	mv $@.new $@
+
+$(eval $(call stamp,eco_1_2,$(STAMPS)/eco_patch.hash eco/functional_eco.tcl $(SDC_FILES),$(ECO12_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_FILL_CLEARANCE) $(ECO_LEAF_SINKS) $(HOLD_CELLS)))
 
 eco-1-2: $(ECO12_DIR)/$(TOP).gds
-$(ECO12_DIR)/$(TOP).gds: $(STAMPS)/eco_1_2.hash $(ECO_DIR)/fingerprint.ok $(SYNTH_NETLIST)
-	rm -rf $(ECO12_DIR) $(ECO12_RESULTS) $(ECO12_LOGS) && mkdir -p $(ECO12_DIR)/proof $(ECO12_RESULTS) $(ECO12_LOGS)
-	LEFS="$(ECO_LEFS)" NETLIST=$(SYNTH_NETLIST) TOP=$(TOP) DUMP=$(ECO12_DIR)/golden.txt \
-	  $(PNR_COMMAND) eco/netlist_dump.tcl > $(ECO12_DIR)/dump_golden.log 2>&1 || { tail -5 $(ECO12_DIR)/dump_golden.log; exit 1; }
-	ODB=$(ECO_RESULTS)/6_final.odb DUMP=$(ECO12_DIR)/start.txt \
-	  $(PNR_COMMAND) eco/netlist_dump.tcl > $(ECO12_DIR)/dump_start.log 2>&1 || { tail -5 $(ECO12_DIR)/dump_start.log; exit 1; }
-	/usr/bin/time -f "patch %e s" python3 eco/patch.py --golden $(ECO12_DIR)/golden.txt --start $(ECO12_DIR)/start.txt \
-	  --lib $(SYNTH_LIBS) --lef $(ECO_MACRO_LEFS) --inserted 'scan_out*' --abc $(ABC_EXE) --work $(ECO12_DIR)/proof \
-	  --tcl $(ECO12_DIR)/patch.tcl --summary $(ECO12_DIR)/patch.json > $(ECO12_DIR)/patch.log 2>&1 || { tail -5 $(ECO12_DIR)/patch.log; exit 1; }
-	@grep -E "^Patch:|^patch" $(ECO12_DIR)/patch.log
+$(ECO12_DIR)/$(TOP).gds: $(STAMPS)/eco_1_2.hash $(PATCH_DIR)/patch.tcl
+	rm -rf $(ECO12_DIR) $(ECO12_RESULTS) $(ECO12_LOGS) && mkdir -p $(ECO12_DIR) $(ECO12_RESULTS) $(ECO12_LOGS)
+	cp $(PATCH_DIR)/patch.json $(PATCH_DIR)/patch.tcl $(ECO12_DIR)/
 	ODB_IN=$(ECO_RESULTS)/6_final.odb ODB_OUT=$(ECO12_RESULTS)/6_1_fill.odb ECO_DIR=$(ECO12_DIR) PATCH=$(ECO12_DIR)/patch.tcl \
 	FLOW_SDC=constraints/flow.sdc SLOW_LIBS="$(SYNTH_LIBS)" FAST_LIBS="$(FAST_LIBS)" DONT_USE_CELLS="$(DONT_USE)" HOLD_CELLS="$(HOLD_CELLS)" \
 	ECO_SETUP_MARGIN=$(ECO12_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_FILL_CLEARANCE=$(ECO_FILL_CLEARANCE) \
@@ -278,6 +289,12 @@ $(ECO12_DIR)/$(TOP).gds: $(STAMPS)/eco_1_2.hash $(ECO_DIR)/fingerprint.ok $(SYNT
 	$(call stage_figures,eco_1_2,mbist,extracted,$(ECO12_RESULTS)/6_final.odb)
 	$(ECO_TOML_COMMAND) --out $(ECO12_DIR)/eco.toml
 	@cmp -s $(ECO12_DIR)/eco.toml $(ECO_TOML) || echo "NOTE: $(ECO_TOML) differs from this ECO's; 'make eco-toml' writes it anew"
+
+# The run record's picture of the cells that the ECO added and removed
+eco-picture: $(ECO12_DIR)/$(TOP).gds
+	$(PYTHON_EXE) eco/eco_picture.py --def $(ECO12_DIR)/$(TOP).def --start $(ECO_DIR)/$(TOP).def \
+	  $(addprefix --lef ,$(CELL_LEFS)) --png $(ECO12_DIR)/eco_cells.png
+	convert $(ECO12_DIR)/eco_cells.png -resize 900x -colors 32 -strip runs/r17_eco_cells.png
 
 # Sign-off's frozen table and ECO goals, from the patch and the cells it removed
 ECO_TOML := signoff/$(TOP).eco.toml
@@ -437,4 +454,4 @@ floorplan-picture: cell-units
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow/results $(BUILD)/flow/logs $(BUILD)/flow/reports $(BUILD)/flow/objects \
-	       $(BUILD)/equivalence $(BUILD)/eco $(BUILD)/eco_1_2 $(BUILD)/synth_1_1 $(BUILD)/views $(STAMPS)
+	       $(BUILD)/equivalence $(BUILD)/eco $(BUILD)/eco_1_2 $(BUILD)/eco_1_2_patch $(BUILD)/synth_1_1 $(BUILD)/views $(STAMPS)

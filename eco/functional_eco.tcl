@@ -236,9 +236,24 @@ foreach fill $fills {
 }
 puts "ECO placement: [llength $freed] fill cells give way"
 
-foreach inst [$block getInsts] {
-    if {$inst ni $new_cells && [$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+# Every start cell is locked, whatever its status (the tree builder leaves
+# some FIRM), and gets its status back after the last placement
+proc lock_start {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $::start_status [$inst getName]] && [$inst getPlacementStatus] ni {FIXED LOCKED COVER}} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
 }
+
+proc unlock_start {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $::start_status $name]} { $inst setPlacementStatus [dict get $::start_status $name] }
+    }
+}
+
+lock_start
 detailed_placement
 check_placement
 
@@ -385,18 +400,15 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 repair_design
 set_opt_config -close_reachable 1
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves
 unset_dont_use $::env(HOLD_CELLS)
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -skip_cell_moves
 set_dont_use $::env(HOLD_CELLS)
 
 # Repair buffers take the sites that the fill gave up, start cells locked
 detailed_placement
 check_placement
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $start_status $name]} { $inst setPlacementStatus [dict get $start_status $name] }
-}
+unlock_start
 
 # ----------------------------------------------------------------------------
 # Routing of the nets whose pins changed
@@ -444,9 +456,19 @@ foreach inst [$block getInsts] {
 }
 foreach inst $fill_now { odb::dbInst_destroy $inst }
 lassign [snapshot] cells_routed nets_routed
+
+# Every placed cell is locked before repair, so that only new buffers move
+set patch_status [dict create]
+foreach inst [$block getInsts] {
+    if {[dict exists $cells_routed [$inst getName]] && ![dict exists $start_status [$inst getName]]} {
+        dict set patch_status [$inst getName] [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+    }
+}
+lock_start
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves
 
 # Start cells on the paths that still miss may change threshold voltage,
 # which keeps their footprint and their wires; the clock tree stays held
@@ -464,17 +486,12 @@ foreach inst [$block getInsts] {
     if {[lsearch -exact $new_cells $inst] < 0} { $inst setDoNotTouch 1 }
 }
 unset_dont_use $::env(HOLD_CELLS)
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -skip_cell_moves
 set_dont_use $::env(HOLD_CELLS)
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_routed [$inst getName]]} { $inst setPlacementStatus LOCKED }
-}
 detailed_placement
 check_placement
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $start_status $name]} { $inst setPlacementStatus [dict get $start_status $name] }
-}
+unlock_start
+dict for {name status} $patch_status { [$block findInst $name] setPlacementStatus $status }
 lassign [snapshot] cells_repaired nets_repaired
 set again 0
 dict for {name pins} $nets_repaired {
