@@ -13,9 +13,10 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. A second set of cases came later from a reading
 of the plan and the requirements, a third (C1 to C5) from the closure
 work on the signed-off layout, a fourth (C6 to C10) from the work on
-release 1.1, and a fifth (E1 to E6) from a review of the release 1.2
-specification and ECO plan by a reviewer who had no part in them. Each finding below gives the failing case,
-its severity, the fix and the test or run that covers it. Bench runs are
+release 1.1, a fifth (E1 to E6) from a review of the release 1.2
+specification and ECO plan by a reviewer who had no part in them, and E7
+from the ECO's layout. Each finding below gives the failing case, its
+severity, the fix and the test or run that covers it. Bench runs are
 named by their plusargs (``test=rules`` and so on), and layout runs by the
 titles of their run records.
 
@@ -320,6 +321,22 @@ titles of their run records.
        unchanged.
      - ``test=size`` (a later fragment that inserts a bad train reads
        first-seen 0 in ``TRAIN_STATE``).
+   * - E7
+     - The patch copies the golden cones of every drop counter and of the
+       read data register. The golden synthesis puts the reason compare at
+       the carry input of each counter's increment and the test-mode reset
+       ahead of the read decode, so these paths run 20 or more gates deep,
+       where release 1.1's ran about 10, and the new cells cannot be placed
+       among the locked start cells as a placer would place them.
+     - serious
+     - None that closes it. Setup at SS reads below the release 1.1 goal
+       of +47 ps in every mode, and below 0 in shift (the test-mode reset
+       bound on ``rst_n``). A net-replacing patch, a faster golden
+       synthesis, ECO setup margins of 5 to 150 ps and threshold swaps on
+       held start cells were tried; a full re-layout of the new RTL meets
+       the period. The misses stand in ``signoff/pending``.
+     - Run record *Release 1.2 functional ECO*, section 4; the sign-off
+       ``slack`` check and the setup goals.
 
 2. Surviving mutants
 ====================
@@ -368,6 +385,11 @@ Place                          Change                                          R
                                                                                it. It is only read in the compare cycle of a slot, which
                                                                                always falls in the same phase, and there the two
                                                                                inversions cancel.
+``fg_regs.sv`` line 265        bit 23 of ``EVICTIONS`` stuck at 0 on the       Found by the default draw on the release 1.2 RTL, whose
+                               register read                                   read decode line changed. The bit first reads 1 after
+                                                                               8,388,608 evictions, about 16 ms of full fragment load,
+                                                                               beyond any bench run within the 40 s bound; writes only
+                                                                               clear the counter.
 =============================  ==============================================  ==========================================================
 
 The table run passes with either of the last two mutants on. With the

@@ -36,6 +36,13 @@ The others come from the release 1.0 run on commit ``69f75db``, and
 release 1.1 keeps what they describe (outline, pins, macros, grid, bumps,
 scan chain membership), since it changed only the clock tree below the
 gates and the hold repair. The drop of section 7.1 is that of release 1.1.
+Release 1.2 is a functional ECO on the release 1.1 layout (reasons 8 and
+9 and their counters, interface sections 3.2 and 7.1). It keeps the
+outline, pins, macros, grid, bumps and the place of every start cell, adds
+70 registers to scan chains 0 to 14 (section 8.1) and renews the Liberty
+views; the LEF is unchanged. Its timing at SS misses the release 1.1 goals
+and is negative in shift (run record *Release 1.2 functional ECO*), so its
+views carry that miss.
 
 2. Views
 ========
@@ -424,16 +431,17 @@ and ``mbist_mode`` must be 0. Shift is the only scan mode that is signed off.
 
 The sixteen chains start at ``scan_in[n]`` and end at ``scan_out[n]``. The
 scan cells have only an inverted output, so a chain of odd length inverts
-the shifted data. The chain lengths below come from the flow's scan chain
-list of the layout signed off at commit ``69f75db``. Its 13,602 cells are
-exactly the scan cells of the final DEF, and the scan shift check traced
-the same lengths and inversions through the netlist.
+the shifted data. The chain lengths below come from the scan chain list
+that the release 1.2 ECO writes (``build/eco_1_2/scan_chains.txt``). The
+ECO added 70 scan cells to chains 0 to 14, each into the shortest chain,
+so that those chains stay within one cell of each other, and the list
+holds the 13,672 scan cells of the final DEF.
 
 =============================  ===========  =========  ==============
 Chains                         Cells        Clock      Output
 =============================  ===========  =========  ==============
-0, 1, 3, 5, 7, 9, 11 and 13    901 each     ``clk``    inverted
-2, 4, 6, 8, 10, 12 and 14      902 each     ``clk``    true
+1 and 11                       907 each     ``clk``    inverted
+0, 2 to 10, 12 to 14           906 each     ``clk``    true
 15                             80           ``pclk``   true
 =============================  ===========  =========  ==============
 

@@ -398,6 +398,29 @@ point moved from the top of the north band to a clock buffer of a gated
 subtree above the macro row. The maps and regions of sections 7 and 8 are
 those of release 1.1.
 
+6.4 Release 1.2
+---------------
+
+Release 1.2 is a functional ECO on the release 1.1 layout, which adds
+1,919 cells and removes 1,268, most of them over the registers unit at
+the west end of the north band (run record *Release 1.2 functional ECO*).
+The grid and bumps are unchanged. The whole sign-off run on commit
+``8c1f90e`` gave the drops below, with power under the virus at 115.33 mW.
+
+=====  =========  =======  =========  ==============  ==============  ==========================
+Rail   Worst      Worst    Average    At 1.25 x       At 1.25 x       Worst instance, location
+       (mV)       (%)      (mV)       (mV)            (%)             (um)
+=====  =========  =======  =========  ==============  ==============  ==========================
+VDD    4.66       0.67     1.84       5.83            0.83            ``clkbuf_2_2__f__014917_``,
+                                                                      (205.902, 86.670)
+VSS    5.76       0.82     1.91       7.20            1.03            fill cell at (276.480,
+                                                                      9.180), foot of the way 3
+                                                                      channel
+=====  =========  =======  =========  ==============  ==============  ==========================
+
+The worst points are those of release 1.1. The added cells draw 0.3 mW
+and lie away from both, so the maps of section 7 were not drawn again.
+
 7. Drop maps
 ============
 

@@ -476,8 +476,10 @@ check compares it with the golden netlist and the RTL.
 A new cell is placed at the mean of the pins it connects to and legalized
 with every start cell locked, into sites that fill cells near it give up.
 New registers take the clock leaf net of the nearest start register on the
-same clock or clock gate, at most four new sinks on one leaf, so the tree
-gains no buffer. New registers join scan chains 0 to 14 only (the
+same clock or clock gate, at most four new sinks on one leaf, and only a
+leaf that clocks registers alone (a leaf that also feeds a clock gate
+arrives early, and load there delays the gate's subtree), so the tree gains
+no buffer. New registers join scan chains 0 to 14 only (the
 ``clk`` domain), each into the shortest chain at the link that it
 lengthens least, so the chain lengths stay within one of each other. Chain
 15 keeps the ``pclk`` domain alone. The chain list follows, and the shift
@@ -487,9 +489,12 @@ test traces the chains from the netlist.
 -----------------------
 
 Nets whose pins changed lose their wires and are routed incrementally.
-Setup and hold are repaired with the start cells held, so repair adds
-buffers and sizes only new cells. Timing is read in all three modes at SS
-and FF, with clock slew and skew, by sign-off.
+Setup and hold are repaired with the start cells held and locked, so
+repair adds buffers and sizes only new cells. A second round on the
+extracted, routed patch may also swap the threshold voltage of start cells
+that are not in the clock tree, which keeps their footprint and wires.
+Timing is read in all three modes at SS and FF, with clock slew and skew,
+by sign-off.
 
 12.5 Budgets
 ------------

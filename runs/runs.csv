@@ -54,3 +54,12 @@ r16,2026-12-25,0fe0553,signoff,,,,,0,8501.3,review draw --seed 11 (DRC only): 93
 r16,2026-12-25,0fe0553,signoff,,,,,0,8501.3,review draw --seed 22 (DRC only): 93 windows clean; 300 windows with the draws before
 r16,2026-12-25,0fe0553,signoff,,,,,0,8501.3,review draw --seed 23 (DRC only): 93 windows clean; 305 windows with the draws before
 r16,2026-12-25,0fe0553,signoff,,,,,0,8501.3,review draw --seed 28 (DRC only): 93 windows clean; 309 windows with the draws before
+r17,2026-12-25,63042bd,signoff,-61.8,-359.2,11.1,,0,8578.8,first ECO layout (copied patch; setup margin 5): frozen failed on fill cells named in except; slew over on 6 scan-link pins; skew 149.2 ps from new registers on leaves that also clock gates; setup SS func -61.8 and shift -32.9 ps
+r17,2026-12-25,63042bd,eco,-6.3,-12.1,26.5,,,,trial: leaves that clock registers alone; links priced from their drivers; repair round on the routed patch; margin 50: flow SS func -6.3; sign-off slack and electrical only: func +13.5 and shift -17.5 ps; slew passes; skew 47.9 ps own check
+r17,2026-12-25,63042bd,eco,-45.1,,25.5,,,,trial: as above with setup margin 100 (flow SS func)
+r17,2026-12-25,63042bd,eco,-21.6,,26.1,,,,trial: as above with setup margin 150 (flow SS func)
+r17,2026-12-25,63042bd,eco,-29.9,,24.9,,,,trial: net-replacing patch (1128 cells; 727 removed; proved in 49 rounds) with margin 50 (flow SS func)
+r17,2026-12-25,63042bd,eco,-70.2,,24.5,,,,trial: golden netlist synthesized at 740 ps (1539 cells; proved in 59 rounds) with margin 5 (flow SS incl. test-mode reset paths)
+r17,2026-12-25,63042bd,eco,-32.7,,26.5,,,,trial: threshold swaps of held start cells on the routed patch: no cell changed (the cells on the worst path are SLVT already)
+r17,2026-12-25,89a61d0,signoff,,,,,,,frozen placement failed: three start registers in one row shifted one site by the repair on the routed patch; run stopped and the layout rebuilt
+r17,2026-12-25,63042bd,eco,36.1,,26.3,,,,full re-layout of the new RTL from synthesis to the hold-repaired database: 186 s on 4 threads (flow SS setup +36.1 ps); not a release candidate
