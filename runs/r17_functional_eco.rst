@@ -183,7 +183,28 @@ ECO's -33.0 ps on the same reading (which includes the test-mode reset
 paths). The clean build repeated the patch in 520 s and the layout in 90 s
 on 4 threads.
 
-6. Not done
+6. Clean build
+==============
+
+A clone of commit ``8c1f90e`` with an empty build folder and an empty HOME
+ran ``make layout``: release 1.1 came out with its recorded fingerprint
+(DEF SHA-256 ``f09de150...``), and the ECO layout with the same DEF as the
+recorded run (SHA-256 ``cb287ff3...``). Its ``make signoff`` gave the same
+figures and failed only ``record``, because that commit still held release
+1.1's ``runs/signoff.csv``. After the clone took commit ``639b758``, which
+holds this run's ``runs/signoff.csv`` and changes no build input, ``make
+signoff`` gave the result below, and the project's checks passed.
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed
+   PASS  equiv        6 of 6 items passed
+   OPEN  slack        62 of 63 items passed
+   OPEN  goals        13 of 16 items passed
+   PASS  record       21 of 21 items passed
+   SIGNOFF OPEN cedrela_fg (not signed off): 29 passed; open: slack, goals; not applicable: antenna, levels, faults
+
+7. Not done
 ===========
 
 - Setup at SS misses the release 1.1 goal of +47 ps in every mode and is

@@ -63,3 +63,5 @@ r17,2026-12-25,63042bd,eco,-70.2,,24.5,,,,trial: golden netlist synthesized at 7
 r17,2026-12-25,63042bd,eco,-32.7,,26.5,,,,trial: threshold swaps of held start cells on the routed patch: no cell changed (the cells on the worst path are SLVT already)
 r17,2026-12-25,89a61d0,signoff,,,,,,,frozen placement failed: three start registers in one row shifted one site by the repair on the routed patch; run stopped and the layout rebuilt
 r17,2026-12-25,63042bd,eco,36.1,,26.3,,,,full re-layout of the new RTL from synthesis to the hold-repaired database: 186 s on 4 threads (flow SS setup +36.1 ps); not a release candidate
+r17,2026-12-25,639b758,signoff,-15.2,-42.9,11.1,,0,8580.7,clean clone: make layout gave the recorded ECO DEF; make signoff SIGNOFF OPEN with 29 passed and record 21/21; project checks passed
+r17,2026-12-25,8c1f90e,signoff,-15.2,-42.9,11.1,,0,8580.7,release 1.2 ECO layout: SIGNOFF OPEN with 28 passed; setup SS func +13.5 shift -15.2 mbist +13.5 ps open in signoff/pending; frozen and equiv pass; 1919 cells added and 1268 removed
