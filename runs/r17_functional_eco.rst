@@ -17,19 +17,19 @@ and timing, power and drop against release 1.1.
 
 The difference stands in ``eco/rtl_1_2.patch``. Four files change.
 
-================  ==========================================================
-File              Change
-================  ==========================================================
-``fg_rules.sv``   18-bit sum of 8 x offset and length against 65,583, length
-                  low bits with M; reasons 8 and 9 after the walk reasons;
-                  mark-bad for every rule drop of a fragment that is not
-                  atomic; reason output 4 bits
-``fg_desc.sv``    reason's top bit at the head of the wait-stage and output
-                  structs, final reason 4 bits, ``desc_data[293]`` driven
-``fg_regs.sv``    counters 12 and 13 at 0x0B8 and 0x0BC, drop steps for
-                  reasons 8 and 9, read decode through an address function
-``cedrela_fg.sv`` rule reason 4 bits wide
-================  ==========================================================
+=================  ==========================================================
+File               Change
+=================  ==========================================================
+``fg_rules.sv``    18-bit sum of 8 x offset and length against 65,583, length
+                   low bits with M; reasons 8 and 9 after the walk reasons;
+                   mark-bad for every rule drop of a fragment that is not
+                   atomic; reason output 4 bits
+``fg_desc.sv``     reason's top bit at the head of the wait-stage and output
+                   structs, final reason 4 bits, ``desc_data[293]`` driven
+``fg_regs.sv``     counters 12 and 13 at 0x0B8 and 0x0BC, drop steps for
+                   reasons 8 and 9, read decode through an address function
+``cedrela_fg.sv``  rule reason 4 bits wide
+=================  ==========================================================
 
 The first version put the reason's top bit in place inside the packed
 structs. That renumbered every register above it, and the patch then held
