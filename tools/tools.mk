@@ -12,6 +12,10 @@ SIGNOFF_EXE ?= signoff
 SYNTH_SCRIPT   = tools/synth.tcl
 SYNTH_COMMAND  = $(SYNTH_EXE) $(SYNTH_SCRIPT)
 
+# Patch logic of a functional ECO, synthesized on its own: top, SDC, netlist, sources
+PATCH_SYNTH_COMMAND = $(SYNTH_EXE) --top $(1) --sdc $(2) -o $(3) --threads $(THREADS) --same-polarity \
+                      $(foreach library,$(PATCH_LIBS),--lib $(library)) $(foreach pattern,$(DONT_USE),--dont-use '$(pattern)') $(4)
+
 # Layout tool for every stage of the flow
 FLOW_TOOL_ARGS = OPENROAD_EXE=$(PNR_EXE)
 PNR_COMMAND    = $(PNR_EXE) -no_init -threads $(THREADS) -exit
