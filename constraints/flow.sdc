@@ -10,6 +10,13 @@ set core_period 941
 source constraints/clocks.sdc
 source constraints/derates.sdc
 source constraints/ports.sdc
+
+# Resets
+# The layout is timed with test_mode free, so the paths through the
+# test-mode reset gates are timed at the functional period too. Every path
+# from the reset pins keeps the bound of one core cycle that the flow has had
+# since release 1.0.
+set_max_delay 941 -ignore_clock_latency -from $reset_ports
 source constraints/crossings.sdc
 
 # Header vector hold allowance

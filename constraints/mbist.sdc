@@ -17,6 +17,12 @@ source constraints/derates.sdc
 source constraints/ports.sdc
 source constraints/crossings.sdc
 
+# Resets
+# With test_mode at 0 the test-mode reset gates are closed, so the reset pins
+# reach only the clear pins of the synchronizers' first two stages. Those
+# keep a bound of one core cycle.
+set_max_delay 941 -ignore_clock_latency -from $reset_ports
+
 # Scan ports
 # They carry no data outside shift mode and have no budget here. Each keeps a
 # bound of one core cycle and no hold check, as an asynchronous port does.

@@ -35,12 +35,11 @@ set_output_delay {*}$apb_outside -max 4000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0    $apb_outputs
 
 # Resets
-# rst_n and presetn are asserted asynchronously. Each keeps a bound of one
-# functional core cycle to the synchronizers and to the test-mode reset muxes,
-# and no hold check, since release is synchronized inside the block. The input
-# delays only tie them to their own domains.
+# rst_n and presetn are asserted asynchronously. Release is synchronized
+# inside the block, so no path from them has a hold check. The input delays
+# only tie them to their own domains. Each mode file bounds the paths that
+# they have in that mode.
 set_input_delay {*}$core_outside 0 [get_ports rst_n]
 set_input_delay {*}$apb_outside  0 [get_ports presetn]
 set reset_ports [get_ports {rst_n presetn}]
-set_max_delay 941 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports

@@ -18,3 +18,10 @@ source constraints/ports.sdc
 source constraints/crossings.sdc
 set scan_budget 4000
 source constraints/scan.sdc
+
+# Resets
+# In test mode the reset pins also drive every functional flip-flop's
+# synchronous reset through the test-mode gates. Scan controls them there
+# like a scan input, so every path from them gets the shift period less the
+# scan input budget, synchronizer clears included.
+set_max_delay [expr {$core_period - $scan_budget}] -ignore_clock_latency -from $reset_ports
