@@ -235,24 +235,29 @@ fingerprint-case: $(ECO_DIR)/$(TOP).gds
 # Release 1.2 functional ECO
 # ----------------------------------------------------------------------------
 
-# The patch is derived from the golden netlist (the synthesis of the new
-# RTL) and the start database, applied to the routed layout, and finished
-# as a flow variant of its own.
+# The patch joins the release 1.2 logic to the start database at named nets
+# (eco/patch_1_2.map) and is proved against the golden netlist, the
+# synthesis of the new RTL. ECO12_PATCH = copied takes the first method
+# instead, which copies each changed endpoint's golden cone. Either patch is
+# applied to the routed layout and finished as a flow variant of its own.
 ECO12_DIR     := $(CURDIR)/$(BUILD)/eco_1_2
 ECO12_RESULTS := $(FLOW_WORK)/results/asap7/$(TOP)/eco_1_2
 ECO12_LOGS    := $(FLOW_WORK)/logs/asap7/$(TOP)/eco_1_2
-ECO12_SCRIPTS := eco/patch.py eco/netlist_dump.tcl eco/functional_eco.tcl
+ECO12_SCRIPTS := eco/patch.py eco/rectify.py eco/netlist_dump.tcl eco/functional_eco.tcl
+ECO12_LOGIC   := eco/fg_patch_1_2.sv eco/patch_1_2.map eco/patch_1_2.sdc
 ABC_EXE            ?= yosys-abc
+ECO12_PATCH        ?= rectified
 ECO12_SETUP_MARGIN ?= 50
 ECO_FILL_CLEARANCE ?= 3
 ECO_LEAF_SINKS     ?= 4
 ECO_LEFS = $(SYNTH_LEFS)
 ECO_MACRO_LEFS = $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(m).lef)
+PATCH_LIBS = $(filter-out %fakeram_256x128.lib %fakeram_256x64.lib,$(SYNTH_LIBS))
 
 # The patch is derived once for each golden netlist and start layout
 PATCH_DIR := $(CURDIR)/$(BUILD)/eco_1_2_patch
 
-$(eval $(call stamp,eco_patch,$(STAMPS)/eco.hash $(SYNTH_NETLIST) eco/patch.py eco/netlist_dump.tcl $(START_FINGERPRINT),$(SYNTH_LIBS)))
+$(eval $(call stamp,eco_patch,$(STAMPS)/eco.hash $(SYNTH_NETLIST) eco/patch.py eco/rectify.py eco/netlist_dump.tcl $(ECO12_LOGIC) $(START_FINGERPRINT),$(SYNTH_LIBS) $(ECO12_PATCH)))
 
 eco-patch: $(PATCH_DIR)/patch.tcl
 $(PATCH_DIR)/patch.tcl: $(STAMPS)/eco_patch.hash $(ECO_DIR)/fingerprint.ok $(SYNTH_NETLIST)
@@ -261,10 +266,21 @@ $(PATCH_DIR)/patch.tcl: $(STAMPS)/eco_patch.hash $(ECO_DIR)/fingerprint.ok $(SYN
 	  $(PNR_COMMAND) eco/netlist_dump.tcl > $(PATCH_DIR)/dump_golden.log 2>&1 || { tail -5 $(PATCH_DIR)/dump_golden.log; exit 1; }
 	ODB=$(ECO_RESULTS)/6_final.odb DUMP=$(PATCH_DIR)/start.txt \
 	  $(PNR_COMMAND) eco/netlist_dump.tcl > $(PATCH_DIR)/dump_start.log 2>&1 || { tail -5 $(PATCH_DIR)/dump_start.log; exit 1; }
+ifeq ($(ECO12_PATCH),copied)
 	/usr/bin/time -f "patch %e s" python3 eco/patch.py --golden $(PATCH_DIR)/golden.txt --start $(PATCH_DIR)/start.txt \
 	  --lib $(SYNTH_LIBS) --lef $(ECO_MACRO_LEFS) --inserted 'scan_out*' --abc $(ABC_EXE) --work $(PATCH_DIR)/proof \
 	  --tcl $@.new --summary $(PATCH_DIR)/patch.json > $(PATCH_DIR)/patch.log 2>&1 || { tail -5 $(PATCH_DIR)/patch.log; exit 1; }
-	@grep -E "^Patch:|^patch" $(PATCH_DIR)/patch.log
+else
+	$(call PATCH_SYNTH_COMMAND,fg_patch_1_2,eco/patch_1_2.sdc,$(PATCH_DIR)/logic.v,eco/fg_patch_1_2.sv) \
+	  > $(PATCH_DIR)/logic_synth.log 2>&1 || { tail -5 $(PATCH_DIR)/logic_synth.log; exit 1; }
+	LEFS="$(ECO_LEFS)" NETLIST=$(PATCH_DIR)/logic.v TOP=fg_patch_1_2 DUMP=$(PATCH_DIR)/logic.txt \
+	  $(PNR_COMMAND) eco/netlist_dump.tcl > $(PATCH_DIR)/dump_logic.log 2>&1 || { tail -5 $(PATCH_DIR)/dump_logic.log; exit 1; }
+	/usr/bin/time -f "patch %e s" python3 eco/rectify.py --golden $(PATCH_DIR)/golden.txt --start $(PATCH_DIR)/start.txt \
+	  --start-def $(ECO_DIR)/$(TOP).def --fingerprint $(START_FINGERPRINT) --logic $(PATCH_DIR)/logic.txt --map eco/patch_1_2.map \
+	  --lib $(SYNTH_LIBS) --lef $(ECO_MACRO_LEFS) --inserted 'scan_out*' --abc $(ABC_EXE) --work $(PATCH_DIR)/proof \
+	  --tcl $@.new --summary $(PATCH_DIR)/patch.json > $(PATCH_DIR)/patch.log 2>&1 || { tail -5 $(PATCH_DIR)/patch.log; exit 1; }
+endif
+	@grep -E "^Patch|^patch" $(PATCH_DIR)/patch.log
 	mv $@.new $@
 
 $(eval $(call stamp,eco_1_2,$(STAMPS)/eco_patch.hash eco/functional_eco.tcl $(SDC_FILES),$(ECO12_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_FILL_CLEARANCE) $(ECO_LEAF_SINKS) $(HOLD_CELLS)))
