@@ -23,5 +23,6 @@ source constraints/scan.sdc
 # In test mode the reset pins also drive every functional flip-flop's
 # synchronous reset through the test-mode gates. Scan controls them there
 # like a scan input, so every path from them gets the shift period less the
-# scan input budget, synchronizer clears included.
-set_max_delay [expr {$core_period - $scan_budget}] -ignore_clock_latency -from $reset_ports
+# scan input budget, synchronizer clears included. Clock latency counts at
+# both ends, as it does for scan_in.
+set_max_delay [expr {$core_period - $scan_budget}] -from $reset_ports
