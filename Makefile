@@ -244,9 +244,10 @@ ECO12_DIR     := $(CURDIR)/$(BUILD)/eco_1_2
 ECO12_RESULTS := $(FLOW_WORK)/results/asap7/$(TOP)/eco_1_2
 ECO12_LOGS    := $(FLOW_WORK)/logs/asap7/$(TOP)/eco_1_2
 ECO12_SCRIPTS := eco/patch.py eco/rectify.py eco/netlist_dump.tcl eco/functional_eco.tcl
-ECO12_LOGIC   := eco/fg_patch_1_2.sv eco/patch_1_2.map eco/patch_1_2.sdc
+ECO12_LOGIC   := eco/fg_patch_1_2.sv eco/patch_1_2.map eco/patch_timing.tcl
 ABC_EXE            ?= yosys-abc
 ECO12_PATCH        ?= rectified
+ECO12_PATCH_MARGIN ?= 20
 ECO12_SETUP_MARGIN ?= 50
 ECO_FILL_CLEARANCE ?= 3
 ECO_LEAF_SINKS     ?= 4
@@ -257,7 +258,7 @@ PATCH_LIBS = $(filter-out %fakeram_256x128.lib %fakeram_256x64.lib,$(SYNTH_LIBS)
 # The patch is derived once for each golden netlist and start layout
 PATCH_DIR := $(CURDIR)/$(BUILD)/eco_1_2_patch
 
-$(eval $(call stamp,eco_patch,$(STAMPS)/eco.hash $(SYNTH_NETLIST) eco/patch.py eco/rectify.py eco/netlist_dump.tcl $(ECO12_LOGIC) $(START_FINGERPRINT),$(SYNTH_LIBS) $(ECO12_PATCH)))
+$(eval $(call stamp,eco_patch,$(STAMPS)/eco.hash $(SYNTH_NETLIST) eco/patch.py eco/rectify.py eco/netlist_dump.tcl $(ECO12_LOGIC) $(START_FINGERPRINT) $(SDC_FILES),$(SYNTH_LIBS) $(ECO12_PATCH) $(ECO12_PATCH_MARGIN)))
 
 eco-patch: $(PATCH_DIR)/patch.tcl
 $(PATCH_DIR)/patch.tcl: $(STAMPS)/eco_patch.hash $(ECO_DIR)/fingerprint.ok $(SYNTH_NETLIST)
@@ -271,7 +272,12 @@ ifeq ($(ECO12_PATCH),copied)
 	  --lib $(SYNTH_LIBS) --lef $(ECO_MACRO_LEFS) --inserted 'scan_out*' --abc $(ABC_EXE) --work $(PATCH_DIR)/proof \
 	  --tcl $@.new --summary $(PATCH_DIR)/patch.json > $(PATCH_DIR)/patch.log 2>&1 || { tail -5 $(PATCH_DIR)/patch.log; exit 1; }
 else
-	$(call PATCH_SYNTH_COMMAND,fg_patch_1_2,eco/patch_1_2.sdc,$(PATCH_DIR)/logic.v,eco/fg_patch_1_2.sv) \
+	python3 eco/rectify.py --start $(PATCH_DIR)/start.txt --start-def $(ECO_DIR)/$(TOP).def --fingerprint $(START_FINGERPRINT) \
+	  --map eco/patch_1_2.map --lib $(SYNTH_LIBS) --lef $(ECO_MACRO_LEFS) --ports $(PATCH_DIR)/ports.txt
+	ODB=$(ECO_RESULTS)/6_final.odb SPEF=$(ECO_RESULTS)/6_final_func.spef SDC=constraints/func.sdc SLOW_LIBS="$(SYNTH_LIBS)" \
+	PORTS=$(PATCH_DIR)/ports.txt OUT=$(PATCH_DIR)/logic.sdc PATCH_MARGIN=$(ECO12_PATCH_MARGIN) \
+	  $(PNR_COMMAND) eco/patch_timing.tcl > $(PATCH_DIR)/logic_timing.log 2>&1 || { tail -5 $(PATCH_DIR)/logic_timing.log; exit 1; }
+	$(call PATCH_SYNTH_COMMAND,fg_patch_1_2,$(PATCH_DIR)/logic.sdc,$(PATCH_DIR)/logic.v,eco/fg_patch_1_2.sv) \
 	  > $(PATCH_DIR)/logic_synth.log 2>&1 || { tail -5 $(PATCH_DIR)/logic_synth.log; exit 1; }
 	LEFS="$(ECO_LEFS)" NETLIST=$(PATCH_DIR)/logic.v TOP=fg_patch_1_2 DUMP=$(PATCH_DIR)/logic.txt \
 	  $(PNR_COMMAND) eco/netlist_dump.tcl > $(PATCH_DIR)/dump_logic.log 2>&1 || { tail -5 $(PATCH_DIR)/dump_logic.log; exit 1; }
@@ -290,7 +296,7 @@ $(ECO12_DIR)/$(TOP).gds: $(STAMPS)/eco_1_2.hash $(PATCH_DIR)/patch.tcl
 	rm -rf $(ECO12_DIR) $(ECO12_RESULTS) $(ECO12_LOGS) && mkdir -p $(ECO12_DIR) $(ECO12_RESULTS) $(ECO12_LOGS)
 	cp $(PATCH_DIR)/patch.json $(PATCH_DIR)/patch.tcl $(ECO12_DIR)/
 	ODB_IN=$(ECO_RESULTS)/6_final.odb ODB_OUT=$(ECO12_RESULTS)/6_1_fill.odb ECO_DIR=$(ECO12_DIR) PATCH=$(ECO12_DIR)/patch.tcl \
-	FLOW_SDC=constraints/flow.sdc SLOW_LIBS="$(SYNTH_LIBS)" FAST_LIBS="$(FAST_LIBS)" DONT_USE_CELLS="$(DONT_USE)" HOLD_CELLS="$(HOLD_CELLS)" \
+	FLOW_SDC=constraints/eco.sdc SLOW_LIBS="$(SYNTH_LIBS)" FAST_LIBS="$(FAST_LIBS)" DONT_USE_CELLS="$(DONT_USE)" HOLD_CELLS="$(HOLD_CELLS)" \
 	ECO_SETUP_MARGIN=$(ECO12_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_FILL_CLEARANCE=$(ECO_FILL_CLEARANCE) \
 	ECO_LEAF_SINKS=$(ECO_LEAF_SINKS) SCAN_CHAINS=16 OR_SEED=42 \
 	  /usr/bin/time -f "layout %e s" $(PNR_COMMAND) eco/functional_eco.tcl > $(ECO12_DIR)/eco.log 2>&1 || { tail -20 $(ECO12_DIR)/eco.log; exit 1; }
@@ -315,7 +321,7 @@ eco-picture: $(ECO12_DIR)/$(TOP).gds
 # Sign-off's frozen table and ECO goals, from the patch and the cells it removed
 ECO_TOML := signoff/$(TOP).eco.toml
 ECO_TOML_COMMAND = python3 eco/frozen_toml.py --patch $(ECO12_DIR)/patch.json --removed $(ECO12_DIR)/removed_cells.txt \
-                   --start $(BUILD)/eco/$(TOP).def
+                   --start $(BUILD)/eco/$(TOP).def --start-dump $(PATCH_DIR)/start.txt
 
 eco-toml: $(ECO12_DIR)/$(TOP).gds
 	$(ECO_TOML_COMMAND) --out $(ECO_TOML)

@@ -25,13 +25,15 @@ module fg_patch_1_2 (
   output logic [4:1]  wait_top_next,
 
   // Result merge
-  input  logic        result_bad_n,
-  input  logic        result_conflict_n,
+  input  logic        result_bad,
+  input  logic        result_conflict,
   input  logic        result_clear_n,
   input  logic        event_descriptor,
+  input  logic        last_valid_n,
+  input  logic        mbist_mode,
   input  logic [2:0]  last_reason_n,
   input  logic        descriptor_top_n,
-  output logic        result_bad_masked_n,
+  output logic        result_bad_masked,
   output logic        result_clear_masked_n,
   output logic        descriptor_top_next,
   output logic        desc_data_top,
@@ -69,7 +71,7 @@ module fg_patch_1_2 (
   logic [17:0] reassembled_end;
   logic        oversize;
   logic        unaligned;
-  logic        walk_clear;
+  logic        walk_drop;
   logic        size_drop;
 
   assign frag        = ~frag_n;
@@ -81,14 +83,16 @@ module fg_patch_1_2 (
   assign oversize        = frag && reassembled_end > 18'd65583;
   assign unaligned       = frag && more && length[2:0] != 3'd0;
 
-  assign walk_clear = walk_reason == 3'd0;
-  assign size_drop  = walk_clear && (oversize || unaligned);
+  assign walk_drop = walk_reason != 3'd0;
+  assign size_drop = oversize || unaligned;
 
-  // Reason 8 is 1000 and reason 9 is 1001
-  assign reason_top_next  = size_drop;
-  assign reason_low_next  = walk_reason[0] || (walk_clear && !oversize && unaligned);
+  // Reason 8 is 1000 and reason 9 is 1001. The walk reasons arrive last, so
+  // each output takes them in its last gate. Verdict bit 0 is already set
+  // for every walk drop, so it needs the size drop alone.
+  assign reason_top_next  = !walk_drop && size_drop;
+  assign reason_low_next  = walk_reason[0] || (!walk_reason[1] && !walk_reason[2] && !oversize && unaligned);
   assign verdict_low_next = walk_verdict_low || size_drop;
-  assign mark_bad_next    = lookup_valid_next && (!walk_clear || size_drop);
+  assign mark_bad_next    = lookup_valid_next && (walk_drop || size_drop);
 
   // --------------------------------------------------------------------------
   // Reason top bit through the wait stages
@@ -104,23 +108,25 @@ module fg_patch_1_2 (
   // Result merge
   // --------------------------------------------------------------------------
 
-  logic last_top;
+  logic last_top_n;
   logic final_top;
 
-  assign last_top  = ~wait_top_n[4];
-  assign final_top = last_top && result_conflict_n;
+  // The top bit arrives late from the wait stages, so every use of it is
+  // one gate
+  assign last_top_n = wait_top_n[4];
+  assign final_top  = !last_top_n && !result_conflict;
 
   // A size drop keeps its own reason, so a bad train no longer turns it into
   // TRAIN_BAD, and its reason is never NONE
-  assign result_bad_masked_n   = result_bad_n || last_top;
-  assign result_clear_masked_n = result_clear_n && !final_top;
+  assign result_bad_masked     = result_bad && last_top_n;
+  assign result_clear_masked_n = result_clear_n && (last_top_n || result_conflict);
 
   assign descriptor_top_next = final_top;
   assign desc_data_top       = ~descriptor_top_n;
 
   // Drop counters 1 to 7 compare three reason bits only
-  assign drop_event   = event_descriptor && !final_top;
-  assign drop_event_n = !drop_event;
+  assign drop_event   = event_descriptor && (last_top_n || result_conflict);
+  assign drop_event_n = !(event_descriptor && (last_top_n || result_conflict));
 
   // --------------------------------------------------------------------------
   // Counters 12 and 13
@@ -145,9 +151,14 @@ module fg_patch_1_2 (
   assign oversize_select  = access_addr == OVERSIZE_ADDR;
   assign unaligned_select = access_addr == UNALIGNED_ADDR;
 
+  // The counters take the event from its registers, away from the drop
+  // counters' event net
+  logic counter_event;
+
+  assign counter_event  = !last_valid_n && !mbist_mode;
   assign last_reason    = ~last_reason_n;
-  assign oversize_step  = event_descriptor && final_top && last_reason == 3'd0;
-  assign unaligned_step = event_descriptor && final_top && last_reason == 3'd1;
+  assign oversize_step  = counter_event && final_top && last_reason == 3'd0;
+  assign unaligned_step = counter_event && final_top && last_reason == 3'd1;
 
   assign oversize_count  = ~oversize_count_n;
   assign unaligned_count = ~unaligned_count_n;

@@ -149,7 +149,7 @@ while {$sweeping} {
         set used 0
         foreach net $outputs { incr used [load_count $net] }
         if {$used} continue
-        lappend removed [list [$inst getName] $master]
+        lappend removed [list [$inst getName] $master [lmap net $outputs { $net getName }]]
         set inputs {}
         foreach iterm [$inst getITerms] {
             if {[$iterm getNet] ne "NULL" && ![$iterm isOutputSignal]} { lappend inputs [$iterm getNet] }
@@ -208,6 +208,16 @@ for {set pass 0} {$pass < 8} {incr pass} {
         }
         dict set estimates [$inst getName] [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
     }
+}
+# A buffer at a start flip-flop's output goes next to the flip-flop
+foreach inst $new_cells {
+    if {![string match *_tap_* [$inst getName]]} continue
+    set driver ""
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { error "no driver for [$inst getName]" }
+    dict set estimates [$inst getName] [$driver getLocation]
 }
 foreach inst $new_cells {
     if {![dict exists $estimates [$inst getName]]} { error "no pin to place [$inst getName] by" }
@@ -517,11 +527,11 @@ check_placement
 set moved 0
 dict for {name state} $cells_before {
     set inst [$block findInst $name]
-    if {$inst eq "NULL"} continue
+    if {$inst eq "NULL" || [is_fill $inst]} continue
     if {[list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]] ne $state} { incr moved }
 }
 set record [open $out_dir/removed_cells.txt w]
-foreach entry $removed { puts $record "logic [lindex $entry 0]" }
+foreach entry $removed { puts $record "logic [lindex $entry 0] [join [lindex $entry 2]]" }
 foreach name $freed { puts $record "fill $name" }
 close $record
 set added 0

@@ -37,7 +37,7 @@ def read_map(path):
     with open(path) as handle:
         for line in handle:
             text = line.strip()
-            if text.startswith("# ") and len(text.split()) <= 5:
+            if text.startswith("# ") and len(text.split()) <= 6:
                 section = text[2:]
                 continue
             if not text or text.startswith("#"):
@@ -61,21 +61,25 @@ def read_map(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--golden", required=True)
+    parser.add_argument("--golden")
     parser.add_argument("--start", required=True)
     parser.add_argument("--start-def", required=True)
     parser.add_argument("--fingerprint", required=True)
-    parser.add_argument("--logic", required=True, help="dump of the synthesized patch logic")
+    parser.add_argument("--logic", help="dump of the synthesized patch logic")
     parser.add_argument("--map", required=True)
     parser.add_argument("--lib", nargs="+", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--abc", default="yosys-abc")
-    parser.add_argument("--work", required=True)
-    parser.add_argument("--tcl", required=True)
-    parser.add_argument("--summary", required=True)
+    parser.add_argument("--work")
+    parser.add_argument("--tcl")
+    parser.add_argument("--summary")
+    parser.add_argument("--ports", help="write the start pin of each patch port and stop")
+    parser.add_argument("--tap", default="BUFx2_ASAP7_75t_SL")
     parser.add_argument("--prefix", default="eco12_")
     parser.add_argument("--inserted", nargs="*", default=[])
     arguments = parser.parse_args()
+    if not arguments.ports and not all((arguments.golden, arguments.logic, arguments.work, arguments.tcl, arguments.summary)):
+        parser.error("a patch needs --golden, --logic, --work, --tcl and --summary")
 
     # The map names start nets, so it serves only the recorded start
     recorded = {}
@@ -89,11 +93,23 @@ def main():
 
     macros = netlists.macro_directions(arguments.lef)
     cells = {name: data for name, data in netlists.read_liberty(arguments.lib).items() if name not in macros}
-    golden = netlists.Netlist(arguments.golden, cells, macros)
     start = netlists.Netlist(arguments.start, cells, macros)
-    logic = netlists.Netlist(arguments.logic, cells, macros)
     entries = read_map(arguments.map)
     prefix = arguments.prefix
+
+    # Start pins of each port, for the timing of the patch logic
+    if arguments.ports:
+        with open(arguments.ports, "w") as out:
+            for entry_direction, port, kind, target, _, index in entries:
+                if kind in ("pin", "loads"):
+                    inst, pin = target.rsplit("/", 1)
+                    if inst not in start.masters or pin not in start.pins[inst]:
+                        raise SystemExit(f"the start has no connected pin {target}")
+                out.write(f"{entry_direction} {port} {kind} {target}\n")
+        return
+
+    golden = netlists.Netlist(arguments.golden, cells, macros)
+    logic = netlists.Netlist(arguments.logic, cells, macros)
 
     def direction(netlist, inst, pin):
         return cells[netlist.masters[inst]]["pins"][pin]["direction"]
@@ -151,6 +167,25 @@ def main():
     if unused:
         raise SystemExit("patch ports without a place in the map: " + " ".join(unused))
 
+    # A flip-flop output that keeps start loads feeds the patch through a
+    # buffer of its own, so that the patch's wires do not slow start paths
+    moved_pins = {start_pin(target) for _, _, kind, target, _, _ in entries if kind == "loads"}
+    taps = {}
+    for port, (role, value) in outputs.items():
+        if role != "input" or value not in start.driver:
+            continue
+        inst, _ = start.driver[value]
+        if inst == "PORT" or not cells.get(start.masters[inst], {}).get("sequential"):
+            continue
+        if not [load for load in start.loads[value] if load not in moved_pins]:
+            continue
+        if value not in taps:
+            name = prefix + "tap_" + re.sub(r"[^A-Za-z0-9_]", "_", value).strip("_")
+            if name in start.masters or name in start.driver:
+                raise SystemExit(f"tap name {name} is taken in the start")
+            taps[value] = name
+        outputs[port] = ("input", taps[value])
+
     # Patch nets become start nets at the inputs and new nets elsewhere
     net_names = {}
     for port, (role, value) in outputs.items():
@@ -176,6 +211,11 @@ def main():
         new_cells[name] = (master, inst)
         for pin, net in logic.pins[inst].items():
             connections.append((name, pin, patch_net(net)))
+    for start_net, name in sorted(taps.items()):
+        new_cells[name] = (arguments.tap, None)
+        connections.append((name, "A", start_net))
+        connections.append((name, "Y", name))
+        new_nets.append(name)
     for register in new_registers.values():
         new_nets.append(register["output"])
 
@@ -303,6 +343,8 @@ def main():
     purposes = defaultdict(int)
     for inst in logic.masters:
         purposes[" and ".join(sorted(reach[inst])) or "no output"] += 1
+    if taps:
+        purposes["Buffers at start flip-flops"] = len(taps)
 
     # ------------------------------------------------------------------------
     # Tcl patch and summary
@@ -334,6 +376,7 @@ def main():
         "new_registers": sorted(new_registers),
         "new_cells": len(new_cells),
         "new_nets": len(new_nets),
+        "tap_buffers": sorted(taps.values()),
         "rewired_pins": [f"{inst}/{pin}" for inst, pin, _ in rewires],
         "rewired_ports": [port for port, _ in port_rewires],
         "cells_by_purpose": dict(sorted(purposes.items())),
