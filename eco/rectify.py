@@ -212,9 +212,9 @@ def main():
         for pin, net in logic.pins[inst].items():
             connections.append((name, pin, patch_net(net)))
     for start_net, name in sorted(taps.items()):
-        new_cells[name] = (arguments.tap, None)
-        connections.append((name, "A", start_net))
-        connections.append((name, "Y", name))
+        new_cells[name + "_buffer"] = (arguments.tap, None)
+        connections.append((name + "_buffer", "A", start_net))
+        connections.append((name + "_buffer", "Y", name))
         new_nets.append(name)
     for register in new_registers.values():
         new_nets.append(register["output"])
@@ -280,6 +280,11 @@ def main():
     for net in new_nets:
         if net not in patched.driver:
             raise SystemExit(f"new net {net} has no driver")
+
+    # A netlist cannot hold a cell and a net of one name
+    clashes = sorted(set(patched.masters) & (set(patched.driver) | set(patched.loads)))
+    if clashes:
+        raise SystemExit("names used for a cell and a net: " + " ".join(clashes[:10]))
 
     golden_ends = netlists.endpoints(golden, cells, macros)
     for key in list(golden_ends):
