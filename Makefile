@@ -300,7 +300,7 @@ $(ECO12_DIR)/$(TOP).gds: $(STAMPS)/eco_1_2.hash $(PATCH_DIR)/patch.tcl
 	ECO_SETUP_MARGIN=$(ECO12_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_FILL_CLEARANCE=$(ECO_FILL_CLEARANCE) \
 	ECO_LEAF_SINKS=$(ECO_LEAF_SINKS) SCAN_CHAINS=16 OR_SEED=42 \
 	  /usr/bin/time -f "layout %e s" $(PNR_COMMAND) eco/functional_eco.tcl > $(ECO12_DIR)/eco.log 2>&1 || { tail -20 $(ECO12_DIR)/eco.log; exit 1; }
-	@grep -E "^ECO (patch|sweep|placement|routing|summary|after|chain)|^layout" $(ECO12_DIR)/eco.log
+	@grep -E "^ECO (patch|sweep|placement|displacement|routing|summary|after|chain)|^layout" $(ECO12_DIR)/eco.log
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO12_RESULTS)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=eco_1_2 do-6_report do-gds
 	cp $(ECO12_RESULTS)/6_final.def $(ECO12_DIR)/$(TOP).def

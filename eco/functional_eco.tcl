@@ -267,6 +267,24 @@ lock_start
 detailed_placement
 check_placement
 
+# Distance from each new cell's estimate to its legal site
+set row [[lindex [$block getRows] 0] getSite]
+set row_height [$row getHeight]
+set total 0
+set worst {0 ""}
+set beyond_row 0
+foreach inst $new_cells {
+    lassign [dict get $estimates [$inst getName]] x y
+    lassign [$inst getLocation] legal_x legal_y
+    set distance [expr {abs($legal_x - $x) + abs($legal_y - $y)}]
+    incr total $distance
+    if {$distance > [lindex $worst 0]} { set worst [list $distance [$inst getName]] }
+    if {abs($legal_y - $y) > $row_height} { incr beyond_row }
+}
+puts [format "ECO displacement: %d cells, mean %.2f um, largest %.2f um (%s), %d moved more than a row" \
+    [llength $new_cells] [ord::dbu_to_microns [expr {$total / [llength $new_cells]}]] \
+    [ord::dbu_to_microns [lindex $worst 0]] [lindex $worst 1] $beyond_row]
+
 # ----------------------------------------------------------------------------
 # Clock, scan enable and chains of the new registers
 # ----------------------------------------------------------------------------
