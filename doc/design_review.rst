@@ -14,8 +14,10 @@ requirements and the plan. A second set of cases came later from a reading
 of the plan and the requirements, a third (C1 to C5) from the closure
 work on the signed-off layout, a fourth (C6 to C10) from the work on
 release 1.1, a fifth (E1 to E6) from a review of the release 1.2
-specification and ECO plan by a reviewer who had no part in them, and E7
-from the ECO's layout. Each finding below gives the failing case, its
+specification and ECO plan by a reviewer who had no part in them, E7 from
+the ECO's layout, E8 and E9 from a review of that layout's patch and reset
+constraints, and E10 to E14 from a second reviewer's reading of the new
+patch plan and reset constraints side by side, before their layout. Each finding below gives the failing case, its
 severity, the fix and the test or run that covers it. Bench runs are
 named by their plusargs (``test=rules`` and so on), and layout runs by the
 titles of their run records.
@@ -329,14 +331,96 @@ titles of their run records.
        where release 1.1's ran about 10, and the new cells cannot be placed
        among the locked start cells as a placer would place them.
      - serious
-     - None that closes it. Setup at SS reads below the release 1.1 goal
-       of +47 ps in every mode, and below 0 in shift (the test-mode reset
-       bound on ``rst_n``). A net-replacing patch, a faster golden
-       synthesis, ECO setup margins of 5 to 150 ps and threshold swaps on
-       held start cells were tried; a full re-layout of the new RTL meets
-       the period. The misses stand in ``signoff/pending``.
-     - Run record *Release 1.2 functional ECO*, section 4; the sign-off
-       ``slack`` check and the setup goals.
+     - The copied patch is replaced by the patch at the rectification
+       points (E8), and the shift miss came from the reset bound (E9).
+       The copied patch stays available as the first attempt.
+     - Run record *Release 1.2 functional ECO*, section 4, for the copied
+       patch; run record *Release 1.2 patch at its rectification points*
+       for the patch that replaced it.
+   * - E8
+     - The patch replaced the whole logic of the 224 old drop counter bits
+       and the 32 read data bits with golden cones (1,467 cells added,
+       1,268 removed), though each of those endpoints changes at one
+       input. The seven old counters differ only when the reason's top bit
+       is set (reason 9 reads as 1 on three bits), and the read data gain
+       two words.
+     - serious
+     - The patch enters the start at its rectification points. A patch
+       module joined to named start nets by a map adds the size checks,
+       one gate on each use of the top bit, one mask on the event that the
+       seven counters share, the two new counters and an OR at the read
+       data pin. It is synthesized against the start's arrival and
+       required times and proved equal to the golden netlist.
+     - Run record *Release 1.2 patch at its rectification points*; the
+       patch's proof; sign-off ``equiv``, ``frozen``, ``slack`` and the
+       setup goals.
+   * - E9
+     - ``set_max_delay 941 -from`` the reset pins bounded every path from
+       them. In shift it ran through the test-mode gates into the
+       synchronous reset term of every functional flip-flop, where nothing
+       is captured with ``scan_en`` at 1, and set the shift figure. The
+       worst shift path of release 1.1 was of that class (``rst_n`` to
+       ``access_rdata[9]``, +44.1 ps in the flow's extraction).
+     - serious
+     - Bounds by mode (specification, section 6.4). Func and mbist keep
+       941 ps, which reaches only the synchronizer clears there. Shift
+       bounds the reset pins as scan inputs, the 10 ns period less the
+       4 ns scan input budget. The flow keeps the old bound, so the release
+       1.1 layout rebuilds to its fingerprint.
+     - ``scripts/reset_paths.tcl`` by mode before and after (run record
+       *Release 1.2 patch at its rectification points*); sign-off
+       ``constrained``, ``exceptions`` and ``slack``.
+   * - E10
+     - The read data budget in the ECO plan counted the functional paths
+       only. The flow still bounds ``rst_n`` through the test-mode reset to
+       the read data register at one core cycle (about +45 ps in release
+       1.1), so the ECO's repair would work on a path that sign-off no
+       longer bounds at that value.
+     - minor
+     - The ECO's repair reads ``constraints/eco.sdc``, which gives the
+       paths through the test-mode gates the shift bound. The plan states
+       the flow's reading.
+     - Run record *Release 1.2 patch at its rectification points*,
+       section 3.
+   * - E11
+     - The reset bounds were tighter than written. The input delay counts
+       from the mean clock arrival and ``-ignore_clock_latency`` drops only
+       the capture latency, so 941 ps leaves about 590 ps after the mean
+       arrival, and the shift bound was not the budget of ``scan_in``.
+     - minor
+     - The specification says how the functional bound counts. The shift
+       bound counts clock latency at both ends, as ``scan_in`` does.
+     - ``scripts/reset_paths.tcl`` required times by mode.
+   * - E12
+     - The shift bound holds only if every capture cycle with
+       ``test_mode`` at 1 runs at 10 ns and a reset pin settles 4 ns before
+       the capture edge. No document told the integrator. An at-speed
+       capture that changes a reset pin would miss at ``access_rdata``.
+     - minor
+     - The integration notes (section 8.1) and the interface
+       (section 6.4) state both conditions, and that an at-speed capture
+       that changes a reset pin is not covered by sign-off.
+     - Documents only; no run covers a capture at 941 ps.
+   * - E13
+     - The plan's budget named only the size compare, but the new logic
+       adds 8 x offset to the length first, from the walker's last stage,
+       and the start's reason bits 0 and 1 sit behind hold buffers, which
+       new gates would follow.
+     - minor
+     - The budget names the add and compare. The patch takes reason bits 0
+       and 1 ahead of their hold buffers, and its synthesis reads the
+       start's arrival at each input.
+     - Run record *Release 1.2 patch at its rectification points*,
+       section 4 (slack of the rules stage's registers).
+   * - E14
+     - The record of the copied patch said that the build uses it, while
+       the build now makes the patch at the rectification points, and no
+       record gave the new patch's slack.
+     - minor
+     - The copied patch's record says that it was the first attempt, and
+       a new record covers the patch that replaced it.
+     - Run records *Release 1.2 functional ECO* and *Release 1.2 patch at
+       its rectification points*.
 
 2. Surviving mutants
 ====================

@@ -429,6 +429,12 @@ In shift mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at
 enable of every clock gate. In functional use ``scan_en``, ``test_mode``
 and ``mbist_mode`` must be 0. Shift is the only scan mode that is signed off.
 
+With ``test_mode`` at 1, ``rst_n`` and ``presetn`` are timed as scan
+inputs. Every capture cycle must run at the shift period of 10 ns, and a
+reset pin that changes must settle 4 ns before the capture edge, as
+``scan_in`` does. An at-speed capture at 941 ps that changes a reset pin is
+not covered by sign-off.
+
 The sixteen chains start at ``scan_in[n]`` and end at ``scan_out[n]``. The
 scan cells have only an inverted output, so a chain of odd length inverts
 the shifted data. The chain lengths below come from the scan chain list

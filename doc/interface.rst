@@ -474,7 +474,9 @@ any cycle of an APB transfer.
 -------------------------
 
 In ``test_mode`` each domain's reset comes straight from its reset pin, so
-that scan can control it. While ``mbist_mode`` is 1, ``hv_valid`` is
+that scan can control it. A capture cycle then runs at the 10 ns shift
+period, and a reset pin that changes must settle 4 ns before its capture
+edge. While ``mbist_mode`` is 1, ``hv_valid`` is
 ignored and ``desc_valid`` is 0. The memory test overwrites the table
 macros, so the core must be reset before traffic resumes.
 

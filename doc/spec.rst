@@ -253,6 +253,35 @@ cycle of sampling uncertainty and one of margin needs six ``pclk`` cycles,
 The same argument gives six ``pclk`` cycles for ``presetn``, which also
 covers the four ``clk`` edges of its synchronizer on the ``clk`` side.
 
+6.4 Reset pin constraints
+-------------------------
+
+The reset pins are asynchronous, and release is synchronized inside the
+block, so no path from them has a hold check. Their input delays count
+from the mean clock arrival at the registers of their domain. The paths
+that remain differ by mode, and each mode bounds only its own, as below.
+
+=====  ========================================  ==========================================
+Mode   Paths from ``rst_n`` and ``presetn``      Bound
+=====  ========================================  ==========================================
+func   clear pins of the synchronizers' first    941 ps without the capture clock's latency,
+mbist  two stages (the test-mode gates are       about 590 ps after the mean clock arrival
+       closed)                                   (as in releases 1.0 and 1.1)
+shift  every functional flip-flop's synchronous  10 ns less the scan input budget of 4 ns,
+       reset through the test-mode gates, and    with clock latency at both ends, as for
+       the synchronizer clears                   ``scan_in``
+=====  ========================================  ==========================================
+
+In test mode scan controls the reset pins like any scan input, and a
+capture cycle runs at the shift clock, so the reset pins get the scan input
+budget. A bound of one functional core cycle there would time a path that
+only a capture cycle at 10 ns can take. The integration notes state the
+capture conditions that this rests on. The layout is timed with the mode
+inputs free, so the flow keeps the functional bound on every path from the
+reset pins, which keeps the release 1.1 layout as it was. The release 1.2
+ECO's repair reads the shift bound on the paths through the test-mode
+gates, as sign-off does.
+
 7. Registers and crossings
 ==========================
 
@@ -451,24 +480,68 @@ descriptor stages, and the two new counters follow the twelve old ones.
 12.2 Patch
 ----------
 
-Each endpoint of the golden netlist (register data pins, clock gate
-enables, macro inputs and output ports, the scan outputs aside) is
-compared with the start by simulating both netlists with the same values
-on the register outputs, the inputs and the macro outputs, with
-``scan_en`` at 0. Random words, words biased towards ones and zeros, and
-words that set whole buses alike are used. Where an endpoint's function
-differs, the golden cone is copied in, cut at every net whose function a
-start net already computes. New registers keep their golden names. Start
-cells that no longer drive anything are removed.
+The new function enters the start at a few nets, which are its
+rectification points. The patch changes only those nets and keeps the
+start's logic behind them (its incrementers, compares and read multiplexer).
+The points and the logic between them follow from the RTL difference.
 
-Simulation alone can take a rare term for absent (an address decode, a
-counter's carry). The patched start is therefore proved equal to the
-golden netlist as a combinational network between the same cut points,
-by an equivalence checker. Each counterexample becomes a block of new
-simulation words that holds its values, and the patch is derived again
-until the proof passes. The final netlist is proved again against the
-golden netlist after placement, scan and repair, and sign-off's equivalence
-check compares it with the golden netlist and the RTL.
+=====================  ====================================================  ===========================================
+Group                  Start nets that change                                 Patch logic
+=====================  ====================================================  ===========================================
+Rules stage            data of ``reason[0]``, ``verdict[0]``,                 size compare on the walker's last stage,
+                       ``lookup_mark_bad``, new ``reason[3]``                 ranked after the walk reasons
+Wait stages            new top reason bit in each of the four stages          one inverter a stage (the flip-flops have QN only)
+Result merge           ``result_bad`` into the reason merge, the verdict's    the bad flag masked by the top bit, the
+                       no-reason term, new ``descriptor_q`` bit and           no-reason term cleared by it, the output
+                       ``desc_data[293]``                                     bit
+Drop counters 1 to 7   the descriptor event on the loads of the seven         one gate that masks the event when the final
+                       drop counters' compares alone                          reason's top bit is set
+Counters 12 and 13     two new 32-bit counters                                step decode, saturating increment, clear
+Read                   data of ``access_rdata`` and ``access_error``          the two new words ORed into the read data,
+                                                                              and their decodes out of the error
+=====================  ====================================================  ===========================================
+
+Both new addresses read zero with an error in release 1.1, so the new words
+join the read data by an OR at the register's data pin, where release 1.1
+leaves at least 160 ps of setup slack. The old drop counters compare three
+reason bits, so a reason of 9 (1001) would count as 1. Masking the one
+event term that the seven compares share keeps their incrementers. The
+reason's top bit reaches the merge late, from a register on a gated clock,
+so each of its uses (the bad flag, the no-reason term, the drop counters'
+event and the output bit) is one gate. The rules stage takes its walk
+reason bits 0 and 1 ahead of their hold buffers, and the hold buffer of bit
+0, which then drives nothing, is removed. Verdict bit 0 is already set for
+every walk drop, so it gains only the size drop.
+
+The patch logic is written as its own module (``eco/fg_patch_1_2.sv``),
+whose ports the map ``eco/patch_1_2.map`` joins to start pins, new
+registers and the output port. The map names start nets, so the patch
+generator first checks the start's fingerprint and stops on any other
+start. The logic is synthesized on its own, against the start's own timing.
+For each input port the latest arrival on its start net, and for each
+output the earliest required time at the start pins that it drives, are
+read from the start database in functional mode at SS, counted from the
+mean clock arrival at the registers and given to synthesis as input and
+output delays on a virtual clock of 941 ps (``eco/patch_timing.tcl``). New
+registers take a typical launch (100 ps after the mean clock arrival) and
+capture (60 ps before the edge), and 20 ps is kept for wires. A start
+flip-flop whose output keeps start loads feeds the patch through a buffer
+of its own, placed beside it, so that the patch's wires do not slow the
+start's paths from that flip-flop.
+
+The patched start is then proved equal to the golden netlist as a
+combinational network between the same cut points (register outputs,
+inputs and macro outputs, with ``scan_en`` at 0) by an equivalence
+checker. New registers keep their golden names. Start cells that no longer
+drive anything are removed. Sign-off's equivalence check then compares the
+final netlist, after placement, scan and repair, with the golden netlist
+and the RTL.
+
+The first method copied every changed endpoint's golden cone into the
+start, cut at nets that the start already computed. It replaced the whole
+logic of the seven old drop counters and of the read data, about twice as
+deep as release 1.1's, and missed the setup goal. It stays available
+(``ECO12_PATCH=copied``), and the run record gives its figures.
 
 12.3 Placement, clock and scan
 ------------------------------
@@ -499,7 +572,17 @@ by sign-off.
 12.5 Budgets
 ------------
 
-The size checks add a 17-bit compare to the rules stage, one gate level
-ahead of the verdict, reason and mark-bad registers. The drop counters'
-compare gains one bit. The read decode gains two addresses. The run record
-gives the slack of each before and after.
+The size checks add the sum of 8 x offset and the length, a 13-bit carry
+above the three low bits, and its compare against 65,583. They start at
+the walker's last stage, beside the walk reasons, and join them one gate
+ahead of the reason, verdict and mark-bad registers. The start's
+``reason[0]`` and ``reason[1]`` data pins sit behind hold buffers, which
+the new gates follow. The merge gains one gate on the bad flag and on the
+no-reason term. The seven drop counters gain one gate on their event, and
+the read data one gate at the register. In release 1.1 these endpoints have
+at least 90 ps of setup slack at SS (counters), 146 ps (rules stage) and
+160 ps (read data) in func. In the flow, whose reset bound holds in every
+mode, the read data register reads about +45 ps from ``rst_n`` through the
+test-mode reset, so the ECO's repair reads its own constraints
+(section 6.4). The run record *Release 1.2 patch at its rectification
+points* gives the slack of each after the patch.

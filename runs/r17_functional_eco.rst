@@ -79,8 +79,11 @@ A second mode, ``--replace-nets``, keeps the start's logic where a changed
 endpoint's golden function equals the start's once the new registers read
 0, and replaces only the nets at which the difference enters. It was
 proved in 49 rounds with 1,128 new cells and 727 removed, but its layout
-read 23 ps worse at SS (func) than the plain copy in one trial each, so the
-build uses the copy.
+read 23 ps worse at SS (func) than the plain copy in one trial each, so
+this record's layout used the copy. This copied patch was the first
+attempt. The build now makes the patch at the rectification points (run
+record *Release 1.2 patch at its rectification points*), and the copy
+stays available as ``ECO12_PATCH=copied``.
 
 3. Placement, clock and scan
 ============================

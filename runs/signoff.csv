@@ -5,16 +5,16 @@ cedrela_fg,bench_latency_cycles,15
 cedrela_fg,bench_vector_rate_mvps,1062.7
 cedrela_fg,bench_virus_end_ns,41654.8
 cedrela_fg,bench_virus_start_ns,234.3
-cedrela_fg,cell_area_um2,8580.69
+cedrela_fg,cell_area_um2,8569.37
 cedrela_fg,core_area_um2,41707.4
 cedrela_fg,die_area_um2,43629.4
 cedrela_fg,excepted_endpoints,5540
-cedrela_fg,exceptions,23
-cedrela_fg,hold_slack_ns,0.01107
-cedrela_fg,max_delays_ns,0.941
+cedrela_fg,exceptions,25
+cedrela_fg,hold_slack_ns,0.011325
+cedrela_fg,max_delays_ns,6.941
 cedrela_fg,period_ns,0.941
-cedrela_fg,power_mw,115.328
-cedrela_fg,setup_slack_ns,-0.015174
+cedrela_fg,power_mw,115.278
+cedrela_fg,setup_slack_ns,0.074588
 cedrela_fg,synth_cells,44683
 cedrela_fg,timed_endpoints,87650
-cedrela_fg,wire_length_um,612291
+cedrela_fg,wire_length_um,599818
