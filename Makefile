@@ -316,7 +316,7 @@ $(ECO12_DIR)/$(TOP).gds: $(STAMPS)/eco_1_2.hash $(PATCH_DIR)/patch.tcl
 eco-picture: $(ECO12_DIR)/$(TOP).gds
 	$(PYTHON_EXE) eco/eco_picture.py --def $(ECO12_DIR)/$(TOP).def --start $(ECO_DIR)/$(TOP).def \
 	  $(addprefix --lef ,$(CELL_LEFS)) --png $(ECO12_DIR)/eco_cells.png
-	convert $(ECO12_DIR)/eco_cells.png -resize 900x -colors 32 -strip runs/r17_eco_cells.png
+	convert $(ECO12_DIR)/eco_cells.png -resize 900x -colors 32 -strip runs/r18_eco_cells.png
 
 # Sign-off's frozen table and ECO goals, from the patch and the cells it removed
 ECO_TOML := signoff/$(TOP).eco.toml

@@ -310,7 +310,8 @@ titles of their run records.
      - minor
      - The specification says so (section 4.1), and the run record gives
        the slack of those registers before and after.
-     - Run record *Release 1.2 functional ECO*, section 4.
+     - Run record *Release 1.2 patch at its rectification points*,
+       section 4.
    * - E6
      - The interface's list of rule drops that access the table named
        reason 7, which only ever drops a vector without a usable Fragment

@@ -40,9 +40,11 @@ Release 1.2 is a functional ECO on the release 1.1 layout (reasons 8 and
 9 and their counters, interface sections 3.2 and 7.1). It keeps the
 outline, pins, macros, grid, bumps and the place of every start cell, adds
 70 registers to scan chains 0 to 14 (section 8.1) and renews the Liberty
-views; the LEF is unchanged. Its timing at SS misses the release 1.1 goals
-and is negative in shift (run record *Release 1.2 functional ECO*), so its
-views carry that miss.
+views; the LEF is unchanged. Its timing meets the release 1.1 goals, with
+setup at SS +74.6 ps in func and mbist and hold at FF +11.3 ps (whole
+sign-off run on commit ``4d87249``, run record *Release 1.2 patch at its
+rectification points*). In shift mode the reset pins are now timed as scan
+inputs (section 8.1).
 
 2. Views
 ========
@@ -320,7 +322,9 @@ Figure                      Flat SS  View SS  Diff SS  Flat FF  View FF  Diff FF
 
 The slack figures count from the clock edge, so the flat ones differ from
 the signed-off slack by the reference register's arrival. The scan ports
-have no hold check in the func mode.
+have no hold check in the func mode. On the release 1.2 layout the
+largest difference is 19.0 ps at SS and 11.1 ps at FF (project checks on
+commit ``8b94be4``).
 
 6. Clocks and resets
 ====================
@@ -446,8 +450,8 @@ holds the 13,672 scan cells of the final DEF.
 =============================  ===========  =========  ==============
 Chains                         Cells        Clock      Output
 =============================  ===========  =========  ==============
-1 and 11                       907 each     ``clk``    inverted
-0, 2 to 10, 12 to 14           906 each     ``clk``    true
+0 and 10                       907 each     ``clk``    inverted
+1 to 9, 11 to 14               906 each     ``clk``    true
 15                             80           ``pclk``   true
 =============================  ===========  =========  ==============
 

@@ -402,10 +402,11 @@ those of release 1.1.
 ---------------
 
 Release 1.2 is a functional ECO on the release 1.1 layout, which adds
-1,919 cells and removes 1,268, most of them over the registers unit at
-the west end of the north band (run record *Release 1.2 functional ECO*).
-The grid and bumps are unchanged. The whole sign-off run on commit
-``8c1f90e`` gave the drops below, with power under the virus at 115.33 mW.
+556 cells and removes 4, most of them over the registers unit at the west
+end of the north band and at the rules stage (run record *Release 1.2
+patch at its rectification points*). The grid and bumps are unchanged. The
+whole sign-off run on commit ``4d87249`` gave the drops below, with power
+under the virus at 115.28 mW.
 
 =====  =========  =======  =========  ==============  ==============  ==========================
 Rail   Worst      Worst    Average    At 1.25 x       At 1.25 x       Worst instance, location
@@ -418,8 +419,10 @@ VSS    5.76       0.82     1.91       7.20            1.03            fill cell 
                                                                       channel
 =====  =========  =======  =========  ==============  ==============  ==========================
 
-The worst points are those of release 1.1. The added cells draw 0.3 mW
-and lie away from both, so the maps of section 7 were not drawn again.
+The worst points are those of release 1.1. The patch adds 0.25 mW and
+lies away from both, so the maps of section 7 were not drawn again. The
+first release 1.2 layout, which copied whole cones (1,919 cells added),
+gave the same worst points with 4.66 and 5.76 mV at 115.33 mW.
 
 7. Drop maps
 ============

@@ -152,7 +152,8 @@ and the length (17 bits hold it, the RTL uses 18) against 65,583, and the
 three low bits of the length. The compare runs beside the walk reasons,
 but the size reasons rank after them, so the verdict, the reason and the
 mark-bad flag gain one gate level behind the compare. Run record
-*Release 1.2 functional ECO* gives the slack of these registers.
+*Release 1.2 patch at its rectification points* gives the slack of these
+registers.
 
 Every rule drop of a fragment that is not atomic raises the lookup request
 with its mark-bad flag. Before release 1.2 only first fragments could be

@@ -102,7 +102,7 @@ shift  from ``rst_n``: 2,284 flip-flop data pins         941 ps, worst    6 ns w
 Release 1.1's worst shift path was of this class (``rst_n`` to
 ``access_rdata[9]`` at +44.1 ps on the flow's extraction, +62.6 ps in
 sign-off), so its shift figure came from the bound. The worst shift path
-of the new layout is a crossing between ``pclk`` and ``clk``. The flow keeps
+of the new layout is a crossing from ``clk`` to ``pclk``. The flow keeps
 the old bound on every path from the reset pins, and the release 1.1 layout
 rebuilt to its fingerprint with the new files. The ECO's repair reads
 ``constraints/eco.sdc``, which gives the paths through the test-mode gates
@@ -110,6 +110,14 @@ the shift bound.
 
 4. Timing and layout
 ====================
+
+The picture below shows the 556 added cells in red over the release 1.1
+layout. Most lie over the registers unit at the west end of the north band
+(the two counters and the read terms) and at the rules stage near the east
+end; the buffers at start flip-flops are scattered along the walker.
+
+.. image:: r18_eco_cells.png
+   :alt: cells added (red) by the ECO over the release 1.1 layout
 
 Legalization moved the 475 new cells 2.34 um from their estimates on
 average and 7.76 um at most (``u_regs.counter[440]``), 331 of them by more
@@ -146,10 +154,12 @@ Drop VSS at 1.0 x (mV)             5.76             5.76             5.76
 
 The setup figures at SS in shift count the new reset bound; the other
 columns counted one core cycle from the reset pins. The worst setup path
-in func and mbist is a start path, the same as in release 1.1, and the
-patched endpoints keep at least 74.7 ps in the flow (the read data
-register +97.7 ps, drop counter 3 +74.7 ps, the rules stage +87.0 ps,
-counter 13 +87.0 ps).
+in func and mbist is a start path in the table that the patch does not
+touch (``u_table.cycle_count[9]`` to ``u_table.stored_age[63]``,
++74.6 ps), and the patched endpoints keep at least 74.7 ps in the flow
+(drop counter 3 +74.7 ps, the rules stage +87.0 ps, counter 13 +87.0 ps,
+the read data register +97.7 ps). In shift the worst path is the crossing
+from ``u_apb.resp_rdata[30]`` to ``u_apb.apb_prdata[30]``.
 
 5. Time against a full re-layout
 ================================
