@@ -24,20 +24,20 @@ The patch logic is a module of its own (``eco/fg_patch_1_2.sv``) whose
 ports the map ``eco/patch_1_2.map`` joins to start pins. The cells of the
 synthesized patch are given below by purpose, from ``patch.json``.
 
-=================================================  =====
-Purpose                                            Cells
-=================================================  =====
-Counters 12 and 13 (step, increment, clear)        188
-Counters 12 and 13 and read data (shared decode)   65
-Read data and error (OR at the data pins)          47
-Rules stage (size add and compare, reason 8 and 9) 45
-Buffers at start flip-flops                        49
-Result merge and the drop counters' event mask     6
-Shared by the merge, the mask and the counters     1
-Descriptor wait stages (one inverter a stage)      4
-New registers                                      70
-Total                                              475
-=================================================  =====
+=====================================================  =====
+Purpose                                                Cells
+=====================================================  =====
+Counters 12 and 13 (step, increment, clear)            188
+Counters 12 and 13 and read data (shared decode)       65
+Read data and error (OR at the data pins)              47
+Rules stage (size add and compare, reasons 8 and 9)    45
+Buffers at start flip-flops                            49
+Result merge and the drop counters' event mask         6
+Shared by the merge, the mask and the counters         1
+Descriptor wait stages (one inverter a stage)          4
+New registers                                          70
+Total                                                  475
+=====================================================  =====
 
 The estimate before the layout was a few hundred cells, most of them in
 the two counters. The patch rewires 47 start pins and one port
@@ -61,8 +61,8 @@ shows that the proof sees a wrong join.
 
 The first layout of this patch synthesized the patch logic for area with
 no timing, and read -22.8 ps at SS in func in the flow. The worst paths ran
-from the top reason bit through four new gates into the compares of drop
-counters 3 and 4, and the walk reasons passed a hold buffer and three new
+from the top reason bit through four new gates into the compares of the
+drop counters of reasons 3 and 4, and the walk reasons passed a hold buffer and three new
 gates before the rules stage's registers. The walker's flip-flop outputs,
 loaded by the patch's wires, also slowed start paths by up to 98 ps.
 
@@ -125,8 +125,9 @@ than a row, since the registers unit has few free sites. The clock leaves
 took at most four new sinks each and the longest clock gap was 37.9 um.
 Chains 0 and 10 hold 907 cells, the other thirteen core chains 906, and
 chain 15 keeps its 80 ``pclk`` cells; the longest new scan link adds
-377.6 um. The repair added 81 buffers, and the router reported no
-violation.
+377.6 um. The repair added 81 buffers, 22 of them for hold (14 on the
+placed patch and 8 on the routed one), against 21 hold and 395 other
+repair buffers for the copied patch. The router reported no violation.
 
 The whole sign-off run with ``--record`` on the layout of commit
 ``04eb195`` (DEF SHA-256 ``721b0941...``) gave the figures below, against
@@ -152,12 +153,31 @@ Power under the virus (mW)         115.03           115.33           115.28
 Drop VSS at 1.0 x (mV)             5.76             5.76             5.76
 =================================  ===============  ===============  ===============
 
+The patched endpoints are compared below with the same endpoints of
+release 1.1, as the worst setup slack of each group at SS in func on the
+flow's extraction (``6_final_func.spef`` of each layout).
+
+==========================================  ===========  ==========
+Endpoints                                   Release 1.1  This patch
+==========================================  ===========  ==========
+Rules stage ``reason[0]``                   +146.0       +87.0
+Rules stage ``verdict[0]``                  +178.5       +101.7
+Rules stage ``lookup_mark_bad``             +177.9       +104.8
+Rules stage ``reason[3]`` (new)             --           +94.3
+Output register verdict and reason bits     +351.7       +325.1
+Drop counters 1 to 7 (worst: reason 4's)    +90.3        +74.7
+Counters 12 and 13 (new)                    --           +171.5, +87.0
+Read data register                          +161.2       +97.7
+Read error flag                             +370.2       +312.3
+==========================================  ===========  ==========
+
 The setup figures at SS in shift count the new reset bound; the other
 columns counted one core cycle from the reset pins. The worst setup path
 in func and mbist is a start path in the table that the patch does not
 touch (``u_table.cycle_count[9]`` to ``u_table.stored_age[63]``,
 +74.6 ps), and the patched endpoints keep at least 74.7 ps in the flow
-(drop counter 3 +74.7 ps, the rules stage +87.0 ps, counter 13 +87.0 ps,
+(reason 4's drop counter +74.7 ps, the rules stage +87.0 ps, counter 13
++87.0 ps,
 the read data register +97.7 ps). In shift the worst path is the crossing
 from ``u_apb.resp_rdata[30]`` to ``u_apb.apb_prdata[30]``.
 
@@ -171,7 +191,52 @@ release 1.1 flow, from synthesis to the hold-repaired database, rebuilt in
 144 s on 8 threads in the same session, and a full re-layout of the new RTL
 took 186 s on 4 threads (run record *Release 1.2 functional ECO*).
 
-6. Not done
+6. Release and clean build
+==========================
+
+``signoff run --release`` on commit ``8b94be4`` gave SIGNOFF PASS with 31
+checks passed, goals 16 of 16 and record 21 of 21, and the project's
+checks passed on the same layout (scan shift through all 16 chains, the
+four-state reset run, SLVT 7.79 %, skew 45.7 ps at SS and 43.2 ps at FF
+with the macros, the view check within 19.0 ps). A clone of that commit
+with an empty build folder and an empty HOME ran ``make layout`` in 5 min
+46 s on 4 threads: release 1.1 came out with its recorded fingerprint
+(DEF SHA-256 ``f09de150...``) and the ECO layout with the DEF of the
+recorded run (SHA-256 ``721b0941...``), the patch taking 40 s and its
+layout 42 s. Its ``make signoff`` gave SIGNOFF PASS with 31 checks passed
+and record 21 of 21, and the project's checks passed.
+
+The release run's summary lines for the ECO's main checks follow.
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  slack        63 of 63 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  clocks       24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        16 of 16 items passed
+   PASS  record       21 of 21 items passed
+   SIGNOFF PASS cedrela_fg: 31 passed; not applicable: antenna, levels, faults
+
+7. DRC windows
+==============
+
+The deck runs on 93 of the die's 465 windows a draw, and the windows
+depend on the seed alone. The windows as cut fall on a grid of 31 by 15
+over the die. The 556 added cells lie in 39 of them, and the recorded run's
+windows held 15 of those. Seeds were
+screened by cutting their windows and stopping the run, and chosen so that
+every window with a patch cell is drawn: the review draws with seeds 5,
+11, 27, 12 and 8, and seed 18 of release 1.1's set, each passed with no
+violation beyond the stock classes. Together with the recorded run they
+checked 267 of the 465 windows of the release 1.2 layout, all 39 windows
+that hold patch cells among them. The other 198 windows were not checked
+on this layout; release 1.1's draws covered 309 of the start layout.
+
+8. Not done
 ===========
 
 - The bench reaches neither new counter's saturation (2\ :sup:`32`
