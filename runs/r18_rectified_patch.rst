@@ -130,7 +130,7 @@ placed patch and 8 on the routed one), against 21 hold and 395 other
 repair buffers for the copied patch. The router reported no violation.
 
 The whole sign-off run with ``--record`` on the layout of commit
-``04eb195`` (DEF SHA-256 ``721b0941...``) gave the figures below, against
+``4d87249`` (DEF SHA-256 ``721b0941...``) gave the figures below, against
 release 1.1's recorded run (commit ``0fe0553``) and the copied patch
 (commit ``8c1f90e``).
 

@@ -67,7 +67,7 @@ r17,2026-12-25,639b758,signoff,-15.2,-42.9,11.1,,0,8580.7,clean clone: make layo
 r17,2026-12-25,8c1f90e,signoff,-15.2,-42.9,11.1,,0,8580.7,release 1.2 ECO layout: SIGNOFF OPEN with 28 passed; setup SS func +13.5 shift -15.2 mbist +13.5 ps open in signoff/pending; frozen and equiv pass; 1919 cells added and 1268 removed
 r18,2026-12-25,bda6a62,eco,-22.8,-72.1,14.1,,,,patch at the rectification points with its logic synthesized for area and no timing: 361 cells and 70 registers; flow setup SS func -22.8 ps through the top-bit mask into drop counters 3 and 4; not a release candidate
 r18,2026-12-25,04eb195,eco,58.7,0.0,14.2,,0,,patch logic synthesized against the start's timing; taps at start flip-flops; reason bits ahead of their hold buffers: 405 cells and 70 registers; flow setup SS +58.7 ps (release 1.1 +58.8)
-r18,2026-12-25,04eb195,signoff,74.6,0.0,11.3,,0,8569.4,whole run with --record: every check passed but the four pending rows of the copied patch (nothing failed under them); rows cleared
+r18,2026-12-25,38440a3,signoff,74.6,0.0,11.3,,0,8569.4,whole run with --record: every check passed but the four pending rows of the copied patch (nothing failed under them); rows cleared
 r18,2026-12-25,4d87249,signoff,74.6,0.0,11.3,,0,8569.4,release 1.2 at the rectification points: SIGNOFF PASS with 30 passed; setup SS func +74.6 shift +658.8 mbist +74.6 ps; cells added 556 removed 4 moved 0; nets rerouted 980
 r18,2026-12-25,8b94be4,signoff,74.6,0.0,11.3,,0,8569.4,release run (--release): SIGNOFF PASS with 31 passed; goals 16/16; record 21/21; project checks passed
 r18,2026-12-25,8b94be4,signoff,74.6,0.0,11.3,,0,8569.4,clean clone with empty build and HOME: make layout 5 min 46 s on 4 threads gave the release 1.1 fingerprint and the same ECO DEF; make signoff SIGNOFF PASS with 31 passed
