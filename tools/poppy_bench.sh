@@ -23,18 +23,21 @@ rm -f "$work/.failed"
 cell_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 cells="-v $cell_dir/asap7sc7p5t_SEQ_RVT_TT_220101.v -v $cell_dir/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"
 
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# The grade's design file names its RTL and core clock
+design=${DESIGN:-design.json}
+rtl=$(python3 -c "import json; print(' '.join(json.load(open('$design'))['files']))")
+period=$(python3 -c "import json; print(json.load(open('$design'))['clocks'][0]['period_ns'])")
 bench=$(cat tb/files.f)
 macros="tb/fakeram_256x128.sv tb/fakeram_256x64.sv"
 
 # One run per argument, else every run of design.json
 if [ $# -eq 0 ]; then
-  runs=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+  runs=$(python3 -c "import json; print('\\n'.join(json.load(open('$design'))['bench']['plusargs']))")
 else
   runs=$(printf '%s\n' "$@")
 fi
 if [ -z "$runs" ]; then
-  echo "no runs given and none listed in design.json"
+  echo "no runs given and none listed in $design"
   exit 1
 fi
 
@@ -46,7 +49,7 @@ echo "$runs" | while IFS= read -r run; do
   status=0
   # shellcheck disable=SC2086
   poppy sim $bench $macros $rtl $cells -nospecify --top cedrela_fg_tb --threads 1 $start \
-    $run +period_ns=0.941 >"$log" 2>&1 || status=$?
+    $run +period_ns=$period >"$log" 2>&1 || status=$?
   end=$(date +%s.%N)
   seconds=$(echo "$end - $begin" | bc)
   if [ $status -eq 0 ] && [ "$(tail -n 1 "$log")" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then

@@ -24,7 +24,8 @@ set_tie_cells -per_port
 
 # Design
 read_rtl -top $top {*}$env(SYNTH_FILES)
-read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
+# A grade's SDC sources the shared files under constraints/
+read_sdc -read_dir /opt/signoff -read_dir [file normalize constraints] $env(SYNTH_SDC)
 
 synthesize -stages $out_dir/stages
 write_netlist $out_dir/$top.v
