@@ -6,16 +6,36 @@ include tools/tools.mk
 
 TOP       := cedrela_fg
 THREADS   ?= 8
-BUILD     := build
-STAMPS    := $(BUILD)/stamps
+GRADE     ?= base
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export FLOW_HOME
 
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
-SDC_FILES := $(wildcard constraints/*.sdc)
+# ----------------------------------------------------------------------------
+# Grades
+# ----------------------------------------------------------------------------
 
-.PHONY: ci ci-function signoff handoff handoff-commit layout-picture floorplan-picture
+# The base grade (941 ps) is release 1.1 rebuilt from rtl/ with the release
+# 1.2 ECO on top. The full-rate grade (840 ps) is a layout of its own from
+# the same RTL, with its own constraints, build folder and sign-off level.
+ifeq ($(GRADE),base)
+LEVEL       := $(TOP)
+BUILD       := build
+SDC_DIR     := constraints
+else ifeq ($(GRADE),full_rate)
+LEVEL       := $(TOP)_full_rate
+BUILD       := build/full_rate
+SDC_DIR     := constraints/full_rate
+else
+$(error GRADE must be base or full_rate, not $(GRADE))
+endif
+STAMPS      := $(BUILD)/stamps
+DESIGN_JSON := $(if $(filter base,$(GRADE)),design.json,design_$(GRADE).json)
+
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+SDC_FILES := $(wildcard constraints/*.sdc) $(if $(filter-out constraints,$(SDC_DIR)),$(wildcard $(SDC_DIR)/*.sdc))
+
+.PHONY: ci ci-function signoff signoff-grade handoff handoff-commit layout-picture floorplan-picture
 .PHONY: all synth floorplan place cts grt route final eco views bump-sources layout flow-checks picture check-floorplan check-floorplan-case early equivalence ci-flow clean FORCE
 .PHONY: synth-1-1 release-1-1 fingerprint-case rtl-patch eco-patch eco-1-2 eco-toml eco-picture
 all: place
@@ -72,6 +92,10 @@ BASE_DIR     := $(BUILD)/synth_1_1
 BASE_NETLIST := $(BASE_DIR)/$(TOP).v
 BASE_RTL     := $(addprefix $(BASE_DIR)/,$(RTL_FILES))
 
+# The layout starts from release 1.1's netlist in the base grade, and from
+# the grade's own synthesis in the full-rate grade
+LAYOUT_NETLIST := $(if $(filter base,$(GRADE)),$(BASE_NETLIST),$(SYNTH_NETLIST))
+
 $(eval $(call stamp,synth_1_1,$(RTL_FILES) $(RTL_PATCH) $(SYNTH_SCRIPT) $(SDC_FILES),$(SYNTH_SETTINGS)))
 
 synth-1-1: $(BASE_NETLIST)
@@ -96,7 +120,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.hash
 	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json is missing or empty"; exit 1; }
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
 	cp --parents $(RTL_FILES) $(SYNTH_DIR)
-	SYNTH_TOP=$(TOP) SYNTH_FILES="$(SYNTH_RTL)" SYNTH_SDC=constraints/flow.sdc SYNTH_OUT_DIR=$(SYNTH_DIR) \
+	SYNTH_TOP=$(TOP) SYNTH_FILES="$(SYNTH_RTL)" SYNTH_SDC=$(SDC_DIR)/flow.sdc SYNTH_OUT_DIR=$(SYNTH_DIR) \
 	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_DONT_USE="$(DONT_USE)" SYNTH_THREADS=$(THREADS) \
 	  $(SYNTH_COMMAND) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E "FLOW-040|^cells|^registers|^area" $(SYNTH_DIR)/synth.log
@@ -112,16 +136,17 @@ FLOORPLAN_SCRIPTS := $(addprefix flow/,outline.tcl geometry.tcl pins.tcl scan_sw
 PLACE_SCRIPTS     := flow/scan_stitch.tcl
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
        WORK_HOME=$(FLOW_WORK) NUM_CORES=$(THREADS) $(FLOW_TOOL_ARGS) DONT_USE_CELLS="$(DONT_USE)" HOLD_CELLS="$(HOLD_CELLS)" \
-       SYNTH_NETLIST_FILES=$(CURDIR)/$(BASE_NETLIST)
+       SYNTH_NETLIST_FILES=$(CURDIR)/$(LAYOUT_NETLIST) $(ORFS_GRADE_ARGS)
+ORFS_GRADE_ARGS := $(if $(filter base,$(GRADE)),,SDC_FILE=$(CURDIR)/$(SDC_DIR)/flow.sdc FLOW_SDC=$(CURDIR)/$(SDC_DIR)/flow.sdc)
 
-$(eval $(call stamp,floorplan,$(BASE_NETLIST) flow/config.mk $(FLOORPLAN_SCRIPTS) $(SDC_FILES),$(shell $(PNR_EXE) -version 2>&1 | tail -1)))
+$(eval $(call stamp,floorplan,$(LAYOUT_NETLIST) flow/config.mk $(FLOORPLAN_SCRIPTS) $(SDC_FILES),$(shell $(PNR_EXE) -version 2>&1 | tail -1)))
 $(eval $(call stamp,place,$(STAMPS)/floorplan.hash flow/config.mk $(PLACE_SCRIPTS),))
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
-$(FLOW_RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.hash | $(BASE_NETLIST)
+$(FLOW_RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.hash | $(LAYOUT_NETLIST)
 	rm -rf $(FLOW_RESULTS) $(FLOW_LOGS) && mkdir -p $(FLOW_RESULTS)
-	cp $(BASE_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
-	cp constraints/flow.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	cp $(LAYOUT_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(SDC_DIR)/flow.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-floorplan
 	ODB=$(FLOW_RESULTS)/2_floorplan.odb DEF=$(FLOW_RESULTS)/2_floorplan.def $(PNR_COMMAND) flow/export_def.tcl
 
@@ -143,7 +168,7 @@ FINAL_SCRIPTS := flow/final_layers.tcl
 FAST_LIBS = $(subst _SS_,_FF_,$(SYNTH_LIBS))
 
 # Figures of a stage at both corners: stage, mode, wire model, database
-stage_figures = STAGE=$(1) MODE=$(2) WIRES=$(3) ODB=$(4) SDC=constraints/$(2).sdc \
+stage_figures = STAGE=$(1) MODE=$(2) WIRES=$(3) ODB=$(4) SDC=$(SDC_DIR)/$(2).sdc \
                 SLOW_LIBS="$(SYNTH_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
                 $(PNR_COMMAND) flow/stage_figures.tcl > $(FLOW_LOGS)/figures_$(1)_$(2).log 2>&1; \
                 grep "^Figures" $(FLOW_LOGS)/figures_$(1)_$(2).log
@@ -197,7 +222,7 @@ $(ECO_DIR)/$(TOP).gds: $(STAMPS)/eco.hash $(FLOW_RESULTS)/6_final.gds
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS) && mkdir -p $(ECO_DIR) $(ECO_RESULTS) $(ECO_LOGS)
 	rm -f $(ECO_DIR)/$(TOP).* $(ECO_DIR)/eco.log $(ECO_DIR)/eco_route_drc.rpt $(ECO_DIR)/before.spef $(ECO_DIR)/after.spef
 	ODB_IN=$(FLOW_RESULTS)/6_final.odb ODB_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_DIR=$(ECO_DIR) \
-	FLOW_SDC=constraints/flow.sdc SLOW_LIBS="$(SYNTH_LIBS)" FAST_LIBS="$(FAST_LIBS)" DONT_USE_CELLS="$(DONT_USE)" HOLD_CELLS="$(HOLD_CELLS)" \
+	FLOW_SDC=$(SDC_DIR)/flow.sdc SLOW_LIBS="$(SYNTH_LIBS)" FAST_LIBS="$(FAST_LIBS)" DONT_USE_CELLS="$(DONT_USE)" HOLD_CELLS="$(HOLD_CELLS)" \
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) OR_SEED=42 \
 	  $(PNR_COMMAND) eco/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
 	@grep -E "^ECO" $(ECO_DIR)/eco.log
@@ -330,19 +355,35 @@ eco-toml: $(ECO12_DIR)/$(TOP).gds
 # Hand-off views
 # ----------------------------------------------------------------------------
 
+# The final layout of each grade: the release 1.2 ECO in the base grade, the
+# repaired routed layout in the full-rate grade
+ifeq ($(GRADE),base)
+LAYOUT_DIR     := $(ECO12_DIR)
+LAYOUT_RESULTS := $(ECO12_RESULTS)
+LAYOUT_STAMP   := eco_1_2
+SCAN_STITCHED  := $(ECO12_DIR)/scan_chains.txt
+VIEW_COMMITTED := views
+else
+LAYOUT_DIR     := $(ECO_DIR)
+LAYOUT_RESULTS := $(ECO_RESULTS)
+LAYOUT_STAMP   := eco
+SCAN_STITCHED  := $(FLOW_RESULTS)/scan_chains.txt
+VIEW_COMMITTED := views/$(GRADE)
+endif
+
 # Timing views of the final layout, one session for each corner, with the
 # abstract LEF beside them
 VIEW_DIR := $(CURDIR)/$(BUILD)/views
 VIEW_LIBERTY := $(VIEW_DIR)/$(TOP)_ss.lib $(VIEW_DIR)/$(TOP)_ff.lib
 view_session = VIEW_CORNER=$(1) VIEW_LIBS="$(2)" VIEW_LEF="$(3)" VIEW_DIR=$(VIEW_DIR) \
-               ODB=$(ECO12_RESULTS)/6_final.odb SPEF=$(ECO12_RESULTS)/6_final.spef VIEW_SDC=constraints/func.sdc \
+               ODB=$(LAYOUT_RESULTS)/6_final.odb SPEF=$(LAYOUT_RESULTS)/6_final.spef VIEW_SDC=$(SDC_DIR)/func.sdc \
                $(PNR_COMMAND) flow/views.tcl > $(VIEW_DIR)/views_$(1).log 2>&1 \
                || { tail -20 $(VIEW_DIR)/views_$(1).log; exit 1; }
 
-$(eval $(call stamp,views,$(STAMPS)/eco_1_2.hash flow/views.tcl $(SDC_FILES),$(SYNTH_LIBS)))
+$(eval $(call stamp,views,$(STAMPS)/$(LAYOUT_STAMP).hash flow/views.tcl $(SDC_FILES),$(SYNTH_LIBS)))
 
 views: $(VIEW_DIR)/$(TOP).lef
-$(VIEW_DIR)/$(TOP).lef: $(STAMPS)/views.hash $(ECO12_DIR)/$(TOP).gds
+$(VIEW_DIR)/$(TOP).lef: $(STAMPS)/views.hash $(LAYOUT_DIR)/$(TOP).gds
 	rm -rf $(VIEW_DIR) && mkdir -p $(VIEW_DIR)
 	$(call view_session,SS,$(SYNTH_LIBS),$(VIEW_DIR)/$(TOP).lef.new)
 	$(call view_session,FF,$(FAST_LIBS),)
@@ -351,9 +392,9 @@ $(VIEW_DIR)/$(TOP).lef: $(STAMPS)/views.hash $(ECO12_DIR)/$(TOP).gds
 # The rest of the hand-off: layout, netlist, parasitics, constraints and
 # scan chains, and the manifest that names the commit. The SDC of each mode
 # goes with the files it sources, under the same relative paths.
-HANDOFF_SDC := $(addprefix constraints/,func.sdc shift.sdc mbist.sdc clocks.sdc derates.sdc ports.sdc crossings.sdc scan.sdc)
+HANDOFF_SDC := $(addprefix constraints/,func.sdc shift.sdc mbist.sdc clocks.sdc derates.sdc ports.sdc crossings.sdc scan.sdc) \
+               $(if $(filter-out constraints,$(SDC_DIR)),$(addprefix $(SDC_DIR)/,func.sdc shift.sdc mbist.sdc))
 HANDOFF_SCRIPTS := scripts/scan_chains.tcl scripts/manifest.tcl
-SCAN_STITCHED := $(ECO12_DIR)/scan_chains.txt
 
 $(eval $(call stamp,handoff,$(STAMPS)/views.hash $(HANDOFF_SDC) $(HANDOFF_SCRIPTS),$(shell git describe --always --dirty)))
 
@@ -361,34 +402,39 @@ handoff: $(VIEW_DIR)/MANIFEST.rst
 $(VIEW_DIR)/MANIFEST.rst: $(STAMPS)/handoff.hash $(VIEW_DIR)/$(TOP).lef
 	rm -rf $(VIEW_DIR)/constraints $@
 	mkdir -p $(VIEW_DIR)/constraints
-	cp $(HANDOFF_SDC) $(VIEW_DIR)/constraints/
-	cp $(ECO12_DIR)/$(TOP).gds $(ECO12_DIR)/$(TOP).def $(ECO12_DIR)/$(TOP).v $(VIEW_DIR)/
-	cp $(ECO12_RESULTS)/6_final.spef $(VIEW_DIR)/$(TOP).spef
+	cp --parents $(HANDOFF_SDC) $(VIEW_DIR)/
+	cp $(LAYOUT_DIR)/$(TOP).gds $(LAYOUT_DIR)/$(TOP).def $(LAYOUT_DIR)/$(TOP).v $(VIEW_DIR)/
+	cp $(LAYOUT_RESULTS)/6_final.spef $(VIEW_DIR)/$(TOP).spef
 	LEFS="$(CELL_LEFS)" NETLIST=$(VIEW_DIR)/$(TOP).v CHAIN_REPORT=$(VIEW_DIR)/$(TOP)_scan_chains.txt \
 	  CHAIN_ORDER=$(VIEW_DIR)/$(TOP)_scan_order.txt tclsh scripts/scan_chains.tcl > $(VIEW_DIR)/scan_chains.log 2>&1 \
 	  || { tail -20 $(VIEW_DIR)/scan_chains.log; exit 1; }
-	VIEW_DIR=$(VIEW_DIR) LAYOUT=$(ECO12_DIR)/$(TOP).def STITCHED=$(SCAN_STITCHED) DESCRIBE="$$(git describe --always --dirty)" \
+	VIEW_DIR=$(VIEW_DIR) SDC_DIR=$(SDC_DIR) GRADE=$(GRADE) LAYOUT=$(LAYOUT_DIR)/$(TOP).def STITCHED=$(SCAN_STITCHED) \
+	DESCRIBE="$$(git describe --always --dirty)" \
 	  tclsh scripts/manifest.tcl > $@.new
 	mv $@.new $@
 	@sed -n '/^Commit/p;/^Layout/p' $@
 
 # The committed views are the built ones, copied as they are
 handoff-commit: handoff
-	mkdir -p views
-	cp $(VIEW_DIR)/$(TOP).lef $(VIEW_LIBERTY) views/
+	mkdir -p $(VIEW_COMMITTED)
+	cp $(VIEW_DIR)/$(TOP).lef $(VIEW_LIBERTY) $(VIEW_COMMITTED)/
 
 # ----------------------------------------------------------------------------
 # Supply bumps
 # ----------------------------------------------------------------------------
 
 # Feed points of the supply bumps for the drop analysis, from the final layout
-POWER_SOURCES := signoff/$(TOP).power.toml
+POWER_SOURCES := signoff/$(LEVEL).power.toml
 
 bump-sources: $(POWER_SOURCES)
-$(POWER_SOURCES): $(ECO12_DIR)/$(TOP).gds scripts/bump_sources.tcl
-	tclsh scripts/bump_sources.tcl $(ECO12_DIR)/$(TOP).def $@ | tail -1
+$(POWER_SOURCES): $(LAYOUT_DIR)/$(TOP).gds scripts/bump_sources.tcl
+	tclsh scripts/bump_sources.tcl $(LAYOUT_DIR)/$(TOP).def $@ | tail -1
 
+ifeq ($(GRADE),base)
 layout: release-1-1 eco-1-2 bump-sources handoff
+else
+layout: eco bump-sources handoff
+endif
 
 # Each mode's constraints, the macros and the supplies are checked on the
 # placed design, and the setup timing of each mode is reported by unit
@@ -397,7 +443,7 @@ FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/$(TOP)/base
 
 flow-checks: $(FLOW_RESULTS)/3_place.def
 	for mode in $(MODES); do \
-	  MODE=$$mode SDC=constraints/$$mode.sdc ODB=$(FLOW_RESULTS)/3_place.odb REPORT_DIR=$(FLOW_REPORTS) \
+	  MODE=$$mode SDC=$(SDC_DIR)/$$mode.sdc ODB=$(FLOW_RESULTS)/3_place.odb REPORT_DIR=$(FLOW_REPORTS) \
 	  SLOW_LIBS="$(SYNTH_LIBS)" $(PNR_COMMAND) flow/stage_checks.tcl > $(FLOW_LOGS)/checks_$$mode.log 2>&1 \
 	    || { grep -E "^NOTE|^FAIL|Error" $(FLOW_LOGS)/checks_$$mode.log; exit 1; }; \
 	  grep -E "^Timing|^Cells|^NOTE" $(FLOW_LOGS)/checks_$$mode.log; \
@@ -433,7 +479,7 @@ check-floorplan-case: $(FLOW_RESULTS)/3_place.def $(CHECK_ENV)
 	  grep -q "^Floorplan check: " $(FLOW_LOGS)/check_floorplan_case.log
 
 early: $(FLOW_RESULTS)/3_place.def
-	$(SIGNOFF_EXE) run signoff/$(TOP).toml --early $(FLOW_RESULTS)/3_place.def
+	$(SIGNOFF_EXE) run signoff/$(LEVEL).toml --early $(FLOW_RESULTS)/3_place.def
 
 include tools/equivalence.mk
 include scripts/checks.mk
@@ -445,23 +491,32 @@ ci-flow: place flow-checks check-floorplan check-floorplan-case early equivalenc
 # ----------------------------------------------------------------------------
 
 ci-function:
-	$(SIGNOFF_EXE) run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS)
+	$(SIGNOFF_EXE) run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants -j $(THREADS)
 
 ci: ci-function ci-flow
 
-# The whole sign-off on the layout built from this checkout, then the
-# project's own checks; every one runs even when an earlier one fails
-signoff: layout
+# The whole sign-off of one grade on the layout built from this checkout,
+# then the project's own checks; every one runs even when an earlier one fails
+signoff-grade: layout
 	status=0; \
-	$(SIGNOFF_EXE) run signoff/$(TOP).toml -j $(THREADS) || status=1; \
+	$(SIGNOFF_EXE) run signoff/$(LEVEL).toml -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory project-checks || status=1; \
 	exit $$status
 
+# Both grades, one after the other
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory GRADE=base signoff-grade || status=1; \
+	$(MAKE) --no-print-directory GRADE=full_rate signoff-grade || status=1; \
+	exit $$status
+
 # The README's picture of the routed layout, reduced to 800 pixels and 48 colours
-layout-picture: $(ECO12_DIR)/$(TOP).gds
-	QT_QPA_PLATFORM=offscreen DEF=$(ECO12_DIR)/$(TOP).def PNG=$(ECO12_DIR)/layout.png \
-	  $(VIEW_EXE) -no_init -exit flow/layout_picture.tcl > $(ECO12_DIR)/layout_picture.log 2>&1
-	convert $(ECO12_DIR)/layout.png -resize 800x -colors 48 doc/cedrela_fg_layout.png
+LAYOUT_PICTURE := doc/$(LEVEL)_layout.png
+
+layout-picture: $(LAYOUT_DIR)/$(TOP).gds
+	QT_QPA_PLATFORM=offscreen DEF=$(LAYOUT_DIR)/$(TOP).def PNG=$(LAYOUT_DIR)/layout.png \
+	  $(VIEW_EXE) -no_init -exit flow/layout_picture.tcl > $(LAYOUT_DIR)/layout_picture.log 2>&1
+	convert $(LAYOUT_DIR)/layout.png -resize 800x -colors 48 $(LAYOUT_PICTURE)
 
 # The specification's floorplan picture, cells coloured by unit, from the
 # placed DEF unless PICTURE_DEF names another

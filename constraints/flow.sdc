@@ -6,7 +6,13 @@
 # that shift paths get hold repair and the BIST multiplexers are timed, and the
 # mode files then hold them by case analysis.
 
-set core_period 941
+# Grade
+# The base grade runs the core clock at 941 ps. The full-rate grade's mode
+# files set clk_period before they source this file.
+if {![info exists clk_period]} {
+    set clk_period 941
+}
+set core_period $clk_period
 source constraints/clocks.sdc
 source constraints/derates.sdc
 source constraints/ports.sdc
@@ -16,7 +22,7 @@ source constraints/ports.sdc
 # test-mode reset gates are timed at the functional period too. Every path
 # from the reset pins keeps the bound of one core cycle that the flow has had
 # since release 1.0.
-set_max_delay 941 -ignore_clock_latency -from $reset_ports
+set_max_delay $clk_period -ignore_clock_latency -from $reset_ports
 source constraints/crossings.sdc
 
 # Header vector hold allowance

@@ -2,6 +2,13 @@
 # shift.sdc   scan shift mode
 # ============================================================================
 
+# Grade
+# The base grade runs the core clock at 941 ps. The full-rate grade's mode
+# files set clk_period before they source this file. Shift
+# runs at 10 ns in both grades, and clk_period bounds the crossings alone.
+if {![info exists clk_period]} {
+    set clk_period 941
+}
 set core_period 10000
 source constraints/clocks.sdc
 

@@ -236,6 +236,50 @@ foreach bterm [$block getBTerms] {
     if {$name eq "clk" && abs($x - $middle) > 1.0} { fail [format "clk is %.2f um from the middle of the south edge" [expr {$x - $middle}]] }
 }
 
+# Pins of another grade
+# Every grade takes the same slot in the chip, so each pin, supply pins
+# included, must have exactly the direction, layers, shapes and place that
+# the reference layout gives it. Both DEFs are read as text, and the name of
+# the net inside is left out.
+proc def_pins {path} {
+    set file [open $path]
+    set pins {}
+    set name ""
+    set inside 0
+    while {[gets $file line] >= 0} {
+        if {[regexp {^PINS [0-9]+ ;} $line]} { set inside 1; continue }
+        if {!$inside} continue
+        if {[regexp {^END PINS} $line]} break
+        if {[regexp {^\s*- (\S+)} $line -> name]} { dict set pins $name {} }
+        if {$name eq ""} continue
+        regsub {\+ NET \S+ } $line {} line
+        dict append pins $name " [string trim $line]"
+    }
+    close $file
+    if {!$inside} { error "no PINS section in $path" }
+    return $pins
+}
+if {[info exists ::env(REFERENCE_DEF)] && $::env(REFERENCE_DEF) ne ""} {
+    set own_def [expr {[info exists ::env(PLACED_DEF)] ? $::env(PLACED_DEF) : $::env(FLOORPLAN_DEF)}]
+    set own [def_pins $own_def]
+    set reference [def_pins $::env(REFERENCE_DEF)]
+    set differing 0
+    dict for {name text} $reference {
+        if {![dict exists $own $name]} {
+            fail "pin $name of the reference is missing"
+            incr differing
+        } elseif {[dict get $own $name] ne $text} {
+            fail "pin $name differs from the reference: [dict get $own $name]"
+            incr differing
+        }
+    }
+    dict for {name text} $own {
+        if {![dict exists $reference $name]} { fail "pin $name is not in the reference"; incr differing }
+    }
+    puts [format "Pins against %s: %d of %d equal in layer, shape and place" \
+              [file tail $::env(REFERENCE_DEF)] [expr {[dict size $reference] - $differing}] [dict size $reference]]
+}
+
 # ----------------------------------------------------------------------------
 # Layers
 # ----------------------------------------------------------------------------

@@ -13,7 +13,7 @@ CHECK_THREADS ?= 2
 CHECK_DIR      = $(BUILD)/checks
 CASE_DIR       = $(CHECK_DIR)/cases
 
-ECO_FINAL      = $(FLOW_WORK)/results/asap7/$(TOP)/eco_1_2/6_final
+ECO_FINAL      = $(LAYOUT_RESULTS)/6_final
 latest_stage   = $(firstword $(wildcard $(ECO_FINAL).$(1) $(foreach stage,$(2),$(FLOW_RESULTS)/$(stage).$(1))))
 LAYOUT_ODB    ?= $(call latest_stage,odb,6_final 5_3_fillcell 5_2_route 5_1_grt 4_cts 3_place)
 TREE_ODB      ?= $(call latest_stage,odb,6_final 5_3_fillcell 5_2_route 5_1_grt 4_cts)
@@ -80,7 +80,7 @@ scan-shift-case:
 # ----------------------------------------------------------------------------
 
 reset-xprop:
-	@$(SIM_BENCH) '+test=xprop'
+	@DESIGN=$(DESIGN_JSON) $(SIM_BENCH) '+test=xprop'
 
 # The bench runs on a copy of the sources with the patch applied
 XPROP_CASE = $(CURDIR)/$(CASE_DIR)/reset_xprop
@@ -124,7 +124,7 @@ for mode in $(2); do \
   for corner in slow fast; do \
     if [ $$corner = slow ]; then libs="$(SYNTH_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
     log=$(1)/$${mode}_$${corner}.log; \
-    MODE=$$mode CORNER=$$corner ODB=$(TREE_ODB) LIBS="$$libs" CHECK_CASE=$(3) \
+    MODE=$$mode SDC_DIR=$(SDC_DIR) CORNER=$$corner ODB=$(TREE_ODB) LIBS="$$libs" CHECK_CASE=$(3) \
       SPEF=$$(test -s $(1)/layout.spef && echo $(1)/layout.spef) \
       $(PNR_COMMAND) scripts/clock_skew.tcl > $$log 2>&1 || status=1; \
     grep -E "^($$mode |FAIL)" $$log; \
@@ -152,16 +152,21 @@ clock-skew-case:
 
 # The outline and starting utilization come from the floorplan, the pins,
 # macros, taps, layers and chains from the latest layout
+# A grade other than the base must have the base grade's pins, compared
+# with the base grade's final layout
+PIN_REFERENCE ?= $(if $(filter base,$(GRADE)),,build/eco_1_2/$(TOP).def)
+
 outline: $(CHECK_ENV)
 	$(call need,outline,$(FLOORPLAN_DEF),floorplan DEF)
 	$(call need,outline,$(LAYOUT_DEF),final or placed DEF)
+	$(if $(PIN_REFERENCE),$(call need,outline,$(PIN_REFERENCE),base grade's final DEF (make GRADE=base layout)))
 	@mkdir -p $(CHECK_DIR)
 	@echo "Outline of $(FLOORPLAN_DEF)"
 	@LEFS="$(CELL_LEFS)" DEF=$(FLOORPLAN_DEF) tclsh scripts/check_outline.tcl
 	@echo "Floorplan targets on $(LAYOUT_DEF)"
-	@. $(CHECK_ENV) && PLACED_DEF=$(LAYOUT_DEF) FLOORPLAN_DEF=$(FLOORPLAN_DEF) $(PNR_COMMAND) scripts/check_floorplan.tcl \
-	  > $(CHECK_DIR)/floorplan.log 2>&1; status=$$?; \
-	  grep -E "^(Core|Way|North|Taps|Chains|FAIL|Floorplan check)" $(CHECK_DIR)/floorplan.log; \
+	@. $(CHECK_ENV) && PLACED_DEF=$(LAYOUT_DEF) FLOORPLAN_DEF=$(FLOORPLAN_DEF) REFERENCE_DEF=$(PIN_REFERENCE) \
+	  $(PNR_COMMAND) scripts/check_floorplan.tcl > $(CHECK_DIR)/floorplan.log 2>&1; status=$$?; \
+	  grep -E "^(Core|Way|North|Pins|Taps|Chains|FAIL|Floorplan check)" $(CHECK_DIR)/floorplan.log; \
 	  grep -q "^Floorplan check passed" $(CHECK_DIR)/floorplan.log && exit $$status; exit 1
 
 outline-case:
@@ -172,6 +177,8 @@ outline-case:
 	  $(PNR_COMMAND) scripts/export_layout.tcl > $(CASE_DIR)/outline/export.log 2>&1 \
 	  || { tail -5 $(CASE_DIR)/outline/export.log; exit 1; }
 	@$(call expect_failure,outline-case,LEFS="$(CELL_LEFS)" DEF=$(CASE_DIR)/outline/floorplan.def tclsh scripts/check_outline.tcl,$(CASE_DIR)/outline.log,FAIL (core aspect|starting utilization))
+	@sed -E '/- hv_data\[9\] \+ NET/,/FIXED/s/\+ FIXED \( ([0-9]+) /+ FIXED ( 1\1 /' $(LAYOUT_DEF) > $(CASE_DIR)/outline/pin_moved.def
+	@. $(CHECK_ENV) && $(call expect_failure,outline-case pins,PLACED_DEF=$(LAYOUT_DEF) FLOORPLAN_DEF=$(FLOORPLAN_DEF) REFERENCE_DEF=$(CASE_DIR)/outline/pin_moved.def $(PNR_COMMAND) scripts/check_floorplan.tcl,$(CASE_DIR)/outline_pins.log,FAIL pin hv_data.9. differs)
 
 # ----------------------------------------------------------------------------
 # Timing views
@@ -187,7 +194,7 @@ VIEW_TECH_LEF  = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 # One session: corner, side, libraries, view, log, case
 define view_timing
 CORNER=$(1) SIDE=$(2) LIBS="$(3)" VIEW_LIB=$(4) VIEW_LEF=$(VIEW_DIR)/$(TOP).lef LEFS="$(VIEW_TECH_LEF) $(CELL_LEFS)" \
-  ODB=$(ECO_FINAL).odb SPEF=$(ECO_FINAL).spef SDC_DIR=$(VIEW_DIR) WORK_DIR=$(dir $(5)) CHECK_CASE=$(6) \
+  ODB=$(ECO_FINAL).odb SPEF=$(ECO_FINAL).spef SDC_DIR=$(VIEW_DIR) MODE_SDC=$(SDC_DIR)/func.sdc WORK_DIR=$(dir $(5)) CHECK_CASE=$(6) \
   $(PNR_COMMAND) scripts/view_timing.tcl > $(5) 2>&1 \
   || { grep -E "^(Error|\[ERROR)" $(5) | head -5; echo "FAIL view-check $(1): the $(2) timing did not run ($(5))"; exit 1; }
 endef
@@ -202,7 +209,7 @@ endef
 view-check:
 	$(call need,view-check,$(wildcard $(ECO_FINAL).odb),ECO database)
 	$(call need,view-check,$(wildcard $(ECO_FINAL).spef),ECO parasitics)
-	$(call need,view-check,$(wildcard $(VIEW_DIR)/constraints/func.sdc),hand-off from make handoff)
+	$(call need,view-check,$(wildcard $(VIEW_DIR)/$(SDC_DIR)/func.sdc),hand-off from make handoff)
 	@rm -rf $(VIEW_CHECK_DIR) && mkdir -p $(VIEW_CHECK_DIR)
 	@echo "Timing views of $(VIEW_DIR) against $(ECO_FINAL).odb"
 	@status=0; \
@@ -214,7 +221,7 @@ view-check:
 view-check-case:
 	$(call need,view-check-case,$(wildcard $(ECO_FINAL).odb),ECO database)
 	$(call need,view-check-case,$(wildcard $(ECO_FINAL).spef),ECO parasitics)
-	$(call need,view-check-case,$(wildcard $(VIEW_DIR)/constraints/func.sdc),hand-off from make handoff)
+	$(call need,view-check-case,$(wildcard $(VIEW_DIR)/$(SDC_DIR)/func.sdc),hand-off from make handoff)
 	@rm -rf $(CASE_DIR)/view_check && mkdir -p $(CASE_DIR)/view_check
 	@$(call expect_failure,view-check-case,( $(call view_corner,FF,$(FAST_LIBS),$(CASE_DIR)/view_check,tests/cases/view_slow_at_fast.tcl) ),$(CASE_DIR)/view_check.log,FAIL view-check FF: clk insertion)
 
@@ -252,8 +259,8 @@ cell-units-case:
 
 # Tiles of the sign-off drop analysis, read from its ir folder. IR_UNITS can
 # name a CSV of instance,unit that overrides the units taken from the names.
-IR_DIR      ?= $(BUILD)/signoff/$(TOP)/ir
-DEF         ?= $(ECO12_DIR)/$(TOP).def
+IR_DIR      ?= build/signoff/$(LEVEL)/ir
+DEF         ?= $(LAYOUT_DIR)/$(TOP).def
 IR_TILE     ?= 10
 IR_SOURCES  ?= $(POWER_SOURCES)
 IR_MAP_DIR   = $(CHECK_DIR)/ir_map
@@ -288,7 +295,7 @@ ir-map-case:
 # global route databases, where they are there, tell the stage of each buffer.
 HOLD_DIR     = $(CHECK_DIR)/hold_buffers
 HOLD_STAGES  = 4_cts 5_1_grt
-hold_buffers = ODB=$(1) LIBS="$(FAST_LIBS)" SDC=constraints/flow.sdc CHECK_CASE=$(2) \
+hold_buffers = ODB=$(1) LIBS="$(FAST_LIBS)" SDC=$(SDC_DIR)/flow.sdc CHECK_CASE=$(2) \
                STAGES="$(foreach stage,$(HOLD_STAGES),$(stage)=$(if $(wildcard $(FLOW_RESULTS)/$(stage).odb),$(HOLD_DIR)/$(stage).names)) later=" \
                $(PNR_COMMAND) scripts/hold_buffers.tcl
 
@@ -323,7 +330,7 @@ hold-buffers-case:
 GROUPS_DIR    = $(CHECK_DIR)/clock_groups
 GROUPS_CORNER ?= FF
 GROUPS_LIBS    = $(if $(filter FF,$(GROUPS_CORNER)),$(FAST_LIBS),$(SYNTH_LIBS))
-groups_run     = ODB=$(1) WIRES=$(2) SPEF=$(3) LIBS="$(GROUPS_LIBS)" SDC=constraints/func.sdc CHECK_CASE=$(4) \
+groups_run     = ODB=$(1) WIRES=$(2) SPEF=$(3) LIBS="$(GROUPS_LIBS)" SDC=$(SDC_DIR)/func.sdc CHECK_CASE=$(4) \
                  $(PNR_COMMAND) scripts/clock_groups.tcl
 
 .PHONY: clock-groups clock-groups-case

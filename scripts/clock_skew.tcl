@@ -45,7 +45,7 @@ foreach port {clk pclk} {
 
 # The port budgets of the mode files follow the built tree
 set clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc $::env(SDC_DIR)/$mode.sdc
 set_propagated_clock [all_clocks]
 
 set routed 0

@@ -26,6 +26,17 @@ set files [list \
     constraints/scan.sdc      "scan port budgets, sourced by the shift mode" \
 ]
 
+# A grade other than the base has mode files of its own that set the core
+# period and source the base grade's
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : "base"}]
+set grade_name [dict get {base "base grade, 941 ps" full_rate "full-rate grade, 840 ps"} $grade]
+if {$grade ne "base"} {
+    set sdc_dir $::env(SDC_DIR)
+    lappend files $sdc_dir/func.sdc  "functional mode of the $grade_name" \
+                  $sdc_dir/shift.sdc "scan shift mode of the $grade_name" \
+                  $sdc_dir/mbist.sdc "memory self-test mode of the $grade_name"
+}
+
 foreach {name use} $files {
     set path [file join $folder $name]
     if {![file isfile $path] || ![file size $path]} { error "hand-off file $name is missing or empty" }
@@ -62,7 +73,13 @@ puts ""
 puts "1. Source"
 puts "========="
 puts ""
-puts "The views were written by ``make handoff`` from the signed-off ECO layout."
+if {$grade eq "base"} {
+    puts "The views were written by ``make handoff`` from the signed-off ECO layout"
+    puts "of the $grade_name."
+} else {
+    puts "The views were written by ``make GRADE=$grade handoff`` from the final"
+    puts "layout of the $grade_name."
+}
 puts ""
 puts "Commit ``$::env(DESCRIBE)``"
 puts ""
@@ -96,6 +113,10 @@ puts ""
 puts "4. Constraints"
 puts "=============="
 puts ""
+if {$grade ne "base"} {
+    puts "The modes of the $grade_name are the files under ``$sdc_dir/``."
+    puts "Each sets the core period and sources the base grade's file of that mode."
+}
 puts "Each mode's SDC sources the others by paths under ``constraints/``, so it"
 puts "is read with this folder as the working folder. The port budgets count"
 puts "from the mean clock arrival through the sign-off helper, which is sourced"

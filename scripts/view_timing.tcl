@@ -69,7 +69,7 @@ if {$side eq "flat"} {
 set ::clock_tree_built 1
 set here [pwd]
 cd $::env(SDC_DIR)
-read_sdc constraints/func.sdc
+read_sdc $::env(MODE_SDC)
 cd $here
 set_propagated_clock [all_clocks]
 if {$side eq "flat"} { read_spef $::env(SPEF) }
