@@ -9,14 +9,14 @@ EQ_DIR   = $(realpath $(BUILD))/equivalence
 EQ_INPUT = $(EQ_DIR)/inputs
 EQ_LIBS  = $(filter-out $(foreach m,$(SRAM_MASTERS),%/$(m).lib),$(SYNTH_LIBS))
 
-equivalence: $(FLOW_RESULTS)/3_place.def $(BASE_NETLIST)
+equivalence: $(FLOW_RESULTS)/3_place.def $(LAYOUT_NETLIST)
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_INPUT)
 	$(SYNTH_EXE) ref --top $(TOP) $(foreach lib,$(EQ_LIBS),--lib $(lib)) --remove-port scan_out \
 	  $(foreach m,$(SRAM_MASTERS),--blackbox $(m)) --findings $(EQ_INPUT)/reference.findings \
-	  -o $(EQ_INPUT)/reference.v $(BASE_RTL) $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/verilog/$(m).v) \
+	  -o $(EQ_INPUT)/reference.v $(LAYOUT_RTL) $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/verilog/$(m).v) \
 	  > $(EQ_DIR)/reference.log 2>&1 || { tail $(EQ_DIR)/reference.log; exit 1; }
 	ODB=$(FLOW_RESULTS)/3_place.odb NETLIST=$(EQ_INPUT)/placed.v $(PNR_COMMAND) flow/equivalence_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1
-	cp -r $(BASE_DIR)/stages $(EQ_INPUT)/stages
+	cp -r $(LAYOUT_SYNTH)/stages $(EQ_INPUT)/stages
 	{ echo "input_paths:"; \
 	  echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"; \
 	  echo "  - ['inputs/placed.v', 'inputs/reference.v.boxes']"; \
