@@ -95,6 +95,8 @@ BASE_RTL     := $(addprefix $(BASE_DIR)/,$(RTL_FILES))
 # The layout starts from release 1.1's netlist in the base grade, and from
 # the grade's own synthesis in the full-rate grade
 LAYOUT_NETLIST := $(if $(filter base,$(GRADE)),$(BASE_NETLIST),$(SYNTH_NETLIST))
+LAYOUT_SYNTH   := $(if $(filter base,$(GRADE)),$(BASE_DIR),$(SYNTH_DIR))
+LAYOUT_RTL     := $(addprefix $(LAYOUT_SYNTH)/,$(RTL_FILES))
 
 $(eval $(call stamp,synth_1_1,$(RTL_FILES) $(RTL_PATCH) $(SYNTH_SCRIPT) $(SDC_FILES),$(SYNTH_SETTINGS)))
 
@@ -527,7 +529,7 @@ floorplan-picture: UNITS_LAYOUT = $(PICTURE_DEF)
 floorplan-picture: cell-units
 	$(PYTHON_EXE) flow/floorplan_picture.py --def $(PICTURE_DEF) --units $(UNITS_CSV) \
 	  $(addprefix --lef ,$(CELL_LEFS)) --png $(UNITS_DIR)/floorplan.png
-	convert $(UNITS_DIR)/floorplan.png -colors 64 -strip doc/cedrela_fg_floorplan.png
+	convert $(UNITS_DIR)/floorplan.png -colors 64 -strip doc/$(LEVEL)_floorplan.png
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow/results $(BUILD)/flow/logs $(BUILD)/flow/reports $(BUILD)/flow/objects \

@@ -51,16 +51,40 @@ proc report_state {label counts} {
         [dict get $counts slew] [dict get $counts capacitance]]
 }
 
+# Inputs that meet logic directly
+# Repair in the flow can take away the buffer that it put at an input, and
+# every input must have a buffer or delay cell between it and the logic, so
+# such an input gets a buffer of its own again. Clock inputs feed the tree's
+# root, and scan inputs meet their chains' first flops as stitched.
+proc unbuffered_inputs {} {
+    set ports {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND CLOCK}} continue
+        if {[llength [get_clocks -quiet [$bterm getName]]] || [string match scan_in* [$bterm getName]]} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        foreach pin [$net getITerms] {
+            if {![string match {[BH]*} [[[$pin getInst] getMaster] getName]]} {
+                lappend ports $bterm
+                break
+            }
+        }
+    }
+    return $ports
+}
+
 extract_and_read before
 set before [violations]
 report_state before $before
+set open_ports [unbuffered_inputs]
+puts "ECO: [llength $open_ports] inputs without a buffer[join [lmap bterm $open_ports { string cat { } [$bterm getName] }] {}]"
 
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin  $::env(ECO_HOLD_MARGIN)
 set needed [expr {
     min([dict get $before setup_slow], [dict get $before setup_fast]) < $setup_margin ||
     min([dict get $before hold_slow], [dict get $before hold_fast]) < $hold_margin ||
-    [dict get $before slew] > 0 || [dict get $before capacitance] > 0}]
+    [dict get $before slew] > 0 || [dict get $before capacitance] > 0 || [llength $open_ports] > 0}]
 
 # The script runs at the top level, where return would be an error
 if {!$needed} {
@@ -97,6 +121,14 @@ remove_fillers
 lassign [snapshot] cells_before nets_before
 global_route -start_incremental
 
+foreach bterm $open_ports {
+    set box [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [[$bterm getNet] getName] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name port_[$bterm getName]
+}
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $::env(HOLD_CELLS)
@@ -141,4 +173,5 @@ check_placement
 
 extract_and_read after
 report_state after [violations]
+puts "ECO: [llength [unbuffered_inputs]] inputs without a buffer after repair"
 write_db $::env(ODB_OUT)

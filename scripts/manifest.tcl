@@ -32,6 +32,10 @@ set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : "base"}]
 set grade_name [dict get {base "base grade, 941 ps" full_rate "full-rate grade, 840 ps"} $grade]
 if {$grade ne "base"} {
     set sdc_dir $::env(SDC_DIR)
+    foreach mode {func shift mbist} {
+        set index [expr {[lsearch -exact $files constraints/$mode.sdc] + 1}]
+        lset files $index "[lindex $files $index] of the base grade, sourced by $sdc_dir/$mode.sdc"
+    }
     lappend files $sdc_dir/func.sdc  "functional mode of the $grade_name" \
                   $sdc_dir/shift.sdc "scan shift mode of the $grade_name" \
                   $sdc_dir/mbist.sdc "memory self-test mode of the $grade_name"
