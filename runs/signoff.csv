@@ -18,3 +18,22 @@ cedrela_fg,setup_slack_ns,0.074588
 cedrela_fg,synth_cells,44683
 cedrela_fg,timed_endpoints,87650
 cedrela_fg,wire_length_um,599818
+cedrela_fg_full_rate,bench_cycles,45458
+cedrela_fg_full_rate,bench_fragment_rate_mps,595.25
+cedrela_fg_full_rate,bench_latency_cycles,15
+cedrela_fg_full_rate,bench_vector_rate_mvps,1190.48
+cedrela_fg_full_rate,bench_virus_end_ns,37209.9
+cedrela_fg_full_rate,bench_virus_start_ns,234.3
+cedrela_fg_full_rate,cell_area_um2,8633.21
+cedrela_fg_full_rate,core_area_um2,41707.4
+cedrela_fg_full_rate,die_area_um2,43629.4
+cedrela_fg_full_rate,excepted_endpoints,5546
+cedrela_fg_full_rate,exceptions,25
+cedrela_fg_full_rate,hold_slack_ns,0.012008
+cedrela_fg_full_rate,max_delays_ns,6.84
+cedrela_fg_full_rate,period_ns,0.84
+cedrela_fg_full_rate,power_mw,128.816
+cedrela_fg_full_rate,setup_slack_ns,0.037901
+cedrela_fg_full_rate,synth_cells,44877
+cedrela_fg_full_rate,timed_endpoints,87653
+cedrela_fg_full_rate,wire_length_um,581978
