@@ -35,7 +35,7 @@ DESIGN_JSON := $(if $(filter base,$(GRADE)),design.json,design_$(GRADE).json)
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 SDC_FILES := $(wildcard constraints/*.sdc) $(if $(filter-out constraints,$(SDC_DIR)),$(wildcard $(SDC_DIR)/*.sdc))
 
-.PHONY: ci ci-function signoff signoff-grade handoff handoff-commit layout-picture floorplan-picture
+.PHONY: ci ci-grade ci-function signoff signoff-grade handoff handoff-commit layout-picture floorplan-picture
 .PHONY: all synth floorplan place cts grt route final eco views bump-sources layout flow-checks picture check-floorplan check-floorplan-case early equivalence ci-flow clean FORCE
 .PHONY: synth-1-1 release-1-1 fingerprint-case rtl-patch eco-patch eco-1-2 eco-toml eco-picture
 all: place
@@ -495,7 +495,14 @@ ci-flow: place flow-checks check-floorplan check-floorplan-case early equivalenc
 ci-function:
 	$(SIGNOFF_EXE) run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants -j $(THREADS)
 
-ci: ci-function ci-flow
+ci-grade: ci-function ci-flow
+
+# Both grades, one after the other
+ci:
+	status=0; \
+	$(MAKE) --no-print-directory GRADE=base ci-grade || status=1; \
+	$(MAKE) --no-print-directory GRADE=full_rate ci-grade || status=1; \
+	exit $$status
 
 # The whole sign-off of one grade on the layout built from this checkout,
 # then the project's own checks; every one runs even when an earlier one fails
