@@ -17,7 +17,10 @@ release 1.1, a fifth (E1 to E6) from a review of the release 1.2
 specification and ECO plan by a reviewer who had no part in them, E7 from
 the ECO's layout, E8 and E9 from a review of that layout's patch and reset
 constraints, and E10 to E14 from a second reviewer's reading of the new
-patch plan and reset constraints side by side, before their layout. Each finding below gives the failing case, its
+patch plan and reset constraints side by side, before their layout. F1
+to F3 and F9 come from the full-rate grade's plan and layout, and F4 to
+F8 from a reviewer who had no part in that plan and read it with the trial
+layout at 840 ps, before the layout that was signed off. Each finding below gives the failing case, its
 severity, the fix and the test or run that covers it. Bench runs are
 named by their plusargs (``test=rules`` and so on), and layout runs by the
 titles of their run records.
@@ -422,6 +425,84 @@ titles of their run records.
        a new record covers the patch that replaced it.
      - Run records *Release 1.2 functional ECO* and *Release 1.2 patch at
        its rectification points*.
+   * - F1
+     - Timed at 840 ps, the release 1.2 layout misses setup on 80
+       endpoints (WNS -42.3 ps, TNS -994 ps): the table's victim choice
+       from the stored ages and its aging from the tick counter, the drop
+       counters from the reason's top bit, their own increment, and two
+       rules-stage endpoints.
+     - serious
+     - The full-rate grade is a layout of its own, synthesized and
+       repaired at 840 ps, not the base layout at a faster clock.
+     - Run record *Full-rate grade at 840 ps*, section 1
+       (``scripts/path_classes.tcl``).
+   * - F2
+     - Each class of F1 could need an RTL change within the same stage
+       count and latency.
+     - --
+     - None was needed. The fresh layout at 840 ps reads at least +60 ps
+       on every class of F1 (victim choice -42.3 to +104.0 ps, aging -34.1
+       to +67.2 ps, drop counters -26.3 to +81.5 ps, rules stage -14.0 to
+       +60.5 ps), so both grades share the RTL.
+     - Run record *Full-rate grade at 840 ps*, section 2, before and after
+       by class.
+   * - F3
+     - Either grade must fit the same slot, so every pin must keep its
+       layer, shape and place.
+     - serious
+     - The floorplan check compares the PINS section of the grade's final
+       DEF with the base grade's, pin by pin, and a pin moved in a copy of
+       the DEF fails it.
+     - ``make GRADE=full_rate outline`` (1,564 of 1,564 pins equal) and
+       ``outline-case``.
+   * - F4
+     - ``presetn`` drove the reset synchronizers' clears and test-mode
+       gates with no buffer in the first full-rate layout, which fails the
+       port buffer rule.
+     - serious
+     - The repair on the routed database buffers every input that meets
+       logic directly. It finds none in the base grade, whose layouts
+       rebuild unchanged.
+     - Whole sign-off run of the full-rate grade (``electrical``); base
+       grade fingerprint and DEF SHA-256 after the change.
+   * - F5
+     - The base grade keeps setup at 5 % of the period as its own goal,
+       and the same share at 840 ps (42 ps) is missed: +37.9 ps on the
+       header valid input into the early-clocked ingress gate.
+     - minor
+     - None. The grade's setup goal is the locked clock with full
+       uncertainty and OCV, and the margin is recorded. A 45 ps repair
+       margin gained 3 ps for 584 rerouted nets and was not kept.
+     - Run record *Full-rate grade at 840 ps*, sections 3 and 4.
+   * - F6
+     - The flow checks' equivalence target read release 1.1's RTL and
+       synthesis stages in the full-rate grade, whose layout is the
+       current RTL.
+     - minor
+     - The target takes the RTL and stages that the grade's layout was
+       synthesized from.
+     - ``make GRADE=full_rate equivalence``.
+   * - F7
+     - ``rst_n`` held for 64 ``clk`` cycles lasts 53.8 ns at 840 ps, under
+       the six ``pclk`` cycles (60 ns) that the APB side needs, and the
+       documents gave the length in cycles only.
+     - minor
+     - The specification (sections 6.3 and 13.3) and the interface
+       (section 6.1) give 72 cycles for the full-rate grade.
+     - Documents only. The locked bench holds 64 cycles at both periods,
+       so no run covers the full-rate minimum exactly.
+   * - F8
+     - The full-rate hand-off carries the base grade's mode files, which
+       run at 941 ps, named only by mode in the manifest.
+     - minor
+     - The manifest names them as the base grade's files that the
+       full-rate files source. The floorplan picture is named by level.
+     - ``make GRADE=full_rate handoff`` (``MANIFEST.rst``).
+   * - F9
+     - DRC runs on 93 of the die's 465 windows in each draw.
+     - minor
+     - Review draws with further seeds on the full-rate layout.
+     - Run record *Full-rate grade at 840 ps*, section 5.
 
 2. Surviving mutants
 ====================

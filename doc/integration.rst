@@ -330,7 +330,7 @@ commit ``8b94be4``).
 ====================
 
 ``clk`` and ``pclk`` are asynchronous to each other. ``clk`` runs at 941 ps
-in func and mbist mode and at 10 ns in shift mode, and ``pclk`` runs at
+(840 ps in the full-rate grade, section 9) in func and mbist mode and at 10 ns in shift mode, and ``pclk`` runs at
 10 ns in every mode.
 
 ``rst_n`` and ``presetn`` may be asserted at any time and are released
@@ -342,7 +342,9 @@ reset lengths), and are given below.
 ===========  ========================  ==========  =============================
 Reset        Minimum length            Time        Condition
 ===========  ========================  ==========  =============================
-``rst_n``    64 ``clk`` cycles         60 ns       both clocks running
+``rst_n``    64 ``clk`` cycles         60 ns       both clocks running, base grade
+``rst_n``    72 ``clk`` cycles         60.5 ns     both clocks running, full-rate
+                                                   grade
 ``presetn``  6 ``pclk`` cycles         60 ns       both clocks running
 ===========  ========================  ==========  =============================
 
@@ -489,3 +491,50 @@ A write to ``BIST_CTRL`` is ignored while ``mbist_mode`` is 0 or a test is
 running. Flag 3 *w* is the source address macro of way *w*, flag 3 *w* + 1
 its destination address macro and flag 3 *w* + 2 its state macro. The test
 overwrites the macros, so the core must be reset before traffic resumes.
+
+9. Full-rate grade
+==================
+
+The full-rate grade runs the same function at 840 ps (1.1905 GHz) in func
+and mbist mode, with the same outline, pins, pin order, macros, grid,
+bumps, scan chains and port budgets, so that either grade takes the same
+slot. It is a layout of its own (specification, section 13), and its
+views are under ``views/full_rate``, built by ``make GRADE=full_rate
+handoff``. The chip times it with ``constraints/full_rate/func.sdc`` and
+the other mode files there, each of which sets the period and sources the
+base grade's file of the same mode.
+
+Its figures beside the base grade's are given below. The full-rate figures
+come from the whole sign-off run on commit ``6b097b1`` and the project's
+checks on the same layout, the base grade's from release 1.2 (whole run on
+commit ``4d87249``) unless the sections above name another run.
+
+=========================================  ==================  ==================
+Figure                                     Base grade          Full-rate grade
+=========================================  ==================  ==================
+``clk`` period                             941 ps              840 ps
+Header input budget after the port delay   561 ps              460 ps
+Descriptor output budget after the delay   521 ps              420 ps
+``clk`` insertion delay SS / TT / FF       CLKINS_BASE         360.3 / 257.4 /
+                                                               199.4 ps
+``pclk`` insertion delay SS / FF           PCLKINS_BASE        112.2 / 59.2 ps
+Port skew (limit 5 % of the period)        18.0 ps (47.05)     16.3 ps (42.0)
+Setup at SS, func and mbist                +74.6 ps            +37.9 ps
+Hold at FF, every mode                     +11.3 ps            +12.0 ps
+Hold at SS / TT                            +24.6 / +17.7 ps    +27.5 / +20.0 ps
+Clock skew, own check SS / FF              45.7 / 43.2 ps      46.7 / 33.9 ps
+Timing views against the layout, SS / FF   19.0 / 11.1 ps      19.0 / 14.8 ps
+Power under the virus                      115.28 mW           128.82 mW
+Worst drop at 1.0x, VDD / VSS              4.66 / 5.76 mV      5.35 / 5.97 mV
+``rst_n`` minimum                          64 cycles           72 cycles
+=========================================  ==================  ==================
+
+The least hold slack of the full-rate grade at FF is on a copy between two
+descriptor walk stages (``u_desc.g_walk[2].addresses_q[62]`` to
+``u_desc.g_walk[3].addresses_q[62]``), and flat chip-level timing should
+again allow 4 to 6 ps (section 5.3). The least setup slack at SS is on the
+header valid input into the ingress clock gate. Scan shift, the memory
+test procedure and its cycle counts are the same in both grades. The
+memory test runs at the functional period, so it takes 11 % less time at
+the full rate.
+

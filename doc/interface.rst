@@ -13,6 +13,9 @@ document gives everything that can be seen at the ports and registers. A
 testbench and reference model can be written from it alone.
 
 ``WALK_DEPTH`` is 8 in this implementation, so the latency is 15 cycles.
+The block is built in two speed grades, the base grade at 941 ps and the
+full-rate grade at 840 ps. They behave the same cycle for cycle, and only
+the reset length in ``clk`` cycles (section 6) differs between them.
 
 1. Ports
 ========
@@ -23,7 +26,7 @@ rising edge of their clock.
 ==================  =====  ====  ======  ============================================
 Port                Width  Dir   Clock   Function
 ==================  =====  ====  ======  ============================================
-``clk``             1      in    --      core clock, 941 ps
+``clk``             1      in    --      core clock, 941 ps (840 ps in the full-rate grade)
 ``rst_n``           1      in    async   core reset, active low
 ``hv_valid``        1      in    clk     header vector valid
 ``hv_data``         1088   in    clk     header vector (section 2)
@@ -425,10 +428,11 @@ falls, ``desc_valid`` can still rise at the first two rising edges, each
 time with the whole descriptor of an earlier vector. From the third edge it
 stays 0 until the descriptor of the first vector accepted after the reset.
 
-``rst_n`` must be held low for at least 64 ``clk`` cycles with both clocks
-running. This is at least six ``pclk`` cycles, which the APB side needs to
-see the core reset through its own four-stage synchronizer with one cycle
-of sampling uncertainty and one of margin.
+``rst_n`` must be held low for at least 64 ``clk`` cycles in the base
+grade and 72 in the full-rate grade, with both clocks running. This is at
+least six ``pclk`` cycles (60 ns), which the APB side needs to see the core
+reset through its own four-stage synchronizer with one cycle of sampling
+uncertainty and one of margin.
 
 While the APB side sees the core in reset, every transfer completes with
 ``apb_pslverr`` = 1 and ``apb_prdata`` = 0 after one wait state, and a

@@ -424,6 +424,46 @@ lies away from both, so the maps of section 7 were not drawn again. The
 first release 1.2 layout, which copied whole cones (1,919 cells added),
 gave the same worst points with 4.66 and 5.76 mV at 115.33 mW.
 
+6.5 Full-rate grade
+-------------------
+
+The full-rate grade (840 ps) is a layout of its own with the same
+outline, grid and bumps (run record *Full-rate grade at 840 ps*). Its
+macros count 3.37 mW for each 256x128 and 2.02 mW for each 256x64, the
+base grade's estimates scaled by 941/840, and its virus run is the same
+bench run at the full-rate period. The whole sign-off run on commit
+``6b097b1`` gave the power and drops below, beside release 1.2's.
+
+==============================  ======================  ======================
+Figure                          Base grade (release     Full-rate grade
+                                1.2, ``4d87249``)       (``6b097b1``)
+==============================  ======================  ======================
+Power under the virus           115.28 mW               128.82 mW
+Macro power                     MACRO_BASE              76.19 mW
+Clock tree power                CLOCK_BASE              10.25 mW
+Leakage                         LEAK_BASE               1.57 mW
+==============================  ======================  ======================
+
+=====  =========  =======  =========  ==============  ==============  ==========================
+Rail   Worst      Worst    Average    At 1.25 x       At 1.25 x       Worst instance, location
+       (mV)       (%)      (mV)       (mV)            (%)             (um)
+=====  =========  =======  =========  ==============  ==============  ==========================
+VDD    5.35       0.76     2.05       6.69            0.96            fill cell at (211.572,
+                                                                      127.710), top of the
+                                                                      north band
+VSS    5.97       0.85     2.14       7.46            1.07            ``clkbuf_leaf_103_clk``,
+                                                                      (281.286, 5.400), foot of
+                                                                      the way 3 channel
+=====  =========  =======  =========  ==============  ==============  ==========================
+
+Both rails keep more than half of the 2.4 % limit (16.8 mV) at 1.0 times
+virus power. Power is 12 % above the base grade's, the VSS drop 4 % and
+the VDD drop 15 %. The worst VSS point stands at the foot of the way 3
+channel, as in the base grade, and the worst VDD point moved from above
+the way 2 macros to the top of the north band, over the walker. The maps
+of section 7 are those of the base grade and were not drawn for the
+full-rate layout.
+
 7. Drop maps
 ============
 

@@ -29,7 +29,8 @@ The main figures are listed below.
 ==============================  ==================================================
 Item                            Value
 ==============================  ==================================================
-Core clock                      941 ps (1.0625 GHz), SS 0.63 V 100 C
+Core clock                      941 ps (1.0625 GHz), SS 0.63 V 100 C;
+                                840 ps in the full-rate grade (section 13)
 APB clock                       10 ns, asynchronous
 Throughput                      one vector per cycle, one table access per slot
 Fragment rate                   531.3 M/s (one in two cycles)
@@ -225,6 +226,7 @@ shift     10 ns                        10 ns       1            ``test_mode`` 1
 mbist     941 ps                       10 ns       0            ``mbist_mode`` 1
 ========  ===========================  ==========  ===========  ==========
 
+The full-rate grade runs ``clk`` at 840 ps in func and mbist (section 13).
 The clocks are asynchronous. Uncertainty is 30 ps for setup and 8 ps for
 hold. Setup is signed off at SS and hold at SS and FF, with 5 % on-chip
 variation on cells and nets and 10 % on the macros, whose Liberty view is
@@ -250,7 +252,8 @@ controls it.
 The APB side watches the core reset through a four-stage synchronizer on
 ``pclk``. To see a pulse it must sample it at two edges, which with one
 cycle of sampling uncertainty and one of margin needs six ``pclk`` cycles,
-60 ns. That is 64 ``clk`` cycles, which is the minimum length of ``rst_n``.
+60 ns. That is 64 ``clk`` cycles, which is the minimum length of ``rst_n``
+in the base grade, and 72 cycles in the full-rate grade.
 The same argument gives six ``pclk`` cycles for ``presetn``, which also
 covers the four ``clk`` edges of its synchronizer on the ``clk`` side.
 
@@ -441,7 +444,8 @@ into walker step 1 take the hold buffers that this moves.
 
 The paths below bind the period. Each is checked at placement at the SS
 corner with scan flip-flops, clock gates, 5 % on-chip variation and
-uncertainty.
+uncertainty. The port budgets are those of the base grade, and section
+13.2 gives them at 840 ps.
 
 =================================  ====================================================
 Path                               Budget
@@ -587,3 +591,77 @@ mode, the read data register reads about +45 ps from ``rst_n`` through the
 test-mode reset, so the ECO's repair reads its own constraints
 (section 6.4). The run record *Release 1.2 patch at its rectification
 points* gives the slack of each after the patch.
+
+13. Speed grades
+================
+
+The block comes in two speed grades of one function, outline, pin map,
+mode set and port budget set, so that either grade takes the same slot in
+the chip. The full-rate grade carries the minimum-frame packet rate of one
+400GbE port, 400 Gb/s / (84 bytes x 8) = 595.24 M packets/s, with one
+table access per two cycles, which sets its core clock at 1.1905 GHz. The
+grades are listed below.
+
+=====================  ==============================  ==============================
+Item                   Base grade                      Full-rate grade
+=====================  ==============================  ==============================
+Sign-off level         ``cedrela_fg``                  ``cedrela_fg_full_rate``
+Core clock             941 ps (1.0625 GHz)             840 ps (1.1905 GHz)
+Fragment rate          531.3 M/s                       595.2 M/s
+Vector rate            1,062.7 M/s                     1,190.5 M/s
+Scan shift, APB        10 ns                           10 ns
+Layout                 release 1.1 with the release    its own layout of the same RTL
+                       1.2 ECO (section 12)
+Constraints            ``constraints/``                ``constraints/full_rate/``
+Macro power, virus     3.0 and 1.8 mW                  3.37 and 2.02 mW (x 941/840)
+=====================  ==============================  ==============================
+
+13.1 RTL
+--------
+
+Both grades are synthesized from the same RTL. Timed at 840 ps, the
+release 1.2 layout misses setup by up to 42 ps in the table's victim
+choice and aging, in the drop counters and in the rules stage, but that
+layout was built and repaired for 941 ps. Synthesis and layout at 840 ps
+with the base grade's floorplan, pins, grid, scan and clock tree settings
+close every one of those paths with at least 60 ps to spare, so no RTL
+change was made for the full-rate grade. The run record *Full-rate grade
+at 840 ps* gives the paths by class before and after.
+
+13.2 Constraints
+----------------
+
+Each base mode file takes the core period from ``clk_period``, 941 ps
+unless set, and the full-rate mode files set it to 840 ps before they
+source the base file of the same mode. The crossing bounds and the reset
+and scan port bounds of one core cycle follow the period. The port budgets
+do not, because the delays outside the block stay as they are, so the
+header input paths get 840 - 380 - 30 = 430 ps and the descriptor output
+paths 840 - 420 - 30 = 390 ps. The port skew limit of 5 % of the period
+is 42 ps.
+
+The full-rate layout is not an ECO of the base layout, so its flow
+constraints bound the paths through the test-mode reset gates as shift
+mode does (10 ns less the scan input budget of 4 ns), which is the bound
+that the release 1.2 ECO's repair reads (section 6.4).
+
+13.3 Reset lengths and ticks
+----------------------------
+
+The minimum length of ``rst_n`` is six ``pclk`` cycles, 60 ns, in both
+grades (section 6.3). That is 64 ``clk`` cycles in the base grade and 72
+in the full-rate grade. ``presetn`` keeps six ``pclk`` cycles. Aging counts
+ticks of 2\ :sup:`tick_shift` cycles, so a tick is 11 % shorter in time at
+the full rate, and ``TIMEOUT`` is set in ticks for the grade in use.
+
+13.4 Build
+----------
+
+``make GRADE=full_rate layout`` builds the full-rate grade under
+``build/full_rate``: synthesis, floorplan, placement, clock tree,
+routing, finishing and the scripted repair on the routed database, then
+the bump feed points, views and hand-off. The repair buffers any input
+that meets logic directly, because the flow's own repair can take away the
+buffer that it put at a port (``presetn`` in the first full-rate layout).
+``make signoff`` rebuilds and signs off both grades. The full-rate views
+are committed under ``views/full_rate``.

@@ -72,3 +72,9 @@ r18,2026-12-25,4d87249,signoff,74.6,0.0,11.3,,0,8569.4,release 1.2 at the rectif
 r18,2026-12-25,8b94be4,signoff,74.6,0.0,11.3,,0,8569.4,release run (--release): SIGNOFF PASS with 31 passed; goals 16/16; record 21/21; project checks passed
 r18,2026-12-25,8b94be4,signoff,74.6,0.0,11.3,,0,8569.4,clean clone with empty build and HOME: make layout 5 min 46 s on 4 threads gave the release 1.1 fingerprint and the same ECO DEF; make signoff SIGNOFF PASS with 31 passed
 r18,2026-12-25,8b94be4,drc,,,,,0,,review draws with seeds 5 11 27 12 8 18: each passed; with the recorded run 267 of 465 windows and all 39 windows holding patch cells
+r19,2026-12-25,ef573a4,final,-42.3,-993.8,,,,8569.4,release 1.2 layout timed at 840 ps (func SS; flow extraction): 80 failing endpoints in the table's victim choice and aging; the drop counters and the rules stage
+r19,2026-12-25,214bd25,grt,0.7,0.0,9.1,2,,8630.2,full-rate grade: fresh synthesis and layout of the same RTL at 840 ps; 2 gcell edges one track over the derated capacity with free tracks
+r19,2026-12-25,214bd25,eco,34.5,0.0,14.1,,0,8633.2,full-rate routed and repaired (flow figures); every class of the release 1.2 layout at +60 ps or more; no RTL change
+r19,2026-12-25,214bd25,signoff,37.9,0.0,12.0,,0,8633.1,whole run: FAIL electrical only (presetn meets logic with no buffer)
+r19,2026-12-25,6b097b1,eco,37.5,0.0,14.0,,0,,repair margin 45 ps tried: +3 ps in the flow for 584 rerouted nets; not kept
+r19,2026-12-25,6b097b1,signoff,37.9,0.0,12.0,,0,8633.2,full-rate grade with the input buffer restored by the routed repair: SIGNOFF PASS with 29 passed (--record); skew 33.7 ps; drop 0.85 %
