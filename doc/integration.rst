@@ -515,9 +515,10 @@ Figure                                     Base grade          Full-rate grade
 ``clk`` period                             941 ps              840 ps
 Header input budget after the port delay   561 ps              460 ps
 Descriptor output budget after the delay   521 ps              420 ps
-``clk`` insertion delay SS / TT / FF       CLKINS_BASE         360.3 / 257.4 /
-                                                               199.4 ps
-``pclk`` insertion delay SS / FF           PCLKINS_BASE        112.2 / 59.2 ps
+``clk`` insertion delay SS / TT / FF       360.2 / 257.6 /     360.3 / 257.4 /
+                                           199.6 ps (5.2)      199.4 ps
+``pclk`` insertion delay SS / FF           140.8 / 77.1 ps     112.2 / 59.2 ps
+                                           (5.2)
 Port skew (limit 5 % of the period)        18.0 ps (47.05)     16.3 ps (42.0)
 Setup at SS, func and mbist                +74.6 ps            +37.9 ps
 Hold at FF, every mode                     +11.3 ps            +12.0 ps

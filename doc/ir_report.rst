@@ -434,15 +434,9 @@ base grade's estimates scaled by 941/840, and its virus run is the same
 bench run at the full-rate period. The whole sign-off run on commit
 ``6b097b1`` gave the power and drops below, beside release 1.2's.
 
-==============================  ======================  ======================
-Figure                          Base grade (release     Full-rate grade
-                                1.2, ``4d87249``)       (``6b097b1``)
-==============================  ======================  ======================
-Power under the virus           115.28 mW               128.82 mW
-Macro power                     MACRO_BASE              76.19 mW
-Clock tree power                CLOCK_BASE              10.25 mW
-Leakage                         LEAK_BASE               1.57 mW
-==============================  ======================  ======================
+Power under the virus is 128.82 mW, against 115.28 mW for release 1.2
+(whole run on commit ``4d87249``). Of it the macros take 76.19 mW, the
+clock tree 10.25 mW and leakage 1.57 mW.
 
 =====  =========  =======  =========  ==============  ==============  ==========================
 Rail   Worst      Worst    Average    At 1.25 x       At 1.25 x       Worst instance, location
