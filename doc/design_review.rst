@@ -499,9 +499,13 @@ titles of their run records.
        full-rate files source. The floorplan picture is named by level.
      - ``make GRADE=full_rate handoff`` (``MANIFEST.rst``).
    * - F9
-     - DRC runs on 93 of the die's 465 windows in each draw.
+     - DRC runs on 93 of the die's 465 windows in each draw, so one run
+       leaves most of the full-rate layout unchecked.
      - minor
-     - Review draws with further seeds on the full-rate layout.
+     - Twelve review draws with the seeds that add most windows. They
+       check 315 windows with no marker; seeds 2 to 50 reach 356, so 90 %
+       is out of reach, and 113 of the 150 windows left lie mostly over
+       the black-box macros.
      - Run record *Full-rate grade at 840 ps*, section 5.
 
 2. Surviving mutants
