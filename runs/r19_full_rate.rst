@@ -213,6 +213,15 @@ all 1,564 pins equal to the release 1.2 layout's in layer, shape and
 place, and the timing views (worst difference 19.0 ps at SS and 14.8 ps
 at FF, within 30 ps).
 
+A ``signoff run --release`` with its own output folder on commit
+``93990e5``, whose build inputs are the same, gave SIGNOFF PASS with 30
+checks passed (goals 9 of 9, record 21 of 21). From a clean clone of
+commit ``3865a90`` with an empty build folder and an empty HOME, ``make
+signoff`` rebuilt the full-rate layout with the same DEF and gave SIGNOFF
+PASS with 29 checks passed, after the base grade had rebuilt release 1.1
+to its fingerprint and the release 1.2 ECO to its DEF and given SIGNOFF
+PASS with 30, in 55 min for both on 8 threads.
+
 5. DRC windows
 ==============
 

@@ -78,3 +78,6 @@ r19,2026-12-25,214bd25,eco,34.5,0.0,14.1,,0,8633.2,full-rate routed and repaired
 r19,2026-12-25,214bd25,signoff,37.9,0.0,12.0,,0,8633.1,whole run: FAIL electrical only (presetn meets logic with no buffer)
 r19,2026-12-25,6b097b1,eco,37.5,0.0,14.0,,0,,repair margin 45 ps tried: +3 ps in the flow for 584 rerouted nets; not kept
 r19,2026-12-25,6b097b1,signoff,37.9,0.0,12.0,,0,8633.2,full-rate grade with the input buffer restored by the routed repair: SIGNOFF PASS with 29 passed (--record); skew 33.7 ps; drop 0.85 %
+r19,2026-12-25,93990e5,signoff,37.9,0.0,12.0,,0,8633.2,full-rate release run (--release): SIGNOFF PASS with 30 passed; goals 9/9; record 21/21
+r19,2026-12-25,6b097b1,drc,,,,,0,,full-rate review draws with seeds 18 19 21 33 25 27 12 13 44 45 6 22: each passed; with the recorded run 315 of 465 windows; seeds 2 to 50 reach 356
+r19,2026-12-25,3865a90,signoff,37.9,0.0,12.0,,0,8633.2,clean clone with empty build and HOME: make signoff 55 min on 8 threads; base SIGNOFF PASS 30 passed with the release 1.2 DEF; full-rate SIGNOFF PASS 29 passed with the same DEF; project checks passed for both
