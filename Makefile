@@ -12,22 +12,39 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export FLOW_HOME
 
 # ----------------------------------------------------------------------------
-# Grades
+# Grades and releases
 # ----------------------------------------------------------------------------
 
-# The base grade (941 ps) is release 1.1 rebuilt from rtl/ with the release
-# 1.2 ECO on top. The full-rate grade (840 ps) is a layout of its own from
-# the same RTL, with its own constraints, build folder and sign-off level.
+# Two grades of one function: the base grade (941 ps) and the full-rate
+# grade (840 ps), each with its own constraints and sign-off level. From
+# release 1.4 each grade is a layout of its own with spare cells, the
+# base-layer database, and the release's RTL change is a metal-only ECO on
+# it. RELEASE = 1.2 (base grade) and RELEASE = 1.3 (full-rate grade) rebuild
+# the earlier layouts in build folders of their own.
+RELEASE ?= 1.4
+
 ifeq ($(GRADE),base)
 LEVEL       := $(TOP)
-BUILD       := build
 SDC_DIR     := constraints
 else ifeq ($(GRADE),full_rate)
 LEVEL       := $(TOP)_full_rate
-BUILD       := build/full_rate
 SDC_DIR     := constraints/full_rate
 else
 $(error GRADE must be base or full_rate, not $(GRADE))
+endif
+
+ifeq ($(RELEASE),1.4)
+BUILD         := build/$(GRADE)
+FLOW_SDC_FILE := $(if $(filter base,$(GRADE)),constraints/eco.sdc,$(SDC_DIR)/flow.sdc)
+SPARE_CELLS   := 1
+else ifeq ($(RELEASE)-$(GRADE),1.2-base)
+BUILD         := build/release_1_2
+FLOW_SDC_FILE := constraints/flow.sdc
+else ifeq ($(RELEASE)-$(GRADE),1.3-full_rate)
+BUILD         := build/release_1_3
+FLOW_SDC_FILE := constraints/full_rate/flow.sdc
+else
+$(error RELEASE $(RELEASE) has no $(GRADE) grade: 1.2 is base, 1.3 full_rate, 1.4 both)
 endif
 STAMPS      := $(BUILD)/stamps
 DESIGN_JSON := $(if $(filter base,$(GRADE)),design.json,design_$(GRADE).json)
@@ -38,6 +55,7 @@ SDC_FILES := $(wildcard constraints/*.sdc) $(if $(filter-out constraints,$(SDC_D
 .PHONY: ci ci-grade ci-function signoff signoff-grade handoff handoff-commit layout-picture floorplan-picture
 .PHONY: all synth floorplan place cts grt route final eco views bump-sources layout flow-checks picture check-floorplan check-floorplan-case early equivalence ci-flow clean FORCE
 .PHONY: synth-1-1 release-1-1 fingerprint-case rtl-patch eco-patch eco-1-2 eco-toml eco-picture
+.PHONY: synth-1-3 release-def release-1-2 release-1-3
 all: place
 
 # ----------------------------------------------------------------------------
@@ -80,52 +98,75 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 HOLD_CELLS = HB*xp67_ASAP7_75t_R
 
 SYNTH_SETTINGS = $(TOP) $(RTL_FILES) $(SYNTH_LIBS) $(DONT_USE) $(shell $(SYNTH_EXE) --version)
-$(eval $(call stamp,synth,$(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILES),$(SYNTH_SETTINGS)))
 
-# Synthesis reads a copy of the RTL, which the equivalence check reads too
-SYNTH_RTL := $(addprefix $(SYNTH_DIR)/,$(RTL_FILES))
+# Earlier RTL is a copy of rtl/ with the committed RTL differences reversed,
+# newest first: release 1.3 (the same RTL as release 1.2) before the release
+# 1.4 change, and release 1.1 before the release 1.2 change
+RTL_1_4_PATCH   := eco/rtl_1_4.patch
+RTL_PATCH       := eco/rtl_1_2.patch
+RTL_1_3_REVERSE := $(wildcard $(RTL_1_4_PATCH))
+RTL_1_1_REVERSE := $(RTL_1_3_REVERSE) $(RTL_PATCH)
 
-# Release 1.1, on which the release 1.2 ECO is made, is synthesized from a
-# copy of the RTL with the committed RTL difference reversed
-RTL_PATCH    := eco/rtl_1_2.patch
-BASE_DIR     := $(BUILD)/synth_1_1
-BASE_NETLIST := $(BASE_DIR)/$(TOP).v
-BASE_RTL     := $(addprefix $(BASE_DIR)/,$(RTL_FILES))
+# Synthesis of a copy of the RTL in a folder of its own: folder, differences
+# to reverse, SDC. The equivalence checks read the same copy.
+define synthesize
+@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json is missing or empty"; exit 1; }
+rm -rf $(1) && mkdir -p $(1)
+cp --parents $(RTL_FILES) $(1)
+for difference in $(2); do patch -R -s -p1 -d $(1) < $$difference || exit 1; done
+SYNTH_TOP=$(TOP) SYNTH_FILES="$(addprefix $(1)/,$(RTL_FILES))" SYNTH_SDC=$(3) SYNTH_OUT_DIR=$(1) \
+SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_DONT_USE="$(DONT_USE)" SYNTH_THREADS=$(THREADS) \
+  $(SYNTH_COMMAND) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+@grep -E "FLOW-040|^cells|^registers|^area" $(1)/synth.log
+endef
 
-# The layout starts from release 1.1's netlist in the base grade, and from
-# the grade's own synthesis in the full-rate grade
-LAYOUT_NETLIST := $(if $(filter base,$(GRADE)),$(BASE_NETLIST),$(SYNTH_NETLIST))
-LAYOUT_SYNTH   := $(if $(filter base,$(GRADE)),$(BASE_DIR),$(SYNTH_DIR))
-LAYOUT_RTL     := $(addprefix $(LAYOUT_SYNTH)/,$(RTL_FILES))
-
-$(eval $(call stamp,synth_1_1,$(RTL_FILES) $(RTL_PATCH) $(SYNTH_SCRIPT) $(SDC_FILES),$(SYNTH_SETTINGS)))
-
-synth-1-1: $(BASE_NETLIST)
-$(BASE_NETLIST): $(STAMPS)/synth_1_1.hash
-	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json is missing or empty"; exit 1; }
-	rm -rf $(BASE_DIR) && mkdir -p $(BASE_DIR)
-	cp --parents $(RTL_FILES) $(BASE_DIR)
-	patch -R -s -p1 -d $(BASE_DIR) < $(RTL_PATCH)
-	SYNTH_TOP=$(TOP) SYNTH_FILES="$(BASE_RTL)" SYNTH_SDC=constraints/flow.sdc SYNTH_OUT_DIR=$(BASE_DIR) \
-	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_DONT_USE="$(DONT_USE)" SYNTH_THREADS=$(THREADS) \
-	  $(SYNTH_COMMAND) > $(BASE_DIR)/synth.log 2>&1 || { tail -20 $(BASE_DIR)/synth.log; exit 1; }
-	@grep -E "^cells|^registers|^area" $(BASE_DIR)/synth.log
-
-# The RTL difference of release 1.2, regenerated from the history when the RTL changes
-rtl-patch:
-	{ echo "Generated by 'make rtl-patch' (git diff of rtl/ from release 1.1, commit ff973c1)."; \
-	  echo "The release 1.1 layout is rebuilt from rtl/ with this difference reversed."; echo; \
-	  git diff ff973c1 -- rtl/; } > $(RTL_PATCH)
+# The release's own RTL: rtl/ in release 1.4, the release 1.3 RTL before
+SYNTH_REVERSE := $(if $(filter 1.4,$(RELEASE)),,$(RTL_1_3_REVERSE))
+SYNTH_SDC     := $(if $(filter 1.2,$(RELEASE)),constraints/flow.sdc,$(FLOW_SDC_FILE))
+SYNTH_RTL     := $(addprefix $(SYNTH_DIR)/,$(RTL_FILES))
+$(eval $(call stamp,synth,$(RTL_FILES) $(SYNTH_REVERSE) $(SYNTH_SCRIPT) $(SDC_FILES),$(SYNTH_SETTINGS) $(SYNTH_SDC)))
 
 synth: $(SYNTH_NETLIST)
 $(SYNTH_NETLIST): $(STAMPS)/synth.hash
-	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json is missing or empty"; exit 1; }
-	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
-	cp --parents $(RTL_FILES) $(SYNTH_DIR)
-	SYNTH_TOP=$(TOP) SYNTH_FILES="$(SYNTH_RTL)" SYNTH_SDC=$(SDC_DIR)/flow.sdc SYNTH_OUT_DIR=$(SYNTH_DIR) \
-	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_DONT_USE="$(DONT_USE)" SYNTH_THREADS=$(THREADS) \
-	  $(SYNTH_COMMAND) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
-	@grep -E "FLOW-040|^cells|^registers|^area" $(SYNTH_DIR)/synth.log
+	$(call synthesize,$(SYNTH_DIR),$(SYNTH_REVERSE),$(SYNTH_SDC))
+
+# Release 1.1, on which the release 1.2 ECO is made
+BASE_DIR     := $(BUILD)/synth_1_1
+BASE_NETLIST := $(BASE_DIR)/$(TOP).v
+$(eval $(call stamp,synth_1_1,$(RTL_FILES) $(RTL_1_1_REVERSE) $(SYNTH_SCRIPT) $(SDC_FILES),$(SYNTH_SETTINGS)))
+
+synth-1-1: $(BASE_NETLIST)
+$(BASE_NETLIST): $(STAMPS)/synth_1_1.hash
+	$(call synthesize,$(BASE_DIR),$(RTL_1_1_REVERSE),constraints/flow.sdc)
+
+# Release 1.3 RTL, from which the release 1.4 base-layer databases are laid out
+SPARE_BASE_DIR     := $(BUILD)/synth_1_3
+SPARE_BASE_NETLIST := $(SPARE_BASE_DIR)/$(TOP).v
+$(eval $(call stamp,synth_1_3,$(RTL_FILES) $(RTL_1_3_REVERSE) $(SYNTH_SCRIPT) $(SDC_FILES),$(SYNTH_SETTINGS) $(FLOW_SDC_FILE)))
+
+synth-1-3: $(SPARE_BASE_NETLIST)
+$(SPARE_BASE_NETLIST): $(STAMPS)/synth_1_3.hash
+	$(call synthesize,$(SPARE_BASE_DIR),$(RTL_1_3_REVERSE),$(FLOW_SDC_FILE))
+
+# The RTL differences, regenerated from the history when the RTL changes
+rtl-patch:
+	{ echo "Generated by 'make rtl-patch' (git diff of rtl/ from release 1.1, commit ff973c1, to release 1.2, commit 8b94be4)."; \
+	  echo "The release 1.1 layout is rebuilt from the release 1.3 RTL with this difference reversed."; echo; \
+	  git diff ff973c1 8b94be4 -- rtl/; } > $(RTL_PATCH)
+	{ echo "Generated by 'make rtl-patch' (git diff of rtl/ from release 1.3, commit 3865a90)."; \
+	  echo "The release 1.4 base-layer databases and the release 1.2 and 1.3 layouts are rebuilt from rtl/ with this difference reversed."; echo; \
+	  git diff 3865a90 -- rtl/; } > $(RTL_1_4_PATCH)
+
+# The layout starts from the netlist of the release it rebuilds
+ifeq ($(RELEASE),1.2)
+LAYOUT_SYNTH := $(BASE_DIR)
+else ifeq ($(RELEASE),1.3)
+LAYOUT_SYNTH := $(SYNTH_DIR)
+else
+LAYOUT_SYNTH := $(SPARE_BASE_DIR)
+endif
+LAYOUT_NETLIST := $(LAYOUT_SYNTH)/$(TOP).v
+LAYOUT_RTL     := $(addprefix $(LAYOUT_SYNTH)/,$(RTL_FILES))
 
 # ----------------------------------------------------------------------------
 # Floorplan and placement
@@ -134,21 +175,22 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.hash
 FLOW_WORK    := $(CURDIR)/$(BUILD)/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/$(TOP)/base
 FLOW_LOGS    := $(FLOW_WORK)/logs/asap7/$(TOP)/base
-FLOORPLAN_SCRIPTS := $(addprefix flow/,outline.tcl geometry.tcl pins.tcl scan_swap.tcl macros.tcl taps.tcl pdn.tcl)
+FLOORPLAN_SCRIPTS := $(addprefix flow/,outline.tcl geometry.tcl pins.tcl scan_swap.tcl macros.tcl taps.tcl spares.tcl pdn.tcl)
 PLACE_SCRIPTS     := flow/scan_stitch.tcl
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
        WORK_HOME=$(FLOW_WORK) NUM_CORES=$(THREADS) $(FLOW_TOOL_ARGS) DONT_USE_CELLS="$(DONT_USE)" HOLD_CELLS="$(HOLD_CELLS)" \
        SYNTH_NETLIST_FILES=$(CURDIR)/$(LAYOUT_NETLIST) $(ORFS_GRADE_ARGS)
-ORFS_GRADE_ARGS := $(if $(filter base,$(GRADE)),,SDC_FILE=$(CURDIR)/$(SDC_DIR)/flow.sdc FLOW_SDC=$(CURDIR)/$(SDC_DIR)/flow.sdc)
+ORFS_GRADE_ARGS := $(if $(filter 1.2,$(RELEASE)),,SDC_FILE=$(CURDIR)/$(FLOW_SDC_FILE) FLOW_SDC=$(CURDIR)/$(FLOW_SDC_FILE)) \
+                   $(if $(SPARE_CELLS),SPARE_CELLS=1)
 
-$(eval $(call stamp,floorplan,$(LAYOUT_NETLIST) flow/config.mk $(FLOORPLAN_SCRIPTS) $(SDC_FILES),$(shell $(PNR_EXE) -version 2>&1 | tail -1)))
+$(eval $(call stamp,floorplan,$(LAYOUT_NETLIST) flow/config.mk $(FLOORPLAN_SCRIPTS) $(SDC_FILES),$(shell $(PNR_EXE) -version 2>&1 | tail -1) $(ORFS_GRADE_ARGS)))
 $(eval $(call stamp,place,$(STAMPS)/floorplan.hash flow/config.mk $(PLACE_SCRIPTS),))
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 $(FLOW_RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.hash | $(LAYOUT_NETLIST)
 	rm -rf $(FLOW_RESULTS) $(FLOW_LOGS) && mkdir -p $(FLOW_RESULTS)
 	cp $(LAYOUT_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
-	cp $(SDC_DIR)/flow.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	cp $(FLOW_SDC_FILE) $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-floorplan
 	ODB=$(FLOW_RESULTS)/2_floorplan.odb DEF=$(FLOW_RESULTS)/2_floorplan.def $(PNR_COMMAND) flow/export_def.tcl
 
@@ -224,7 +266,7 @@ $(ECO_DIR)/$(TOP).gds: $(STAMPS)/eco.hash $(FLOW_RESULTS)/6_final.gds
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS) && mkdir -p $(ECO_DIR) $(ECO_RESULTS) $(ECO_LOGS)
 	rm -f $(ECO_DIR)/$(TOP).* $(ECO_DIR)/eco.log $(ECO_DIR)/eco_route_drc.rpt $(ECO_DIR)/before.spef $(ECO_DIR)/after.spef
 	ODB_IN=$(FLOW_RESULTS)/6_final.odb ODB_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_DIR=$(ECO_DIR) \
-	FLOW_SDC=$(SDC_DIR)/flow.sdc SLOW_LIBS="$(SYNTH_LIBS)" FAST_LIBS="$(FAST_LIBS)" DONT_USE_CELLS="$(DONT_USE)" HOLD_CELLS="$(HOLD_CELLS)" \
+	FLOW_SDC=$(FLOW_SDC_FILE) SLOW_LIBS="$(SYNTH_LIBS)" FAST_LIBS="$(FAST_LIBS)" DONT_USE_CELLS="$(DONT_USE)" HOLD_CELLS="$(HOLD_CELLS)" \
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) OR_SEED=42 \
 	  $(PNR_COMMAND) eco/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
 	@grep -E "^ECO" $(ECO_DIR)/eco.log
@@ -357,21 +399,20 @@ eco-toml: $(ECO12_DIR)/$(TOP).gds
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# The final layout of each grade: the release 1.2 ECO in the base grade, the
-# repaired routed layout in the full-rate grade
-ifeq ($(GRADE),base)
+# The final layout: the release 1.2 ECO, the release 1.3 repaired routed
+# layout, or in release 1.4 the repaired routed base-layer database
+ifeq ($(RELEASE),1.2)
 LAYOUT_DIR     := $(ECO12_DIR)
 LAYOUT_RESULTS := $(ECO12_RESULTS)
 LAYOUT_STAMP   := eco_1_2
 SCAN_STITCHED  := $(ECO12_DIR)/scan_chains.txt
-VIEW_COMMITTED := views
 else
 LAYOUT_DIR     := $(ECO_DIR)
 LAYOUT_RESULTS := $(ECO_RESULTS)
 LAYOUT_STAMP   := eco
 SCAN_STITCHED  := $(FLOW_RESULTS)/scan_chains.txt
-VIEW_COMMITTED := views/$(GRADE)
 endif
+VIEW_COMMITTED := $(if $(filter base,$(GRADE)),views,views/$(GRADE))
 
 # Timing views of the final layout, one session for each corner, with the
 # abstract LEF beside them
@@ -432,7 +473,21 @@ bump-sources: $(POWER_SOURCES)
 $(POWER_SOURCES): $(LAYOUT_DIR)/$(TOP).gds scripts/bump_sources.tcl
 	tclsh scripts/bump_sources.tcl $(LAYOUT_DIR)/$(TOP).def $@ | tail -1
 
-ifeq ($(GRADE),base)
+# The earlier releases are rebuilt to the DEF that was signed off
+RELEASE_SHA := $(if $(filter 1.2,$(RELEASE)),eco/release_1_2.sha256,$(if $(filter 1.3,$(RELEASE)),eco/release_1_3.sha256))
+
+release-def: $(LAYOUT_DIR)/$(TOP).gds
+	@test -n "$(RELEASE_SHA)" || { echo "release $(RELEASE) has no recorded DEF"; exit 1; }
+	@echo "$$(cut -d' ' -f1 $(RELEASE_SHA))  $(LAYOUT_DIR)/$(TOP).def" | sha256sum --check --status \
+	  || { echo "FAIL release $(RELEASE): $(LAYOUT_DIR)/$(TOP).def differs from $(RELEASE_SHA)"; exit 1; }
+	@echo "Release $(RELEASE): $(LAYOUT_DIR)/$(TOP).def equals the signed-off DEF ($$(cut -c1-16 $(RELEASE_SHA))...)"
+
+release-1-2:
+	$(MAKE) --no-print-directory GRADE=base RELEASE=1.2 release-1-1 release-def
+release-1-3:
+	$(MAKE) --no-print-directory GRADE=full_rate RELEASE=1.3 release-def
+
+ifeq ($(RELEASE),1.2)
 layout: release-1-1 eco-1-2 bump-sources handoff
 else
 layout: eco bump-sources handoff
@@ -512,9 +567,11 @@ signoff-grade: layout
 	$(MAKE) --no-print-directory project-checks || status=1; \
 	exit $$status
 
-# Both grades, one after the other
+# Both grades, one after the other, after the earlier releases are rebuilt
 signoff:
 	status=0; \
+	$(MAKE) --no-print-directory release-1-2 || status=1; \
+	$(MAKE) --no-print-directory release-1-3 || status=1; \
 	$(MAKE) --no-print-directory GRADE=base signoff-grade || status=1; \
 	$(MAKE) --no-print-directory GRADE=full_rate signoff-grade || status=1; \
 	exit $$status
@@ -539,5 +596,4 @@ floorplan-picture: cell-units
 	convert $(UNITS_DIR)/floorplan.png -colors 64 -strip doc/$(LEVEL)_floorplan.png
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/flow/results $(BUILD)/flow/logs $(BUILD)/flow/reports $(BUILD)/flow/objects \
-	       $(BUILD)/equivalence $(BUILD)/eco $(BUILD)/eco_1_2 $(BUILD)/eco_1_2_patch $(BUILD)/synth_1_1 $(BUILD)/views $(STAMPS)
+	rm -rf $(BUILD)

@@ -665,3 +665,116 @@ that meets logic directly, because the flow's own repair can take away the
 buffer that it put at a port (``presetn`` in the first full-rate layout).
 ``make signoff`` rebuilds and signs off both grades. The full-rate views
 are committed under ``views/full_rate``.
+
+14. Spare cells and metal-only changes
+======================================
+
+From release 1.4 each grade's base-layer database carries spare cells, so
+that a change found after the base layers are made goes into the metal and
+via layers alone. The base-layer database of either grade is a layout of
+its own from the release 1.3 RTL at the grade's clock, with the floorplan,
+pins, pin order, power grid, scan plan and clock tree plan of release 1.3.
+The base grade is no longer carried as an ECO of release 1.1.
+
+14.1 Spare kinds and clusters
+-----------------------------
+
+Spares stand in clusters, each with the cells below and one tie cell. The
+kinds are enough to build any small patch: a multiplexer from an AND-OR
+gate, a register with its synchronous reset from a flip-flop and an AND
+gate, and buffers to repair a long new wire.
+
+==========  =============  ===========  ==========
+Kind        Cell           In cluster   In block
+==========  =============  ===========  ==========
+inverter    ``INVx1``      3            111
+inverter    ``INVx3``      1            37
+buffer      ``BUFx2``      2            74
+buffer      ``BUFx4``      1            37
+NAND        ``NAND2x1``    2            74
+NAND        ``NAND3x1``    1            37
+NOR         ``NOR2x1``     2            74
+NOR         ``NOR3x1``     1            37
+AND         ``AND2x2``     5            185
+OR          ``OR2x2``      2            74
+AND-OR      ``AO22x1``     3            111
+AOI         ``AOI21x1``    1            37
+AOI         ``AOI22x1``    1            37
+OAI         ``OAI21x1``    1            37
+OAI         ``OAI22x1``    1            37
+XOR         ``XOR2x1``     1            37
+XNOR        ``XNOR2x1``    1            37
+flip-flop   ``SDFHx1``     2            74
+tie         ``TIELOx1``    1            37
+==========  =============  ===========  ==========
+
+That is 1,147 spares and 37 tie cells, about 2 % of the placed cells, and
+74 spare flip-flops. AND and AND-OR gates lead the mix, because a change
+that holds or selects a register's data takes one of them a bit. All are LVT, the threshold of the flip-flops and of
+most of the logic, so that a patch times like the logic that it joins. The
+spares count in power, drop, SLVT share and utilization.
+
+The clusters stand on a grid. The north band holds two rows of 11, at
+27.5 um in x and 25.6 um in y, and each of the five macro channels holds
+three, on the channel's centre line, 28 um apart from 14 um above the macro
+row's south edge. No site of the core lies farther than 19.6 um from a
+cluster centre (the half diagonal of a grid cell, or half a way channel's
+width beside half the spacing), against 20 um allowed, so every register
+of the walker, rules, table control, descriptor and register units has a
+cluster within reach. The placed design is checked for it.
+
+Spares are named ``spare_cNN_KIND_K``, with ``NN`` the cluster, and each
+cluster's tie cell ``spare_cNN_tielo``. They are placed in the rows nearest
+the cluster centre, in lines of about 6 um, after the well taps and before
+the power grid and global placement, with a fixed placement status. The
+combinational spares and the tie cells are also marked don't-touch, so
+that repair and buffer removal leave them. The flip-flops are not, because
+the clock tree builder stops on a don't-touch sink.
+
+14.2 Tie-offs, clock, reset and scan
+------------------------------------
+
+Every input of a cluster's spares hangs on the cluster's tie cell (net
+``spare_cNN_tie``), and every output is open. A change disconnects only
+the input pins that it uses from the tie net and connects them to its own
+nets, so the unused inputs of a used spare, and the other spares of the
+cluster, stay tied. The tie net itself is never reconnected or removed.
+
+The spare flip-flops' clock pins are on the clock port's net at placement,
+so the tree builder takes them as sinks of the register tree and balances
+them. A change that uses one needs no clock wire and moves no clock
+arrival. They cost 74 sinks on the tree. Like every functional register,
+a spare flip-flop has no asynchronous reset. A change that needs a reset
+builds it in the data path from an AND gate and the unit's synchronized
+reset net, as the RTL's synchronous resets are built. The spare
+flip-flops stay off the scan chains, with scan enable and scan input tied
+low, so a used one captures its data in shift mode too. Its data input is
+then not observed and its output not controlled by scan, which costs the
+stuck-at coverage of the logic next to it until a later metal change
+stitches it into a chain (its scan input from a neighbour's output, its
+output into the next scan input).
+
+14.3 Metal-only change
+----------------------
+
+A metal-only change adds, removes, moves and resizes no cell, and leaves
+the fill as it is. Its logic is derived at rectification points from the
+synthesis of the new RTL, as in release 1.2 (section 12.2): a patch module
+whose ports a map joins to named start pins, synthesized with the spare
+kinds alone against the start's own arrival and required times, and
+proved equal to the golden netlist by an equivalence checker before it is
+applied. Each patch cell takes a free spare of the same cell, the nearest
+to the centre of the pins that it connects. Start flip-flops feed the
+patch directly, with no buffer of their own as in release 1.2, because a
+spare buffer cannot stand beside each of them. The change then only
+reconnects pins: spare inputs from the tie net to the patch's nets, spare
+outputs to their loads, and the data pins of start registers to the
+patch. Nets whose pins changed lose their wires and are routed
+incrementally. The stage runs no resizer, whose repairs add and resize
+cells. A setup, hold or slew fix is a listed rewiring of a named free
+spare buffer or inverter pair into a patch net. The stage compares every cell,
+its master, place and orientation, and the fill, before and after, and
+stops on a difference. Sign-off's frozen check then holds the base
+layers, ports, pins, pin order and outline against the base-layer
+database, and its equivalence check holds the result against the new
+RTL's synthesis.

@@ -41,6 +41,7 @@ proc clock_port {iterm} {
 set domains {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} continue
     set port [clock_port [$inst findITerm CLK]]
     if {$port ni {clk pclk}} { error "scan flop [$inst getName] is clocked from '$port'" }
     lassign [$inst getLocation] x y

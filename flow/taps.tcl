@@ -53,3 +53,8 @@ if {$worst > $limit} {
     error [format "a row site lies %.2f um from its nearest tap, over %.1f um" $worst $limit]
 }
 puts [format "Taps: %d rows, farthest site %.2f um from a tap" [llength [$block getRows]] $worst]
+
+# Spare cells go in between the taps and the power grid
+if {[env_var_exists_and_non_empty SPARE_CELLS] && $::env(SPARE_CELLS)} {
+    source [file join $::env(FLOW_DIR) spares.tcl]
+}

@@ -428,11 +428,19 @@ if {[llength $lengths]} {
     if {$spread > 10.0} { fail [format "clk chains differ by %.1f%% of their mean length" $spread] }
     puts [format "Chains 0 to 14 within %.2f%% of their mean" $spread]
 }
+# Spare flops stay off the chains
+set spare_flops 0
 foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && [string match spare_* [$inst getName]]} {
+        if {[dict exists $on_chain $inst]} { fail "spare flop [$inst getName] is on a chain" }
+        incr spare_flops
+        continue
+    }
     if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $on_chain $inst]} {
         fail "scan flop [$inst getName] is on no chain"
     }
 }
+if {$spare_flops} { puts "Spare flops off the chains: $spare_flops" }
 
 # ----------------------------------------------------------------------------
 

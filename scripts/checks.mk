@@ -25,7 +25,7 @@ CELL_LEFS = $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavou
             $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(m).lef)
 FAST_LIBS = $(subst _SS_,_FF_,$(SYNTH_LIBS))
 
-PROJECT_CHECKS := scan-shift reset-xprop slvt-share clock-skew outline view-check
+PROJECT_CHECKS := scan-shift reset-xprop slvt-share clock-skew outline view-check spare-reach
 CHECK_TARGETS  := $(PROJECT_CHECKS) $(addsuffix -case,$(PROJECT_CHECKS)) project-checks project-checks-cases
 
 .PHONY: $(CHECK_TARGETS)
@@ -109,6 +109,23 @@ slvt-share-case:
 	@$(call expect_failure,slvt-share-case,DEF=$(CASE_DIR)/slvt_share/layout.def tclsh scripts/slvt_share.tcl,$(CASE_DIR)/slvt_share.log,SLVT share .* over)
 
 # ----------------------------------------------------------------------------
+# Spare reach
+# ----------------------------------------------------------------------------
+
+spare-reach:
+	$(call need,spare-reach,$(LAYOUT_DEF),final or placed DEF)
+	@echo "Spare reach on $(LAYOUT_DEF)"
+	@DEF=$(LAYOUT_DEF) tclsh scripts/spare_reach.tcl
+
+spare-reach-case:
+	$(call need,spare-reach-case,$(LAYOUT_ODB),placed or routed database)
+	@rm -rf $(CASE_DIR)/spare_reach && mkdir -p $(CASE_DIR)/spare_reach
+	@ODB=$(LAYOUT_ODB) DEF=$(CASE_DIR)/spare_reach/layout.def CHECK_CASE=tests/cases/spare_clusters_removed.tcl \
+	  $(PNR_COMMAND) scripts/export_layout.tcl > $(CASE_DIR)/spare_reach/export.log 2>&1 \
+	  || { tail -5 $(CASE_DIR)/spare_reach/export.log; exit 1; }
+	@$(call expect_failure,spare-reach-case,DEF=$(CASE_DIR)/spare_reach/layout.def tclsh scripts/spare_reach.tcl,$(CASE_DIR)/spare_reach.log,FAIL register u_walker)
+
+# ----------------------------------------------------------------------------
 # Clock skew
 # ----------------------------------------------------------------------------
 
@@ -152,14 +169,14 @@ clock-skew-case:
 
 # The outline and starting utilization come from the floorplan, the pins,
 # macros, taps, layers and chains from the latest layout
-# A grade other than the base must have the base grade's pins, compared
-# with the base grade's final layout
-PIN_REFERENCE ?= $(if $(filter base,$(GRADE)),,build/eco_1_2/$(TOP).def)
+# Every later layout must have the pins of release 1.2, compared with that
+# release's final layout (make release-1-2)
+PIN_REFERENCE ?= $(if $(filter 1.2,$(RELEASE)),,build/release_1_2/eco_1_2/$(TOP).def)
 
 outline: $(CHECK_ENV)
 	$(call need,outline,$(FLOORPLAN_DEF),floorplan DEF)
 	$(call need,outline,$(LAYOUT_DEF),final or placed DEF)
-	$(if $(PIN_REFERENCE),$(call need,outline,$(PIN_REFERENCE),base grade's final DEF (make GRADE=base layout)))
+	$(if $(PIN_REFERENCE),$(call need,outline,$(PIN_REFERENCE),release 1.2's final DEF (make release-1-2)))
 	@mkdir -p $(CHECK_DIR)
 	@echo "Outline of $(FLOORPLAN_DEF)"
 	@LEFS="$(CELL_LEFS)" DEF=$(FLOORPLAN_DEF) tclsh scripts/check_outline.tcl

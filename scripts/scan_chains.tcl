@@ -295,12 +295,19 @@ close $report
 close $order
 
 # Scan flops that no chain reaches
+# Spare flops stay off the chains (specification, spare cells)
 set missed 0
+set spares 0
 dict for {inst cell} $cells {
     if {[is_scan_flop $inst] && ![dict exists $on_chain $inst]} {
+        if {[string match spare_* $inst]} {
+            incr spares
+            continue
+        }
         if {[incr missed] <= 10} { fail "scan flop $inst is on no chain" }
     }
 }
+puts "Spare scan flops off the chains: $spares"
 if {$missed > 10} { fail "[expr {$missed - 10}] more scan flops are on no chain" }
 
 if {[llength $failures]} {

@@ -2,15 +2,16 @@
 # cedrela_fg.toml   sign-off configuration of the flat block
 # ============================================================================
 
-include = ["signoff/cedrela_fg.limits.toml", "signoff/cedrela_fg.power.toml", "signoff/cedrela_fg.eco.toml"]
+include = ["signoff/cedrela_fg.limits.toml", "signoff/cedrela_fg.power.toml"]
 design  = "design.json"
 patience = 3
 
+# The base-layer database: the release 1.3 RTL laid out with spare cells
 [vars]
-layout = "build/eco_1_2/cedrela_fg"
+layout = "build/base/eco/cedrela_fg"
 
 [files]
-synth = "build/synth/cedrela_fg.v"
+synth = "build/base/synth_1_3/cedrela_fg.v"
 def   = "$layout.def"
 gds   = "$layout.gds"
 
@@ -94,7 +95,7 @@ modes  = ["func", "mbist"]
 reason = "response word held in clk flops while the acknowledge is high, and loaded in pclk on the synchronized acknowledge"
 
 # ---------------------------------------------------------------- goals
-# Release 1.1: hold at the fast corner and setup at the slow corner in every
+# Hold at the fast corner and setup at the slow corner in every
 # mode, with setup kept to 5 % of the period, and skew as the specification's
 [[goal]]
 figure = "hold_slack_func_FF_ns"
@@ -127,8 +128,8 @@ max    = 0.080
 # ---------------------------------------------------------------- views
 [[rebuilt]]
 committed = "views/*.lib"
-built     = "build/views/*.lib"
+built     = "build/base/views/*.lib"
 
 [[rebuilt]]
 committed = "views/*.lef"
-built     = "build/views/*.lef"
+built     = "build/base/views/*.lef"

@@ -6,11 +6,12 @@ include = ["signoff/cedrela_fg_full_rate.limits.toml", "signoff/cedrela_fg_full_
 design  = "design_full_rate.json"
 patience = 3
 
+# The base-layer database: the release 1.3 RTL laid out with spare cells
 [vars]
 layout = "build/full_rate/eco/cedrela_fg"
 
 [files]
-synth = "build/full_rate/synth/cedrela_fg.v"
+synth = "build/full_rate/synth_1_3/cedrela_fg.v"
 def   = "$layout.def"
 gds   = "$layout.gds"
 
