@@ -4,6 +4,7 @@
 # ============================================================================
 
 # Usage: tools/poppy_bench.sh [--random SEED] ["+test=NAME +more" ...]
+# BENCH_TOP and BENCH_EXTRA name another testbench top and its file.
 
 set -euf
 cd "$(dirname "$0")/.."
@@ -27,7 +28,8 @@ cells="-v $cell_dir/asap7sc7p5t_SEQ_RVT_TT_220101.v -v $cell_dir/asap7sc7p5t_SIM
 design=${DESIGN:-design.json}
 rtl=$(python3 -c "import json; print(' '.join(json.load(open('$design'))['files']))")
 period=$(python3 -c "import json; print(json.load(open('$design'))['clocks'][0]['period_ns'])")
-bench=$(cat tb/files.f)
+bench="$(cat tb/files.f) ${BENCH_EXTRA:-}"
+top=${BENCH_TOP:-cedrela_fg_tb}
 macros="tb/fakeram_256x128.sv tb/fakeram_256x64.sv"
 
 # One run per argument, else every run of design.json
@@ -48,7 +50,7 @@ echo "$runs" | while IFS= read -r run; do
   begin=$(date +%s.%N)
   status=0
   # shellcheck disable=SC2086
-  poppy sim $bench $macros $rtl $cells -nospecify --top cedrela_fg_tb --threads 1 $start \
+  poppy sim $bench $macros $rtl $cells -nospecify --top $top --threads 1 $start \
     $run +period_ns=$period >"$log" 2>&1 || status=$?
   end=$(date +%s.%N)
   seconds=$(echo "$end - $begin" | bc)
