@@ -20,7 +20,8 @@ constraints, and E10 to E14 from a second reviewer's reading of the new
 patch plan and reset constraints side by side, before their layout. F1
 to F3 and F9 come from the full-rate grade's plan and layout, and F4 to
 F8 from a reviewer who had no part in that plan and read it with the trial
-layout at 840 ps, before the layout that was signed off. Each finding below gives the failing case, its
+layout at 840 ps, before the layout that was signed off. G1 to G7 come
+from the release 1.4 walker rule and its bench. Each finding below gives the failing case, its
 severity, the fix and the test or run that covers it. Bench runs are
 named by their plusargs (``test=rules`` and so on), and layout runs by the
 titles of their run records.
@@ -489,8 +490,8 @@ titles of their run records.
      - minor
      - The specification (sections 6.3 and 13.3) and the interface
        (section 6.1) give 72 cycles for the full-rate grade.
-     - Documents only. The locked bench holds 64 cycles at both periods,
-       so no run covers the full-rate minimum exactly.
+     - Every bench run of the full-rate grade from release 1.4, which
+       holds ``rst_n`` for 72 cycles (G3). Release 1.3's bench held 64.
    * - F8
      - The full-rate hand-off carries the base grade's mode files, which
        run at 941 ps, named only by mode in the manifest.
@@ -507,6 +508,98 @@ titles of their run records.
        is out of reach, and 113 of the 150 windows left lie mostly over
        the black-box macros.
      - Run record *Full-rate grade at 840 ps*, section 5.
+   * - G1
+     - A Hop-by-Hop Options header anywhere but right after the base
+       header was walked as an ordinary extension header, so such a
+       chain could pass or make a fragment, though RFC 8200, section 4.1,
+       allows the header only immediately after the base header.
+     - serious
+     - Walk rule 6 ends the walk as MISPLACED_HBH at a Hop-by-Hop Options
+       header once a header has been consumed. It is classified as ODD_AH
+       in every column (DROP 5, counted in ``DROP_MALFORMED``, a first
+       fragment accesses the table and marks its train bad). Rules 2 to 5
+       keep their precedence (interface, sections 4.2 and 4.4).
+     - ``test=rules``: a misplaced header at every step from 2 to
+       ``WALK_DEPTH`` in plain vectors, behind an atomic and behind a
+       first Fragment Header (the next fragment of that train drops with
+       reason 3), on a fresh and on a good train, with ``end_type`` and
+       ``end_offset``, ``DROP_MALFORMED``, ``ACCESSES`` and
+       ``TRAIN_STATE``; TOO_LONG, LEAVING and TRUNCATED against it, a
+       repeated Fragment Header and an odd AH on either side of it, a
+       Hop-by-Hop header first and again later, a later fragment that ends
+       before one. ``test=random`` draws misplaced headers in every class
+       (487 and 570 walks end there in seeds 1 and 2), and the deep chains
+       put Hop-by-Hop seventh and eighth.
+   * - G2
+     - Counter saturation and the write that wins over an event were never
+       run, since 2^32 events are beyond any simulation. The mutant "bit 23
+       of ``EVICTIONS`` stuck at 0 on the register read" survived.
+     - minor
+     - ``test=counters`` runs under its own testbench top, which loads the
+       counter flops. Every counter is loaded with 0xFFFF_FFF0 and must
+       read 0xFFFF_FFF5 after five events, then 0xFFFF_FFFC and must hold
+       0xFFFF_FFFF after three and after four more events, and is written
+       while saturated under a stream of its events. ``AGED`` is also
+       taken past the top by four ways aged in one read phase.
+     - ``make counter-saturation`` (``test=counters`` with the counter
+       testbench top) for both grades, in CI and in ``make signoff``. It
+       fails with the ``EVICTIONS`` read mutant, with saturation removed
+       and with a write that loses to an event in its cycle, and on the
+       portable top (``counter-saturation-case``).
+   * - G3
+     - ``rst_n`` was held for 64 ``clk`` cycles at both periods, 53.8 ns at
+       840 ps, under the 60 ns that the specification asks for (F7).
+     - minor
+     - The bench takes the core reset length from the period, at least
+       60 ns and never fewer than 64 cycles (64 at 941 ps, 72 at 840 ps),
+       prints it, and checks that every reset of the minimum length holds
+       ``rst_n`` low for at least 60 ns.
+     - Every bench run of both grades, for example ``test=reset_core``
+       (``core reset 72 clk cycles, 60.48 ns at a period of 0.840 ns``).
+   * - G4
+     - The saturation test cannot run inside sign-off. A bench that loads a
+       counter flop fails the design check (``bench/inside``), and the
+       mutant check builds every bench, extra benches included, against a
+       flattened netlist with generated names, where the counter flops
+       cannot be named.
+     - minor
+     - The test has its own testbench top outside the portable bench. The
+       ``EVICTIONS`` survivor keeps its row in section 2, with the run that
+       shows it.
+     - ``make counter-saturation``, outside sign-off, in CI and in the
+       project checks of ``make signoff``.
+   * - G5
+     - TRUNCATED and MISPLACED_HBH give the same descriptor at a cut-off
+       Hop-by-Hop header (reason 5, ``end_type`` 0, the same
+       ``end_offset``, the same table access), so the precedence of
+       TRUNCATED cannot be seen at the ports.
+     - --
+     - None. The interface states the precedence.
+     - ``test=rules``: Hop-by-Hop headers cut off by lengths 56 and 63 and
+       behind a first Fragment Header at length 53, outcome only.
+   * - G6
+     - The stimulus drew Hop-by-Hop as any header of a chain: the option
+       builders, the deep chains, the workload's vectors and rule cases
+       such as seven Hop-by-Hop headers ahead of a later fragment. Under
+       the new rule those walks end early, so the cases lose what they
+       were written for and the workload's fragments would drop.
+     - minor
+     - The builders draw Hop-by-Hop only as the first header, the rule
+       cases that need a later options header use Destination Options or
+       Routing, and misplaced headers are drawn on purpose.
+     - Every bench run; the workload's rates are unchanged (531.36 and
+       595.25 M/s).
+   * - G7
+     - Reasons 1, 3, 6, 8 and 9 and the four table counters count at most
+       every other cycle, so a write to one of them lands in an event
+       cycle only by chance. A write that clears and still counts the
+       event of its own cycle reads one high, which the model's window
+       allows.
+     - minor
+     - Four saturated writes for each such counter. Reasons 2, 4, 5 and 7
+       and ``VECTORS`` count in every cycle of the write's transfer, so one
+       write suffices there.
+     - ``make counter-saturation``.
 
 2. Surviving mutants
 ====================
@@ -557,9 +650,12 @@ Place                          Change                                          R
                                                                                inversions cancel.
 ``fg_regs.sv`` line 265        bit 23 of ``EVICTIONS`` stuck at 0 on the       Found by the default draw on the release 1.2 RTL, whose
                                register read                                   read decode line changed. The bit first reads 1 after
-                                                                               8,388,608 evictions, about 16 ms of full fragment load,
-                                                                               beyond any bench run within the 40 s bound; writes only
-                                                                               clear the counter.
+                                                                               8,388,608 evictions, beyond any portable bench run. The
+                                                                               ``test=counters`` run loads the counter flops from its
+                                                                               own testbench top and fails with this mutant (FF7F_FFF5
+                                                                               where FFFF_FFF5 is due). Sign-off's mutant check builds
+                                                                               every bench against a renamed netlist, in which no
+                                                                               counter flop can be loaded, so the draw still counts it.
 =============================  ==============================================  ==========================================================
 
 The table run passes with either of the last two mutants on. With the

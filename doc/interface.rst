@@ -157,7 +157,7 @@ Code  Name               Cause
 2     REPEATED_FH        a second Fragment Header in the chain
 3     TRAIN_BAD          fragment of a train marked bad
 4     CHAIN_TOO_LONG     more than ``WALK_DEPTH`` extension headers
-5     MALFORMED          AH with an odd length field, or an extension header cut off by the packet length
+5     MALFORMED          AH with an odd length field, Hop-by-Hop Options header after another header, or an extension header cut off by the packet length
 6     SLOT_CONFLICT      table access lost because the spacing rule was broken
 7     EXT_BEYOND         not a first fragment, and the chain leaves the vector at an unread extension header
 8     FRAG_OVERSIZE      fragment whose reassembled payload would exceed 65,535 bytes (section 4.4)
@@ -219,8 +219,10 @@ first rule that applies, in the order below, decides.
 4. *p* + 8 > packet length: the walk ends as TRUNCATED.
 5. *t* = 44 and a Fragment Header has been consumed already: the walk ends
    as REPEATED.
-6. *t* = 51 and byte *p* + 1 is odd: the walk ends as ODD_AH.
-7. Otherwise the header is consumed. For *t* = 44 its fields are recorded
+6. *t* = 0 and at least one header has been consumed: the walk ends as
+   MISPLACED_HBH.
+7. *t* = 51 and byte *p* + 1 is odd: the walk ends as ODD_AH.
+8. Otherwise the header is consumed. For *t* = 44 its fields are recorded
    as the usable Fragment Header: offset = bytes *p* + 2 and *p* + 3
    shifted right by 3, M = bit 0 of byte *p* + 3, Identification = bytes
    *p* + 4 to *p* + 7. If that offset is not 0, the walk ends as NONFIRST
@@ -229,6 +231,14 @@ first rule that applies, in the order below, decides.
 
 A packet shorter than 48 bytes cannot hold an extension header, so any
 extension header after the base header ends the walk as TRUNCATED.
+
+RFC 8200, section 4.1, allows the Hop-by-Hop Options header only
+immediately after the base header. One that the base header names is
+consumed like any other extension header, and one in any later place ends
+the walk by rule 6. Rules 2 to 4 still come first, so a late Hop-by-Hop
+Options header after ``WALK_DEPTH`` headers ends the walk as TOO_LONG, one
+at byte 128 or beyond as LEAVING, and one cut off by the packet length as
+TRUNCATED.
 
 4.3 End position
 ----------------
@@ -248,16 +258,17 @@ A vector is a fragment when a usable Fragment Header was consumed
 not 0). The verdict before the table follows from the class and the end of
 the walk.
 
-==========  ==================  =====================  =============================
-End         No Fragment Header  Atomic fragment        First fragment
-==========  ==================  =====================  =============================
-UPPER       FORWARD             ATOMIC                 table access, or DROP 1 if incomplete
-TOO_LONG    DROP 4              DROP 4                 DROP 4, table access
-LEAVING     DROP 7              DROP 7                 DROP 1, table access
-TRUNCATED   DROP 5              DROP 5                 DROP 5, table access
-REPEATED    --                  DROP 2                 DROP 2, table access
-ODD_AH      DROP 5              DROP 5                 DROP 5, table access
-==========  ==================  =====================  =============================
+=============  ==================  =====================  =============================
+End            No Fragment Header  Atomic fragment        First fragment
+=============  ==================  =====================  =============================
+UPPER          FORWARD             ATOMIC                 table access, or DROP 1 if incomplete
+TOO_LONG       DROP 4              DROP 4                 DROP 4, table access
+LEAVING        DROP 7              DROP 7                 DROP 1, table access
+TRUNCATED      DROP 5              DROP 5                 DROP 5, table access
+REPEATED       --                  DROP 2                 DROP 2, table access
+MISPLACED_HBH  DROP 5              DROP 5                 DROP 5, table access
+ODD_AH         DROP 5              DROP 5                 DROP 5, table access
+=============  ==================  =====================  =============================
 
 A later fragment always ends as NONFIRST and always accesses the table. A
 first fragment that ends as UPPER is incomplete when *p* + minimum length

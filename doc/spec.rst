@@ -136,21 +136,26 @@ length, the AH parity, the Fragment Header fields, and the completeness of
 an upper-layer header of each minimum length. A walker step is then a
 narrow 11:1 select on the current position and a few gates. Offsets are
 computed at full width in the decode, so a 2,048-byte header never wraps
-into the vector.
+into the vector. Only step 1 sees the base header's Next Header, so a
+Hop-by-Hop Options header at any later step is misplaced, and that rule
+needs no decode.
 
 The walk rules, end positions and classification are those of the
-interface document, section 4.
+interface document, section 4. The walk ends as UPPER, TOO_LONG, LEAVING,
+TRUNCATED, REPEATED, MISPLACED_HBH, ODD_AH or NONFIRST.
 
 4.1 Rules stage
 ---------------
 
 The rules stage, cycle *D* + 1, turns the end of the walk and the Fragment
 Header fields into one drop reason, the verdict before the table and the
-lookup request. The walk reasons (1, 2, 4, 5 and 7) come first. The two
-fragment size checks (reasons 8 and 9) rank after them and need only the
-recorded offset, the M flag and the packet length: a sum of 8 x offset
-and the length (17 bits hold it, the RTL uses 18) against 65,583, and the
-three low bits of the length. The compare runs beside the walk reasons,
+lookup request. The walk reasons (1, 2, 4, 5 and 7) come first.
+TRUNCATED, MISPLACED_HBH and ODD_AH all give reason 5 and are alike in
+every column of the classification. The two fragment size checks
+(reasons 8 and 9) rank after the walk reasons and need only the recorded
+offset, the M flag and the packet length: a sum of 8 x offset and the
+length (17 bits hold it, the RTL uses 18) against 65,583, and the three
+low bits of the length. The compare runs beside the walk reasons,
 but the size reasons rank after them, so the verdict, the reason and the
 mark-bad flag gain one gate level behind the compare. Run record
 *Release 1.2 patch at its rectification points* gives the slack of these

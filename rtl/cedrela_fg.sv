@@ -87,7 +87,7 @@ module cedrela_fg #(
   logic                end_leaving;
   logic                end_truncated;
   logic                end_repeated;
-  logic                end_odd_auth;
+  logic                end_malformed;
   logic [7:0]          end_type;
   logic [7:0]          end_offset;
   logic                frag;
@@ -115,7 +115,7 @@ module cedrela_fg #(
     .end_leaving    (end_leaving),
     .end_truncated  (end_truncated),
     .end_repeated   (end_repeated),
-    .end_odd_auth   (end_odd_auth),
+    .end_malformed  (end_malformed),
     .end_type       (end_type),
     .end_offset     (end_offset),
     .frag           (frag),
@@ -164,7 +164,7 @@ module cedrela_fg #(
     .end_leaving     (end_leaving),
     .end_truncated   (end_truncated),
     .end_repeated    (end_repeated),
-    .end_odd_auth    (end_odd_auth),
+    .end_malformed   (end_malformed),
     .end_type        (end_type),
     .end_offset      (end_offset),
     .frag            (frag),

@@ -10,7 +10,7 @@ module fg_rules (
   input  logic        end_leaving,
   input  logic        end_truncated,
   input  logic        end_repeated,
-  input  logic        end_odd_auth,
+  input  logic        end_malformed,
   input  logic [7:0]  end_type,
   input  logic [7:0]  end_offset,
   input  logic        frag,
@@ -98,7 +98,7 @@ module fg_rules (
   always_comb begin
     if (end_too_long) begin
       rule_reason = CHAIN_TOO_LONG;
-    end else if (end_truncated || end_odd_auth) begin
+    end else if (end_truncated || end_malformed) begin
       rule_reason = MALFORMED;
     end else if (end_repeated) begin
       rule_reason = REPEATED_FH;

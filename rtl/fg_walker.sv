@@ -21,7 +21,7 @@ module fg_walker #(
   output logic                end_leaving,
   output logic                end_truncated,
   output logic                end_repeated,
-  output logic                end_odd_auth,
+  output logic                end_malformed,
   output logic [7:0]          end_type,
   output logic [7:0]          end_offset,
   output logic                frag,
@@ -51,7 +51,7 @@ module fg_walker #(
   localparam logic [2:0] LEAVING   = 3'd2;
   localparam logic [2:0] TRUNCATED = 3'd3;
   localparam logic [2:0] REPEATED  = 3'd4;
-  localparam logic [2:0] ODD_AUTH  = 3'd5;
+  localparam logic [2:0] MALFORMED = 3'd5;
   localparam logic [2:0] NONFIRST  = 3'd6;
 
   typedef struct packed {
@@ -165,8 +165,11 @@ module fg_walker #(
           walk_next.stop = TRUNCATED;
         end else if (walk_in.kind == FRAGMENT && walk_in.frag) begin
           walk_next.stop = REPEATED;
+        end else if (s > 1 && walk_in.kind == HOP_BY_HOP) begin
+          // Hop-by-Hop may only follow the base header
+          walk_next.stop = MALFORMED;
         end else if (walk_in.kind == AUTH && here.auth_odd) begin
-          walk_next.stop = ODD_AUTH;
+          walk_next.stop = MALFORMED;
         end else begin
           walk_next.kind = here.next_type;
           if (walk_in.kind == FRAGMENT) begin
@@ -253,7 +256,7 @@ module fg_walker #(
   assign end_leaving   = last.stop == LEAVING;
   assign end_truncated = last.stop == TRUNCATED;
   assign end_repeated  = last.stop == REPEATED;
-  assign end_odd_auth  = last.stop == ODD_AUTH;
+  assign end_malformed = last.stop == MALFORMED;
 
   assign end_type    = last.kind;
   assign end_offset  = (last.position == FAR) ? 8'd255 : {last.position + 5'd5, 3'd0};

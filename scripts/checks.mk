@@ -25,7 +25,7 @@ CELL_LEFS = $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavou
             $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(m).lef)
 FAST_LIBS = $(subst _SS_,_FF_,$(SYNTH_LIBS))
 
-PROJECT_CHECKS := scan-shift reset-xprop slvt-share clock-skew outline view-check spare-reach
+PROJECT_CHECKS := scan-shift reset-xprop counter-saturation slvt-share clock-skew outline view-check spare-reach
 CHECK_TARGETS  := $(PROJECT_CHECKS) $(addsuffix -case,$(PROJECT_CHECKS)) project-checks project-checks-cases
 
 .PHONY: $(CHECK_TARGETS)
@@ -90,6 +90,22 @@ reset-xprop-case:
 	@cp --parents design.json $(SIM_BENCH) $(RTL_FILES) $(XPROP_CASE) && cp -r tb $(XPROP_CASE)/
 	@patch -s -d $(XPROP_CASE) -p1 < tests/cases/reset_phase_unset.patch || { echo "FAIL reset-xprop-case: the patch does not apply"; exit 1; }
 	@$(call expect_failure,reset-xprop-case,( $(XPROP_CASE)/$(SIM_BENCH) '+test=xprop'; status=$$?; cat $(XPROP_CASE)/$(SIM_BENCH_LOGS)/*.log; exit $$status ),$(CASE_DIR)/reset_xprop.log,unknown)
+
+# ----------------------------------------------------------------------------
+# Counter saturation
+# ----------------------------------------------------------------------------
+
+# The run loads counter flops from a testbench top of its own, since no run
+# reaches 2^32 events. The portable top cannot load them, so the same run
+# there must fail.
+COUNTER_TOP = BENCH_TOP=cedrela_fg_counter_tb BENCH_EXTRA=tb/cedrela_fg_counter_tb.sv
+
+counter-saturation:
+	@DESIGN=$(DESIGN_JSON) $(COUNTER_TOP) $(SIM_BENCH) '+test=counters'
+
+counter-saturation-case:
+	@mkdir -p $(CASE_DIR)
+	@$(call expect_failure,counter-saturation-case,( DESIGN=$(DESIGN_JSON) $(SIM_BENCH) '+test=counters'; status=$$?; cat $(SIM_BENCH_LOGS)/test=counters.log; exit $$status ),$(CASE_DIR)/counter_saturation.log,G2 counter)
 
 # ----------------------------------------------------------------------------
 # SLVT share

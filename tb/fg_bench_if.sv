@@ -28,4 +28,9 @@ interface fg_bench_if;
   logic [15:0]   scan_out;
   logic          mbist_mode;
 
+  // Counter load request, served by the counter testbench top alone
+  logic          counter_deposit;
+  int            counter_index;
+  logic [31:0]   counter_value;
+
 endinterface

@@ -20,6 +20,7 @@ package fg_bench_pkg;
     string    test_name;
     int       seed;
     real      period_ns;
+    int       reset_cycles;
     int       errors;
     int       checks;
     int       cycle_limit;
@@ -51,6 +52,7 @@ package fg_bench_pkg;
     int          cycle0;
     core_state_e core_state;
     int          fall_cycle;
+    realtime     fall_time;
     bit          assert_request;
     bit          release_request;
     bit          outputs_defined;
@@ -84,6 +86,8 @@ package fg_bench_pkg;
       int    frag;
       int    hit;
       int    way;
+      int    end_type;
+      int    end_offset;
       bit    seen;
     } case_t;
 
@@ -100,6 +104,7 @@ package fg_bench_pkg;
     int access_phase_count[2];
     int descriptors;
     int unknown_access_base;
+    int misplaced_ends;
 
     // Seed commit window
     bit window_new_seen;
@@ -184,6 +189,7 @@ package fg_bench_pkg;
         assert_request = 0;
         core_state = CORE_FALLING;
         fall_cycle = cycle;
+        fall_time = $realtime;
         core_fall_pcycle = pcycle;
       end else if (release_request) begin
         vif.rst_n = 1'b1;
@@ -330,6 +336,7 @@ package fg_bench_pkg;
 
       verdict_count[e.d.verdict]++;
       reason_count[e.d.reason]++;
+      if (e.walk_end == END_MISPLACED_HBH) misplaced_ends++;
       if (e.d.hit) hit_count++;
       if (e.access) access_phase_count[e.in_cycle % 2]++;
 
@@ -356,6 +363,9 @@ package fg_bench_pkg;
             fail($sformatf("case '%s': verdict %0d reason %0d frag %0d hit %0d way %0d, expected %0d %0d %0d %0d %0d",
                            c.name, g.verdict, g.reason, g.frag, g.hit, g.way,
                            c.verdict, c.reason, c.frag, c.hit, c.way));
+          if ((c.end_type >= 0 && g.end_type != c.end_type) || (c.end_offset >= 0 && g.end_offset != c.end_offset))
+            fail($sformatf("case '%s': end_type %0d end_offset %0d, expected %0d %0d",
+                           c.name, g.end_type, g.end_offset, c.end_type, c.end_offset));
           cases[tag].seen = 1;
         end
       end
@@ -433,6 +443,8 @@ package fg_bench_pkg;
       c.frag = frag;
       c.hit = hit;
       c.way = way;
+      c.end_type = -1;
+      c.end_offset = -1;
       c.seen = 0;
       next_tag++;
       cases[next_tag] = c;
@@ -485,9 +497,13 @@ package fg_bench_pkg;
       return kinds[rng.below(8)];
     endfunction
 
-    // Options header of any kind, size a multiple of 8
+    // Options header of any kind, size a multiple of 8. Hop-by-Hop is drawn
+    // only as the first header, so that directed builders keep their end.
     function void add_option(fg_packet p, int size);
-      case (rng.below(4))
+      int kind;
+      kind = rng.below(4);
+      if (kind == 0 && p.headers > 0) kind = 2;
+      case (kind)
         0: void'(p.options(TYPE_HOP, size));
         1: void'(p.options(TYPE_ROUTING, size));
         2: void'(p.options(TYPE_DEST, size));
@@ -618,7 +634,8 @@ package fg_bench_pkg;
 
     // Chain whose seventh header starts at byte seventh and eighth at byte
     // eighth. The six before it share the bytes from byte 40 at random, and
-    // one of them may be a first Fragment Header.
+    // one of them may be a first Fragment Header. Hop-by-Hop leads or comes
+    // seventh or eighth, where it is misplaced.
     function logic [1087:0] deep_chain(train_t t, int seventh, int eighth, int kind7, int kind8,
                                        logic [7:0] upper_type, int length);
       fg_packet p;
@@ -638,7 +655,12 @@ package fg_bench_pkg;
           spare--;
         end
       end
-      for (int i = 0; i < 6; i++) chain_header(p, t, i == fragment_at ? 4 : rng.below(4), 8 * units[i]);
+      for (int i = 0; i < 6; i++) begin
+        int kind;
+        kind = rng.below(4);
+        if (kind == 0 && i > 0) kind = 2;
+        chain_header(p, t, i == fragment_at ? 4 : kind, 8 * units[i]);
+      end
       chain_header(p, t, kind7, eighth - seventh);
       chain_header(p, t, kind8, 8 * rng.range(1, 3));
       p.upper(upper_type);
@@ -876,15 +898,19 @@ package fg_bench_pkg;
     // Resets
     // ========================================================================
 
-    // Core reset of the given length in clk cycles; returns once the APB side
-    // can reach the core again
-    task core_reset(int length = 64, bit wait_apb = 1);
+    // Core reset of the given length in clk cycles, the minimum when 0;
+    // returns once the APB side can reach the core again
+    task core_reset(int length = 0, bit wait_apb = 1);
+      if (length == 0) length = reset_cycles;
       @(posedge vif.clk);
       assert_request = 1;
       while (core_state != CORE_FALLING || assert_request) @(posedge vif.clk);
       while (cycle < fall_cycle + length) @(posedge vif.clk);
       release_request = 1;
       while (release_request) @(posedge vif.clk);
+      if (length >= reset_cycles)
+        check(release_time - fall_time >= 60ns,
+              $sformatf("rst_n held for %.2f ns, under the 60 ns minimum", (release_time - fall_time) / 1ns));
       if (wait_apb) wait_core_seen();
     endtask
 
@@ -931,6 +957,9 @@ package fg_bench_pkg;
       vif.test_mode = 1'b0;
       vif.scan_in = '0;
       vif.mbist_mode = 1'b0;
+      vif.counter_deposit = 1'b0;
+      vif.counter_index = 0;
+      vif.counter_value = '0;
       presetn_fall_pcycle = 1;
       presetn_rise_pcycle = -1;
       core_fall_pcycle = 0;
@@ -1060,6 +1089,249 @@ package fg_bench_pkg;
     endtask
 
     // ========================================================================
+    // Misplaced Hop-by-Hop headers
+    // ========================================================================
+
+    // Rule case that also names the header at which the walk ends
+    function void end_case(string name, logic [1087:0] data, int verdict, int reason, int frag,
+                           int end_type, int end_offset, int hit = -1, int way = -1);
+      int tag;
+      tag = expect_case(name, verdict, reason, frag, hit, way);
+      cases[tag].end_type = end_type;
+      cases[tag].end_offset = end_offset;
+      push(data, 1, tag);
+      push_idle(2);
+    endfunction
+
+    function void hbh_case(string name, logic [1087:0] data, int verdict, int reason, int frag, int at,
+                           int hit = -1, int way = -1);
+      end_case(name, data, verdict, reason, frag, 0, at, hit, way);
+    endfunction
+
+    // Packet whose header at step is Hop-by-Hop, after a first header of
+    // either kind; at gives its byte
+    function fg_packet hbh_at_step(train_t t, int step, int fragment_step, bit more, output int at);
+      fg_packet p;
+      p = packet_for(t);
+      for (int i = 1; i < step; i++) begin
+        if (i == fragment_step) void'(p.fragment(0, more, t.ident));
+        else if (i == 1 && rng.chance(50)) void'(p.options(TYPE_HOP, 8));
+        else add_option(p, 8);
+      end
+      at = p.options(TYPE_HOP, 8 * rng.range(1, 3));
+      p.upper(TYPE_UDP);
+      p.length = 1000;
+      return p;
+    endfunction
+
+    task misplaced_hbh_cases();
+      fg_packet p;
+      train_t a;
+      int at;
+      logic [31:0] malformed_before;
+      logic [31:0] accesses_before;
+      logic [31:0] value;
+
+      drain();
+      reg_read(12'h094, malformed_before);
+      reg_read(12'h0A4, accesses_before);
+
+      // G1: every step from 2 to the walk depth, plain, behind a first and
+      // behind an atomic Fragment Header
+      for (int step = 2; step <= model.depth; step++) begin
+        p = hbh_at_step(fresh_train(), step, 0, 0, at);
+        hbh_case($sformatf("G1 plain, hbh at step %0d", step), p.vector(), VERDICT_DROP, 5, 0, at);
+        p = hbh_at_step(fresh_train(), step, rng.range(1, step - 1), 0, at);
+        hbh_case($sformatf("G1 atomic, hbh at step %0d", step), p.vector(), VERDICT_DROP, 5, 1, at, 0, 0);
+      end
+      drain();
+      reg_read(12'h0A4, value);
+      check(value == accesses_before, $sformatf("atomic fragments with a misplaced hbh made %0d table accesses", value - accesses_before));
+      reg_read(12'h094, value);
+      check(value - malformed_before == 2 * (model.depth - 1),
+            $sformatf("DROP_MALFORMED moved by %0d for %0d misplaced hbh drops", value - malformed_before, 2 * (model.depth - 1)));
+      for (int step = 2; step <= model.depth; step++) begin
+        a = fresh_train();
+        p = hbh_at_step(a, step, rng.range(1, step - 1), 1, at);
+        hbh_case($sformatf("G1 first, hbh at step %0d", step), p.vector(), VERDICT_DROP, 5, 1, at, 0);
+        rule_case($sformatf("G1 later of the train with hbh at step %0d", step), later_vector(a, rng.below(3)),
+                  VERDICT_DROP, 3, 1, 1);
+      end
+
+      // G1: behind a first Fragment Header, on a fresh and on a good train
+      a = fresh_train();
+      p = packet_for(a);
+      void'(p.fragment(0, 1, a.ident));
+      at = p.options(TYPE_HOP, 16);
+      p.upper(TYPE_TCP);
+      p.length = 1000;
+      hbh_case("G1 first fragment, hbh right behind its fragment header", p.vector(), VERDICT_DROP, 5, 1, 48, 0);
+      drain();
+      state_expect("G1 misplaced hbh inserts a bad, first-seen train", 1, 1, 1);
+      reg_read(12'h0A4, accesses_before);
+      rule_case("G1 later fragment of that train", later_vector(a, 0), VERDICT_DROP, 3, 1, 1);
+      rule_case("G1 complete first fragment of that train", first_vector(a, 1, 1, TYPE_TCP), VERDICT_DROP, 3, 1, 1);
+      drain();
+      reg_read(12'h0A4, value);
+      check(value == accesses_before + 2, "fragments of a train marked by a misplaced hbh did not access the table");
+      state_expect("G1 train stays bad", 1, 1, 3);
+      a = fresh_train();
+      rule_case("G1 later fragment makes a good train", later_vector(a, 0), VERDICT_FRAGMENT, 0, 1, 0);
+      p = packet_for(a);
+      void'(p.options(TYPE_HOP, 8));
+      void'(p.fragment(0, 1, a.ident));
+      at = p.options(TYPE_HOP, 8);
+      p.upper(TYPE_UDP);
+      p.length = 1000;
+      hbh_case("G1 first fragment with hbh on both sides hits the good train", p.vector(), VERDICT_DROP, 5, 1, 56, 1);
+      drain();
+      state_expect("G1 good train marked bad", 1, 1, 2);
+      rule_case("G1 later fragment of the marked train", later_vector(a, 0), VERDICT_DROP, 3, 1, 1);
+
+      // G1: behind an atomic Fragment Header, no train is marked
+      a = fresh_train();
+      p = packet_for(a);
+      void'(p.fragment(0, 0, a.ident));
+      void'(p.options(TYPE_ROUTING, 8));
+      at = p.options(TYPE_HOP, 8);
+      p.upper(TYPE_UDP);
+      p.length = 1000;
+      hbh_case("G1 atomic fragment, hbh behind it", p.vector(), VERDICT_DROP, 5, 1, at, 0, 0);
+      rule_case("G1 later fragment of the atomic's ident misses", later_vector(a, 0), VERDICT_FRAGMENT, 0, 1, 0);
+
+      // G1: Hop-by-Hop first, then another one later
+      p = packet_for(fresh_train());
+      void'(p.options(TYPE_HOP, 24));
+      at = p.options(TYPE_HOP, 8);
+      finish_packet(p, TYPE_TCP);
+      hbh_case("G1 hbh twice in a row", p.vector(), VERDICT_DROP, 5, 0, 64);
+      p = packet_for(fresh_train());
+      void'(p.options(TYPE_HOP, 8));
+      void'(p.options(TYPE_DEST, 16));
+      void'(p.options(TYPE_ROUTING, 8));
+      at = p.options(TYPE_HOP, 8);
+      finish_packet(p, TYPE_TCP);
+      hbh_case("G1 hbh first and fourth", p.vector(), VERDICT_DROP, 5, 0, 72);
+      p = packet_for(fresh_train());
+      void'(p.options(TYPE_HOP, 8));
+      for (int i = 1; i < model.depth; i++) void'(p.options(TYPE_DEST, 8));
+      finish_packet(p, TYPE_TCP);
+      rule_case("G1 hbh first, then headers to the walk depth", p.vector(), VERDICT_FORWARD, 0, 0);
+      p = packet_for(fresh_train());
+      void'(p.options(TYPE_HOP, 8));
+      void'(p.fragment(100, 0, rng.word()));
+      at = p.options(TYPE_HOP, 8);
+      p.upper(TYPE_TCP);
+      p.length = 1000;
+      end_case("G1 later fragment ends before a hbh behind it", p.vector(), VERDICT_FRAGMENT, 0, 1, 0, 56, 0);
+      p = packet_for(fresh_train());
+      void'(p.options(TYPE_DEST, 8));
+      at = p.options(TYPE_HOP, 8);
+      void'(p.fragment(100, 0, rng.word()));
+      p.upper(TYPE_TCP);
+      p.length = 1000;
+      hbh_case("G1 misplaced hbh before a later fragment header", p.vector(), VERDICT_DROP, 5, 0, 48);
+
+      // G1: the earlier rules keep their precedence
+      p = packet_for(fresh_train());
+      void'(p.options(TYPE_HOP, 8));
+      for (int i = 1; i < model.depth; i++) void'(p.options(TYPE_ROUTING, 8));
+      at = p.options(TYPE_HOP, 8);
+      finish_packet(p, TYPE_TCP);
+      hbh_case("G1 hbh after the walk depth is too long", p.vector(), VERDICT_DROP, 4, 0, at);
+      a = fresh_train();
+      p = packet_for(a);
+      void'(p.fragment(0, 1, a.ident));
+      for (int i = 1; i < model.depth; i++) void'(p.options(TYPE_DEST, 8));
+      at = p.options(TYPE_HOP, 8);
+      p.upper(TYPE_UDP);
+      p.length = 1000;
+      hbh_case("G1 first fragment, hbh after the walk depth", p.vector(), VERDICT_DROP, 4, 1, at, 0);
+      rule_case("G1 later of the too long train", later_vector(a, 0), VERDICT_DROP, 3, 1, 1);
+      p = packet_for(fresh_train());
+      void'(p.options(TYPE_DEST, 88));
+      void'(p.options(TYPE_HOP, 8));
+      finish_packet(p, TYPE_TCP);
+      hbh_case("G1 hbh at byte 128 leaves", p.vector(), VERDICT_DROP, 7, 0, 128);
+      p = packet_for(fresh_train());
+      void'(p.options(TYPE_HOP, 16));
+      void'(p.options(TYPE_DEST, 80));
+      void'(p.options(TYPE_HOP, 8));
+      finish_packet(p, TYPE_TCP);
+      hbh_case("G1 second hbh at byte 136 leaves", p.vector(), VERDICT_DROP, 7, 0, 136);
+      a = fresh_train();
+      p = packet_for(a);
+      void'(p.fragment(0, 1, a.ident));
+      void'(p.options(TYPE_DEST, 80));
+      void'(p.options(TYPE_HOP, 8));
+      p.upper(TYPE_UDP);
+      p.length = 1000;
+      hbh_case("G1 first fragment, hbh at byte 128 is incomplete", p.vector(), VERDICT_DROP, 1, 1, 128, 0);
+      rule_case("G1 later of the incomplete train", later_vector(a, 0), VERDICT_DROP, 3, 1, 1);
+      p = packet_for(fresh_train());
+      void'(p.fragment(0, 0, rng.word()));
+      void'(p.options(TYPE_DEST, 80));
+      void'(p.options(TYPE_HOP, 8));
+      p.upper(TYPE_UDP);
+      p.length = 1000;
+      hbh_case("G1 atomic fragment, hbh at byte 128 leaves", p.vector(), VERDICT_DROP, 7, 1, 128, 0, 0);
+
+      // Cut off by the length: TRUNCATED gives the same reason and end as
+      // the misplaced rule, so only the outcome is checked
+      for (int cut = 0; cut < 8; cut += 7) begin
+        p = packet_for(fresh_train());
+        void'(p.options(TYPE_DEST, 16));
+        at = p.options(TYPE_HOP, 8);
+        p.upper(TYPE_TCP);
+        p.length = at + cut;
+        hbh_case($sformatf("G1 hbh cut off by length %0d", at + cut), p.vector(), VERDICT_DROP, 5, 0, at);
+      end
+      a = fresh_train();
+      p = packet_for(a);
+      void'(p.fragment(0, 1, a.ident));
+      at = p.options(TYPE_HOP, 8);
+      p.upper(TYPE_TCP);
+      p.length = 53;
+      hbh_case("G1 first fragment, hbh cut off by length 53", p.vector(), VERDICT_DROP, 5, 1, 48, 0);
+
+      // A repeated Fragment Header ahead of a misplaced hbh ends the walk
+      // first, and one behind it is never reached
+      a = fresh_train();
+      p = packet_for(a);
+      void'(p.fragment(0, 1, a.ident));
+      void'(p.fragment(0, 1, rng.word()));
+      void'(p.options(TYPE_HOP, 8));
+      finish_packet(p, TYPE_TCP);
+      end_case("G1 repeated fragment header before a hbh", p.vector(), VERDICT_DROP, 2, 1, 44, 48, 0);
+      a = fresh_train();
+      p = packet_for(a);
+      void'(p.fragment(0, 1, a.ident));
+      void'(p.options(TYPE_HOP, 8));
+      void'(p.fragment(0, 1, rng.word()));
+      finish_packet(p, TYPE_TCP);
+      hbh_case("G1 hbh before a repeated fragment header", p.vector(), VERDICT_DROP, 5, 1, 48, 0);
+      p = packet_for(fresh_train());
+      void'(p.fragment(0, 0, rng.word()));
+      void'(p.fragment(8, 1, rng.word()));
+      void'(p.options(TYPE_HOP, 8));
+      finish_packet(p, TYPE_TCP);
+      end_case("G1 atomic, repeated fragment header before a hbh", p.vector(), VERDICT_DROP, 2, 1, 44, 48, 0, 0);
+      p = packet_for(fresh_train());
+      void'(p.options(TYPE_ROUTING, 8));
+      void'(p.options(TYPE_HOP, 8));
+      void'(p.ah(8'd3));
+      finish_packet(p, TYPE_TCP);
+      hbh_case("G1 hbh before an odd ah", p.vector(), VERDICT_DROP, 5, 0, 48);
+      p = packet_for(fresh_train());
+      void'(p.options(TYPE_ROUTING, 8));
+      void'(p.ah(8'd3));
+      void'(p.options(TYPE_HOP, 8));
+      finish_packet(p, TYPE_TCP);
+      end_case("G1 odd ah before a hbh", p.vector(), VERDICT_DROP, 5, 0, 51, 48);
+      drain();
+    endtask
+
+    // ========================================================================
     // Test: directed rule cases
     // ========================================================================
 
@@ -1096,7 +1368,7 @@ package fg_bench_pkg;
       rule_case("plain one past the walk depth", p.vector(), VERDICT_DROP, 4, 0);
       a = fresh_train();
       p = packet_for(a);
-      for (int i = 0; i < model.depth - 1; i++) void'(p.options(TYPE_HOP, 8));
+      for (int i = 0; i < model.depth - 1; i++) void'(p.options(i == 0 ? TYPE_HOP : TYPE_DEST, 8));
       void'(p.fragment(200, 1, a.ident));
       finish_packet(p, TYPE_TCP);
       align_length(p);
@@ -1129,11 +1401,17 @@ package fg_bench_pkg;
           a = fresh_train();
           p = packet_for(a);
           void'(p.fragment(0, 1, a.ident));
+          void'(p.options(TYPE_DEST, size));
+          p.upper(TYPE_UDP);
+          p.length = 1500;
+          rule_case($sformatf("first dest %0d then udp", fields[i]), p.vector(), VERDICT_DROP, 1, 1, 0);
+          rule_case($sformatf("later after first dest %0d", fields[i]), later_vector(a, 0), VERDICT_DROP, 3, 1, 1);
+          p = packet_for(fresh_train());
+          void'(p.fragment(0, 1, rng.word()));
           void'(p.options(TYPE_HOP, size));
           p.upper(TYPE_UDP);
           p.length = 1500;
-          rule_case($sformatf("first hbh %0d then udp", fields[i]), p.vector(), VERDICT_DROP, 1, 1, 0);
-          rule_case($sformatf("later after first hbh %0d", fields[i]), later_vector(a, 0), VERDICT_DROP, 3, 1, 1);
+          hbh_case($sformatf("G1 first hbh %0d behind the fragment header", fields[i]), p.vector(), VERDICT_DROP, 5, 1, 48);
           a = fresh_train();
           p = packet_for(a);
           void'(p.options(TYPE_HOP, size));
@@ -1196,7 +1474,7 @@ package fg_bench_pkg;
       a = fresh_train();
       p = packet_for(a);
       void'(p.fragment(0, 1, a.ident));
-      void'(p.options(TYPE_HOP, 8));
+      void'(p.options(TYPE_ROUTING, 8));
       void'(p.options(TYPE_DEST, 72));
       p.upper(TYPE_TCP);
       p.length = 1000;
@@ -1267,7 +1545,7 @@ package fg_bench_pkg;
       a = fresh_train();
       p = packet_for(a);
       void'(p.fragment(0, 1, a.ident));
-      void'(p.options(TYPE_HOP, 80));
+      void'(p.options(TYPE_DEST, 80));
       void'(p.fragment(0, 1, 32'hFEED_0002));
       p.upper(TYPE_TCP);
       p.length = 400;
@@ -1336,6 +1614,8 @@ package fg_bench_pkg;
       rule_case("incomplete first", first_vector(c, 0, 0, TYPE_TCP) & ~(1088'hFFFF << 1024) | (1088'd60 << 1024),
                 VERDICT_DROP, 1, 1, 0);
       rule_case("complete first of a bad train", first_vector(c, 0, 0, TYPE_TCP), VERDICT_DROP, 3, 1, 1);
+
+      misplaced_hbh_cases();
 
       // Eight-header chains: every start of the seventh and eighth header
       // that the vector allows, each kind of seventh and eighth header
@@ -1969,7 +2249,7 @@ package fg_bench_pkg;
 
       // Oversize Fragment Headers that are never consumed
       p = packet_for(fresh_train());
-      for (int i = 0; i < model.depth; i++) void'(p.options(TYPE_HOP, 8));
+      for (int i = 0; i < model.depth; i++) void'(p.options(i == 0 ? TYPE_HOP : TYPE_ROUTING, 8));
       void'(p.fragment(8191, 1, rng.word()));
       p.upper(TYPE_TCP);
       p.length = 1501;
@@ -2268,6 +2548,36 @@ package fg_bench_pkg;
       return fresh_train();
     endfunction
 
+    // Hop-by-Hop header behind one header or more, in a plain vector, behind
+    // a first or atomic Fragment Header, or ahead of a later one. Some are cut
+    // off by the length, and the longer chains end by depth or at byte 128.
+    function logic [1087:0] misplaced_vector(train_t t, output bit fragment);
+      fg_packet p;
+      int leading;
+      int form;
+      int fragment_at;
+      int at;
+
+      p = packet_for(t);
+      leading = rng.range(1, model.depth);
+      form = rng.below(4);
+      fragment_at = (form == 1 || form == 2) ? rng.below(leading) : -1;
+      for (int i = 0; i < leading; i++) begin
+        if (i == fragment_at) void'(p.fragment(0, form == 1, t.ident));
+        else add_option(p, (p.position + 8 * (leading - i) < 112 && rng.chance(30)) ? 16 : 8);
+      end
+      at = p.options(TYPE_HOP, 8 * rng.range(1, 4));
+      if (form == 3) void'(p.fragment(rng.range(1, 8191), rng.chance(50), t.ident));
+      finish_packet(p, random_upper());
+      case (rng.below(8))
+        0: p.length = at + rng.range(0, 7);
+        1: p.length = at + 8 + rng.range(0, 40);
+        default: if (form == 1 && rng.chance(70)) align_length(p);
+      endcase
+      fragment = form != 0;
+      return p.vector();
+    endfunction
+
     // One vector of any class; returns whether it carries a Fragment Header
     function bit random_vector(output logic [1087:0] data);
       fg_packet p;
@@ -2276,7 +2586,11 @@ package fg_bench_pkg;
       kind = rng.below(100);
       t = pick_train();
       p = packet_for(t);
-      if (kind < 16) begin
+      if (kind < 4) begin
+        bit fragment;
+        data = misplaced_vector(t, fragment);
+        return fragment;
+      end else if (kind < 16) begin
         add_options(p, rng.below(7));
         finish_packet(p, random_upper());
         data = p.vector();
@@ -2414,11 +2728,12 @@ package fg_bench_pkg;
       end
       drain();
       read_all_counters();
-      $display("random: %0d descriptors, hits %0d, misses %0d, evictions %0d, aged %0d, conflicts %0d, oversize %0d, unaligned %0d",
+      $display("random: %0d descriptors, hits %0d, misses %0d, evictions %0d, aged %0d, conflicts %0d, oversize %0d, unaligned %0d, misplaced hbh %0d",
                descriptors, model.hits, model.misses, model.evictions_seen, model.aged_seen, model.conflicts,
-               reason_count[REASON_OVERSIZE], reason_count[REASON_UNALIGNED]);
+               reason_count[REASON_OVERSIZE], reason_count[REASON_UNALIGNED], misplaced_ends);
       check(model.hits > 100 && model.misses > 100 && model.evictions_seen > 10 && model.aged_seen > 10,
             "random traffic missed a table path");
+      check(misplaced_ends > 100, $sformatf("random traffic ended only %0d walks at a misplaced hbh", misplaced_ends));
       for (int r = 1; r <= 9; r++)
         if (r != REASON_CONFLICT) check(reason_count[r] > 0, $sformatf("random traffic never dropped for reason %0d", r));
     endtask
@@ -2572,9 +2887,9 @@ package fg_bench_pkg;
       apb_expect(0, ADDR_TRAIN_STATE, 0, 1'b0, 32'h0);
       apb_expect(0, ADDR_SEED3, 0, 1'b0, SEED_RESET[127:96]);
 
-      // Counters under traffic, then cleared by writes of any value. A counter
-      // cannot be brought to saturation in a simulation: 2^32 events would take
-      // over four seconds of clk time, so saturation is left unchecked.
+      // Counters under traffic, then cleared by writes of any value. Saturation
+      // needs 2^32 events, so it is left to the counters run, whose testbench
+      // top loads the counter flops.
       build_pool();
       random_traffic(1500, 20);
       drain();
@@ -2656,7 +2971,7 @@ package fg_bench_pkg;
         push(v, fragment);
       end
       clocks(40 + rng.below(100));
-      core_reset(64, 0);
+      core_reset(reset_cycles, 0);
 
       // Plain vectors from the release on, so that none of the old trains
       // returns; those of cycle0 - 3 to cycle0 - 1 are ignored
@@ -2738,7 +3053,7 @@ package fg_bench_pkg;
         logic [31:0] pattern;
         write = setup >= 3;
         pattern = rng.word();
-        core_reset(64, 0);
+        core_reset(reset_cycles, 0);
         do begin
           @(posedge vif.pclk);
           #1ns;
@@ -2781,7 +3096,7 @@ package fg_bench_pkg;
           begin
             repeat (offset) @(posedge vif.pclk);
             repeat (rng.below(10)) @(posedge vif.clk);
-            core_reset(64, 0);
+            core_reset(reset_cycles, 0);
           end
         join
         $display("reset at offset %0d: %s, setup at pclk edge %0d, rst_n fell before edge %0d, pready from edge %0d, pslverr %b",
@@ -2891,7 +3206,7 @@ package fg_bench_pkg;
         fork
           begin
             if (order == 1) clocks(30);
-            core_reset(64 + (order == 2 ? 40 : 0), 0);
+            core_reset(reset_cycles + (order == 2 ? 40 : 0), 0);
           end
           begin
             if (order == 2) repeat (3) @(posedge vif.pclk);
@@ -3065,6 +3380,232 @@ package fg_bench_pkg;
     endfunction
 
     // ========================================================================
+    // Test: counter saturation
+    // ========================================================================
+
+    // Loads the flops of one counter at an idle point. This run needs the
+    // testbench top with counter deposits, which forces the value into the
+    // design's counter register, because no run can reach 2^32 events and a
+    // register write only clears a counter. Without that top the read back
+    // fails.
+    task counter_load(int index, logic [31:0] value);
+      drain();
+      @(negedge vif.clk);
+      #(period_ns * 0.1ns);
+      vif.counter_index = index;
+      vif.counter_value = value;
+      vif.counter_deposit = 1'b1;
+      #(period_ns * 0.1ns);
+      vif.counter_deposit = 1'b0;
+      model.deposit(model.counter_number(model.counter_address(index)), value);
+      reg_check(model.counter_address(index));
+    endtask
+
+    function logic [1087:0] too_long_vector();
+      fg_packet p;
+      p = packet_for(fresh_train());
+      for (int i = 0; i <= model.depth; i++) void'(p.options(TYPE_DEST, 8));
+      finish_packet(p, TYPE_TCP);
+      return p.vector();
+    endfunction
+
+    function logic [1087:0] leaving_vector();
+      fg_packet p;
+      p = packet_for(fresh_train());
+      void'(p.options(TYPE_DEST, 88));
+      p.upper(TYPE_ROUTING);
+      p.length = 1000;
+      return p.vector();
+    endfunction
+
+    function logic [1087:0] misplaced_plain();
+      fg_packet p;
+      p = packet_for(fresh_train());
+      void'(p.options(TYPE_ROUTING, 8));
+      void'(p.options(TYPE_HOP, 8));
+      finish_packet(p, TYPE_TCP);
+      return p.vector();
+    endfunction
+
+    function logic [1087:0] repeated_atomic();
+      fg_packet p;
+      p = packet_for(fresh_train());
+      void'(p.fragment(0, 0, rng.word()));
+      void'(p.fragment(16, 1, rng.word()));
+      finish_packet(p, TYPE_TCP);
+      return p.vector();
+    endfunction
+
+    // Counters whose events can come in every cycle, from vectors that make
+    // no table access
+    function bit dense_counter(int index);
+      return index == 1 || index == 3 || index == 4 || index == 6 || index == 7;
+    endfunction
+
+    // Queues vectors that each add one to the counter of register index.
+    // Vectors with a table access keep one cycle apart. The table must hold
+    // the bad train when they are queued, since a later fragment that misses
+    // drops for another reason.
+    function void counter_events(int index, int count, train_t bad_train, int full_set);
+      int way;
+      if (index == 2)
+        check(model.holds(key_of(bad_train), way) && model.bad[toeplitz(key_of(bad_train), model.active_seed)][way],
+              "G2 bad train for the reason 3 events is no longer in the table");
+      for (int i = 0; i < count; i++)
+        case (index)
+          0:  push(first_exact(fresh_train(), 0, 55), 1);
+          1:  push(repeated_atomic(), 0);
+          2:  push(later_vector(bad_train, rng.below(3)), 1);
+          3:  push(too_long_vector(), 0);
+          4:  push(misplaced_plain(), 0);
+          5:  begin
+                align(1);
+                push_unspaced(later_vector(fresh_train(), 0));
+                push_unspaced(later_vector(fresh_train(), 0));
+              end
+          6:  push(leaving_vector(), 0);
+          7:  push(plain_vector(rng.below(4), TYPE_TCP), 0);
+          8:  push(later_vector(fresh_train(), rng.below(3)), 1);
+          9:  push(later_vector(fresh_train(), rng.below(3)), 1);
+          10: push(later_vector(train_in_set(full_set), 0), 1);
+          12: push(later_exact(fresh_train(), 0, 8191, 0, 100), 1);
+          13: push(later_exact(fresh_train(), 0, 100, 1, 1001), 1);
+          default: fail($sformatf("no event vector for counter %0d", index));
+        endcase
+    endfunction
+
+    // Near the top, up to saturation, and on past it
+    task counter_saturation(int index, train_t bad_train, int full_set);
+      logic [11:0] addr;
+      logic [31:0] value;
+      addr = model.counter_address(index);
+      counter_load(index, 32'hFFFF_FFF0);
+      counter_events(index, 5, bad_train, full_set);
+      drain();
+      reg_read(addr, value);
+      check(value == 32'hFFFF_FFF5, $sformatf("G2 counter %03h reads %08h after 5 events from FFFF_FFF0", addr, value));
+      counter_load(index, 32'hFFFF_FFFC);
+      counter_events(index, 3, bad_train, full_set);
+      drain();
+      reg_read(addr, value);
+      check(value == 32'hFFFF_FFFF, $sformatf("G2 counter %03h reads %08h after 3 events from FFFF_FFFC", addr, value));
+      counter_events(index, 4, bad_train, full_set);
+      drain();
+      reg_read(addr, value);
+      check(value == 32'hFFFF_FFFF, $sformatf("G2 counter %03h reads %08h, not saturated, after 4 more events", addr, value));
+    endtask
+
+    // A write to a saturated counter while its events keep coming: the write
+    // wins in its own cycle, so the counter restarts from 0. Sparse counters
+    // count at most every other cycle, so they take several writes to meet
+    // one in an event cycle.
+    task counter_write_wins(int index, train_t bad_train, int full_set);
+      logic [11:0] addr;
+      logic [31:0] value;
+      addr = model.counter_address(index);
+      for (int round = 0; round < (dense_counter(index) ? 1 : 4); round++) begin
+        counter_load(index, 32'hFFFF_FFFF);
+        counter_events(index, dense_counter(index) ? 150 : 60, bad_train, full_set);
+        clocks(40 + rng.below(8));
+        reg_write(addr, rng.word());
+        drain();
+        reg_read(addr, value);
+        check(value < 32'd150, $sformatf("G2 counter %03h reads %08h after a write to it while saturated", addr, value));
+      end
+    endtask
+
+    // Aging in steps of up to four ways: four expired trains of one set age
+    // in one read phase. A core reset first empties the table.
+    task aged_saturation();
+      logic [31:0] value;
+      logic error;
+      bit completed;
+      logic [31:0] loads[3] = '{32'hFFFF_FFF0, 32'hFFFF_FFFD, 32'hFFFF_FFFF};
+      logic [31:0] results[3] = '{32'hFFFF_FFF4, 32'hFFFF_FFFF, 32'hFFFF_FFFF};
+      int s;
+
+      core_reset();
+      reg_write(ADDR_TIMEOUT, 32'hFFFF);
+      reg_write(ADDR_CTRL, 32'h0000_0001);
+      for (int round = 0; round < 3; round++) begin
+        do s = rng.below(SETS); while (model.occupancy(s) != 0);
+        for (int i = 0; i < 4; i++) push(later_vector(train_in_set(s), 0), 1);
+        counter_load(11, loads[round]);
+        reg_write(ADDR_TIMEOUT, 32'h0);
+        clocks(2 * SETS + 100);
+        reg_read(ADDR_AGED, value);
+        check(value == results[round], $sformatf("G2 AGED reads %08h after four trains of one set aged from %08h",
+                                                 value, loads[round]));
+        reg_write(ADDR_TIMEOUT, 32'hFFFF);
+      end
+
+      // Every set holds one train, so aging counts in every idle read phase.
+      // The TIMEOUT write lands at an unknown cycle of its transfer, which
+      // the model does not follow, so the reads here bypass it and a core
+      // reset ends the part.
+      for (int round = 0; round < 4; round++) begin
+        for (int set = 0; set < SETS; set++) begin
+          push(later_vector(train_in_set(set), 0), 1);
+          if (stimulus.size() > 64) wait_queue();
+        end
+        counter_load(11, 32'hFFFF_FFFF);
+        reg_write(ADDR_TIMEOUT, 32'h0);
+        clocks(60 + rng.below(8));
+        reg_write(ADDR_AGED, rng.word());
+        clocks(2 * SETS + 100);
+        apb_access(0, ADDR_AGED, 0, value, error, completed);
+        check(completed && error === 1'b0 && value <= SETS,
+              $sformatf("G2 AGED reads %08h after a write to it while saturated", value));
+        reg_write(ADDR_TIMEOUT, 32'hFFFF);
+        clocks(2 * SETS + 100);
+      end
+      core_reset();
+    endtask
+
+    // First fragment with an odd AH, so the train is inserted as bad
+    task mark_bad_train(output train_t t);
+      fg_packet p;
+      t = fresh_train();
+      p = packet_for(t);
+      void'(p.fragment(0, 1, t.ident));
+      void'(p.ah(8'd3));
+      finish_packet(p, TYPE_TCP);
+      rule_case("train marked bad", p.vector(), VERDICT_DROP, REASON_MALFORMED, 1, 0);
+      drain();
+    endtask
+
+    task test_counters();
+      train_t bad_train;
+      int full_set;
+
+      cycle_limit = 150_000;
+
+      // Full set for evictions
+      full_set = rng.below(SETS);
+      for (int i = 0; i < 4; i++) push(later_vector(train_in_set(full_set), 0), 1);
+      drain();
+      check(model.occupancy(full_set) == 4, "set for the eviction events is not full");
+
+      // G2: every event counter to saturation, then a write while saturated
+      for (int index = 0; index < COUNTER_REGISTERS; index++) begin
+        if (index == 11) continue;
+
+        // The reason 3 train is marked just before its events. The inserts
+        // of the earlier counters can fill its set and evict it, and which
+        // trains they insert follows the clock period through the idle data
+        // drawn during register transfers.
+        if (index == 2) mark_bad_train(bad_train);
+
+        counter_saturation(index, bad_train, full_set);
+        counter_write_wins(index, bad_train, full_set);
+        read_all_counters();
+      end
+      aged_saturation();
+      check_cases_seen();
+      read_all_counters();
+    endtask
+
+    // ========================================================================
     // Run
     // ========================================================================
 
@@ -3091,6 +3632,7 @@ package fg_bench_pkg;
       reset_completions = 0;
       hit_count = 0;
       descriptors = 0;
+      misplaced_ends = 0;
       virus_vectors = 0;
       virus_fragments = 0;
       foreach (verdict_count[i]) verdict_count[i] = 0;
@@ -3102,6 +3644,12 @@ package fg_bench_pkg;
         period_ns = 0.941;
         if ($value$plusargs("period_ns=%s", text)) period_ns = text.atoreal();
         drive_delay = period_ns * 0.25 * 1ns;
+
+        // G3: six pclk cycles of core reset, and never fewer than 64 clk cycles
+        reset_cycles = int'($ceil(60.0 / period_ns));
+        if (reset_cycles < 64) reset_cycles = 64;
+        $display("core reset %0d clk cycles, %.2f ns at a period of %.3f ns",
+                 reset_cycles, reset_cycles * period_ns, period_ns);
       end
       if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
       if (!$value$plusargs("seed=%d", seed)) seed = 0;
@@ -3128,6 +3676,7 @@ package fg_bench_pkg;
         "reset_apb":  test_reset_apb();
         "mbist":      test_mbist();
         "xprop":      test_xprop();
+        "counters":   test_counters();
         default:      fail($sformatf("unknown test %s", test_name));
       endcase
       drain();

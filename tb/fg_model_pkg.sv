@@ -40,6 +40,7 @@ package fg_model_pkg;
     END_LEAVING,
     END_TRUNCATED,
     END_REPEATED,
+    END_MISPLACED_HBH,
     END_ODD_AH,
     END_NONFIRST
   } walk_end_e;
@@ -249,6 +250,10 @@ package fg_model_pkg;
         w.kind = END_REPEATED;
         break;
       end
+      if (t == 8'd0 && w.headers > 0) begin
+        w.kind = END_MISPLACED_HBH;
+        break;
+      end
       if (t == 8'd51 && packet_byte(hv, p + 1)[0]) begin
         w.kind = END_ODD_AH;
         break;
@@ -437,9 +442,11 @@ package fg_model_pkg;
     int           tick_window_end;
     int           tick_deltas[$];
 
-    // Counters: totals never clear, a clear moves the base
+    // Counters: totals never clear, a clear moves the base, and a deposit
+    // sets the value at the base
     longint unsigned total [COUNTERS];
     longint unsigned base  [COUNTERS];
+    longint unsigned loaded [COUNTERS];
     longint unsigned slack [COUNTERS];
     longint unsigned window_start [COUNTERS];
 
@@ -499,6 +506,7 @@ package fg_model_pkg;
       for (int i = 0; i < COUNTERS; i++) begin
         total[i] = 0;
         base[i] = 0;
+        loaded[i] = 0;
         slack[i] = 0;
         window_start[i] = 0;
       end
@@ -578,6 +586,7 @@ package fg_model_pkg;
             END_LEAVING:   e.rule = REASON_BEYOND;
             END_TRUNCATED: e.rule = REASON_MALFORMED;
             END_REPEATED:  e.rule = REASON_REPEATED;
+            END_MISPLACED_HBH,
             END_ODD_AH:    e.rule = REASON_MALFORMED;
             default:       fault($sformatf("plain or atomic vector ended as %s", w.kind.name()));
           endcase
@@ -599,6 +608,7 @@ package fg_model_pkg;
             END_LEAVING:   e.rule = REASON_INCOMPLETE;
             END_TRUNCATED: e.rule = REASON_MALFORMED;
             END_REPEATED:  e.rule = REASON_REPEATED;
+            END_MISPLACED_HBH,
             END_ODD_AH:    e.rule = REASON_MALFORMED;
             default:       fault("first fragment ended as NONFIRST");
           endcase
@@ -793,7 +803,7 @@ package fg_model_pkg;
 
     function logic [31:0] counter_value(int n);
       longint unsigned v;
-      v = total[n] - base[n];
+      v = total[n] - base[n] + loaded[n];
       if (v > 64'hFFFF_FFFF) v = 64'hFFFF_FFFF;
       return v[31:0];
     endfunction
@@ -979,6 +989,14 @@ package fg_model_pkg;
     function void clear_close(int n);
       slack[n] = total[n] - window_start[n];
       base[n] = total[n];
+      loaded[n] = 0;
+    endfunction
+
+    // Counter flops loaded by the bench at an idle point
+    function void deposit(int n, logic [31:0] value);
+      slack[n] = 0;
+      base[n] = total[n];
+      loaded[n] = value;
     endfunction
 
   endclass
