@@ -17,9 +17,8 @@ PATCH_SYNTH_COMMAND = $(SYNTH_EXE) --top $(1) --sdc $(2) -o $(3) --threads $(THR
                       $(foreach library,$(PATCH_LIBS),--lib $(library)) $(foreach pattern,$(DONT_USE),--dont-use '$(pattern)') $(4)
 
 # Patch logic of a metal-only ECO, from the spare masters alone: top, SDC,
-# netlist, sources. The power goal builds wide ANDs from NAND3 and NOR gates,
-# which keeps the AND2 count within what the spare clusters hold.
-SPARE_SYNTH_COMMAND = $(SYNTH_EXE) --top $(1) --sdc $(2) -o $(3) --threads $(THREADS) --same-polarity --goal power \
+# netlist, sources
+SPARE_SYNTH_COMMAND = $(SYNTH_EXE) --top $(1) --sdc $(2) -o $(3) --threads $(THREADS) --same-polarity \
                       $(foreach library,$(SPARE_LIBS),--lib $(library)) $(foreach cell,$(SPARE_DONT_USE),--dont-use $(cell)) $(4)
 
 # Layout tool for every stage of the flow
