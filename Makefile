@@ -396,20 +396,170 @@ eco-toml: $(ECO12_DIR)/$(TOP).gds
 	$(ECO_TOML_COMMAND) --out $(ECO_TOML)
 
 # ----------------------------------------------------------------------------
+# Release 1.4 metal-only ECO
+# ----------------------------------------------------------------------------
+
+# The release 1.4 walker change on the routed layout with spare cells. The
+# patch logic (eco/fg_patch_1_4.sv) joins the start at the walker registers
+# named in eco/patch_1_4.map, is synthesized from the spare masters alone and
+# timed from the start, and every patch cell takes a free spare of its master
+# near its pins. The patched start is proved equal to the synthesis of the new
+# RTL. The stage only rewires and reroutes, and is finished as a flow variant
+# of its own. ECO14_START names the routed start database; its DEF, SDC and
+# functional SPEF lie beside it under the flow's names.
+ECO14_START      ?= $(ECO_RESULTS)/6_final.odb
+ECO14_START_DEF  ?= $(basename $(ECO14_START)).def
+ECO14_START_SDC  ?= $(firstword $(wildcard $(basename $(ECO14_START)).sdc $(dir $(ECO14_START))6_1_fill.sdc))
+ECO14_START_SPEF ?= $(basename $(ECO14_START))_func.spef
+ECO14_SDC        ?= $(FLOW_SDC_FILE)
+ECO14_PERIOD     := $(if $(filter base,$(GRADE)),941,840)
+ECO14_PATCH_MARGIN ?= 20
+
+# Spare kinds of every cluster, all LVT; every other cell is barred from the
+# patch logic
+SPARE_KINDS   := INVx1 INVx3 BUFx2 BUFx4 NAND2x1 NAND3x1 NOR2x1 NOR3x1 AND2x2 OR2x2 AO22x1 AOI21x1 AOI22x1 \
+                 OAI21x1 OAI22x1 XOR2x1 XNOR2x1 SDFHx1
+SPARE_MASTERS := $(addsuffix _ASAP7_75t_L,$(SPARE_KINDS))
+SPARE_LIBS     = $(foreach library,$(PATCH_LIBS),$(if $(findstring _LVT_SS_,$(library)),$(library)))
+SPARE_DONT_USE = $(filter-out $(SPARE_MASTERS),$(shell zcat -f $(SPARE_LIBS) | sed -n 's/^ *cell *( *"\{0,1\}\([A-Za-z0-9_]*\)"\{0,1\} *).*/\1/p'))
+
+# Golden netlist: the synthesis of rtl/, with the same script and settings
+GOLDEN14 := $(SYNTH_NETLIST)
+
+# The start must be the signed-off base-layer database, whose DEF SHA-256
+# is recorded for each grade
+BASE_LAYERS_SHA := eco/base_layers_$(GRADE).sha256
+BASE_LAYERS_OK  := $(ECO_DIR)/base_layers.ok
+
+base-layers: $(BASE_LAYERS_OK)
+$(BASE_LAYERS_OK): $(ECO_DIR)/$(TOP).gds $(BASE_LAYERS_SHA)
+	rm -f $@
+	@echo "$$(cut -d' ' -f1 $(BASE_LAYERS_SHA))  $(ECO_DIR)/$(TOP).def" | sha256sum --check --status \
+	  || { echo "FAIL base-layers: $(ECO_DIR)/$(TOP).def differs from $(BASE_LAYERS_SHA)"; exit 1; }
+	@echo "Base-layer database of the $(GRADE) grade equals the signed-off DEF ($$(cut -c1-16 $(BASE_LAYERS_SHA))...)"
+	touch $@
+
+# Patch on spares and its proof. ECO14_POINTS = found (the default) finds
+# each walker step's point on the start, a net whose value the new rule
+# holds or forces (eco/find_points.py), and writes the map and logic for
+# it; ECO14_POINTS = data takes the committed patch on every changed data
+# pin of the steps instead.
+ECO14_POINTS   ?= found
+PATCH14_DIR    := $(CURDIR)/$(BUILD)/eco_1_4_patch
+PATCH14_MAP    := $(if $(filter found,$(ECO14_POINTS)),$(PATCH14_DIR)/points.map,eco/patch_1_4.map)
+PATCH14_LOGIC  := $(if $(filter found,$(ECO14_POINTS)),$(PATCH14_DIR)/points.sv,eco/fg_patch_1_4.sv)
+# Inputs from the step before, which arrive early: their gates stand by
+# their registers, the gates on a point by the point
+ECO14_EARLY    := $(if $(filter found,$(ECO14_POINTS)),'hop_*','walk_*')
+ECO14_SCRIPTS  := tools/tools.mk eco/find_points.py eco/spare_eco.py eco/rectify.py eco/patch.py eco/netlist_dump.tcl eco/patch_timing.tcl
+ECO14_LOGIC    := eco/fg_patch_1_4.sv eco/patch_1_4.map
+SPARE_ECO      = python3 eco/spare_eco.py --start $(PATCH14_DIR)/start.txt --lib $(SYNTH_LIBS) --lef $(ECO_MACRO_LEFS) \
+                 --cell-lef $(CELL_LEFS)
+
+$(eval $(call stamp,eco14_patch,$(GOLDEN14) $(STAMPS)/eco.hash $(ECO14_SCRIPTS) $(ECO14_LOGIC) $(SDC_FILES),$(SYNTH_LIBS) $(SPARE_MASTERS) $(ECO14_PERIOD) $(ECO14_PATCH_MARGIN) $(ECO14_POINTS) $(ECO14_EARLY)))
+
+eco14-patch: $(PATCH14_DIR)/edits.tcl
+$(PATCH14_DIR)/edits.tcl: $(STAMPS)/eco14_patch.hash $(GOLDEN14) $(BASE_LAYERS_OK)
+	@test -s $(ECO14_START) || { echo "FAIL eco14-patch: no start database $(ECO14_START) (set ECO14_START)"; exit 1; }
+	rm -rf $(PATCH14_DIR) && mkdir -p $(PATCH14_DIR)/proof
+	LEFS="$(ECO_LEFS)" NETLIST=$(GOLDEN14) TOP=$(TOP) DUMP=$(PATCH14_DIR)/golden.txt \
+	  $(PNR_COMMAND) eco/netlist_dump.tcl > $(PATCH14_DIR)/dump_golden.log 2>&1 || { tail -5 $(PATCH14_DIR)/dump_golden.log; exit 1; }
+	ODB=$(ECO14_START) DUMP=$(PATCH14_DIR)/start.txt \
+	  $(PNR_COMMAND) eco/netlist_dump.tcl > $(PATCH14_DIR)/dump_start.log 2>&1 || { tail -5 $(PATCH14_DIR)/dump_start.log; exit 1; }
+ifeq ($(ECO14_POINTS),found)
+	python3 eco/find_points.py --golden $(PATCH14_DIR)/golden.txt --start $(PATCH14_DIR)/start.txt --lib $(SYNTH_LIBS) \
+	  --lef $(ECO_MACRO_LEFS) --map $(PATCH14_MAP) --logic $(PATCH14_LOGIC) > $(PATCH14_DIR)/points.log 2>&1 \
+	  || { tail -5 $(PATCH14_DIR)/points.log; exit 1; }
+	@grep "^Points" $(PATCH14_DIR)/points.log
+endif
+	$(SPARE_ECO) --map $(PATCH14_MAP) --ports $(PATCH14_DIR)/ports.txt
+	ODB=$(ECO14_START) SPEF=$(ECO14_START_SPEF) SDC=$(SDC_DIR)/func.sdc SLOW_LIBS="$(SYNTH_LIBS)" \
+	PORTS=$(PATCH14_DIR)/ports.txt OUT=$(PATCH14_DIR)/logic.sdc PATCH_MARGIN=$(ECO14_PATCH_MARGIN) PATCH_PERIOD=$(ECO14_PERIOD) \
+	  $(PNR_COMMAND) eco/patch_timing.tcl > $(PATCH14_DIR)/logic_timing.log 2>&1 || { tail -5 $(PATCH14_DIR)/logic_timing.log; exit 1; }
+	$(call SPARE_SYNTH_COMMAND,fg_patch_1_4,$(PATCH14_DIR)/logic.sdc,$(PATCH14_DIR)/logic.v,$(PATCH14_LOGIC)) \
+	  > $(PATCH14_DIR)/logic_synth.log 2>&1 || { tail -5 $(PATCH14_DIR)/logic_synth.log; exit 1; }
+	LEFS="$(ECO_LEFS)" NETLIST=$(PATCH14_DIR)/logic.v TOP=fg_patch_1_4 DUMP=$(PATCH14_DIR)/logic.txt \
+	  $(PNR_COMMAND) eco/netlist_dump.tcl > $(PATCH14_DIR)/dump_logic.log 2>&1 || { tail -5 $(PATCH14_DIR)/dump_logic.log; exit 1; }
+	/usr/bin/time -f "patch %e s" $(SPARE_ECO) --golden $(PATCH14_DIR)/golden.txt --logic $(PATCH14_DIR)/logic.txt \
+	  --map $(PATCH14_MAP) --inserted 'scan_out*' --early $(ECO14_EARLY) --abc $(ABC_EXE) --work $(PATCH14_DIR)/proof \
+	  --tcl $@.new --summary $(PATCH14_DIR)/patch.json > $(PATCH14_DIR)/patch.log 2>&1 || { tail -5 $(PATCH14_DIR)/patch.log; exit 1; }
+	@grep -E "^Patch|^patch" $(PATCH14_DIR)/patch.log
+	mv $@.new $@
+
+# A map that takes one input of step 3 from the wrong place must fail the
+# proof: the first condition bit from step 3's own register in the found
+# points' map, position bit 56 from bit 57 in the data map
+eco14-patch-case: $(PATCH14_DIR)/edits.tcl
+ifeq ($(ECO14_POINTS),found)
+	sed -E '0,/^input +hop_3_/s/^(input +hop_3_.*g_step\\\[)2(\\\])/\13\2/' $(PATCH14_MAP) > $(PATCH14_DIR)/wrong_bit.map
+else
+	sed -E 's#^(input +)walk_3_n\[47:62\]( +pin +)(.*)\{i\}(.*)$$#\1walk_3_n[47:55]\2\3{i}\4\n\1walk_3_n[56]\2\357\4\n\1walk_3_n[57:62]\2\3{i}\4#' \
+	  $(PATCH14_MAP) > $(PATCH14_DIR)/wrong_bit.map
+endif
+	@cmp -s $(PATCH14_MAP) $(PATCH14_DIR)/wrong_bit.map && { echo "FAIL eco14-patch-case: the map was not changed"; exit 1; } || true
+	@mkdir -p $(PATCH14_DIR)/wrong_bit
+	@$(call expect_failure,eco14-patch-case,$(SPARE_ECO) --golden $(PATCH14_DIR)/golden.txt --logic $(PATCH14_DIR)/logic.txt \
+	  --map $(PATCH14_DIR)/wrong_bit.map --inserted 'scan_out*' --abc $(ABC_EXE) --work $(PATCH14_DIR)/wrong_bit \
+	  --tcl $(PATCH14_DIR)/wrong_bit/edits.tcl --summary $(PATCH14_DIR)/wrong_bit/patch.json,$(PATCH14_DIR)/wrong_bit.log,differs from the golden netlist)
+
+# Metal-only stage on the routed start, finished as a flow variant
+ECO14_DIR     := $(CURDIR)/$(BUILD)/eco_1_4
+ECO14_RESULTS := $(FLOW_WORK)/results/asap7/$(TOP)/eco_1_4
+ECO14_LOGS    := $(FLOW_WORK)/logs/asap7/$(TOP)/eco_1_4
+
+$(eval $(call stamp,eco_1_4,$(STAMPS)/eco14_patch.hash eco/metal_eco.tcl $(ECO14_START_SDC) $(SDC_FILES),$(ECO14_SDC)))
+
+eco-1-4: $(ECO14_DIR)/$(TOP).gds
+$(ECO14_DIR)/$(TOP).gds: $(STAMPS)/eco_1_4.hash $(PATCH14_DIR)/edits.tcl
+	rm -rf $(ECO14_DIR) $(ECO14_RESULTS) $(ECO14_LOGS) && mkdir -p $(ECO14_DIR) $(ECO14_RESULTS) $(ECO14_LOGS)
+	cp $(PATCH14_DIR)/patch.json $(PATCH14_DIR)/edits.tcl $(ECO14_DIR)/
+	ODB_IN=$(ECO14_START) ODB_OUT=$(ECO14_RESULTS)/6_1_fill.odb ECO_DIR=$(ECO14_DIR) EDITS=$(ECO14_DIR)/edits.tcl \
+	FLOW_SDC=$(ECO14_SDC) SLOW_LIBS="$(SYNTH_LIBS)" FAST_LIBS="$(FAST_LIBS)" OR_SEED=42 \
+	  /usr/bin/time -f "layout %e s" $(PNR_COMMAND) eco/metal_eco.tcl > $(ECO14_DIR)/eco.log 2>&1 || { tail -20 $(ECO14_DIR)/eco.log; exit 1; }
+	@grep -E "^ECO|^layout" $(ECO14_DIR)/eco.log
+	cp $(ECO14_START_SDC) $(ECO14_RESULTS)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=eco_1_4 do-6_report do-gds
+	cp $(ECO14_RESULTS)/6_final.def $(ECO14_DIR)/$(TOP).def
+	cp $(ECO14_RESULTS)/6_final.v $(ECO14_DIR)/$(TOP).v
+	cp $(ECO14_RESULTS)/6_final.gds $@.new && mv $@.new $@
+	$(call stage_figures,eco_1_4,func,extracted,$(ECO14_RESULTS)/6_final.odb)
+	$(call stage_figures,eco_1_4,shift,extracted,$(ECO14_RESULTS)/6_final.odb)
+	$(call stage_figures,eco_1_4,mbist,extracted,$(ECO14_RESULTS)/6_final.odb)
+
+# Spares taken and left, from the final DEF against the start's
+spare-usage: $(ECO14_DIR)/$(TOP).gds
+	python3 eco/spare_usage.py --def $(ECO14_DIR)/$(TOP).def --start $(ECO14_START_DEF) --lef $(CELL_LEFS) \
+	  --out $(ECO14_DIR)/spare_usage.txt
+	@cat $(ECO14_DIR)/spare_usage.txt
+
+# A used spare with a floating input must fail the report
+spare-usage-case:
+	@mkdir -p $(ECO14_DIR)
+	@$(call expect_failure,spare-usage-case,python3 eco/spare_usage.py --def tests/cases/spare_floating_input.def \
+	  --start tests/cases/spare_floating_input.def --lef $(CELL_LEFS),$(ECO14_DIR)/spare_usage_case.log,input B floating)
+
+.PHONY: base-layers eco14-patch eco14-patch-case eco-1-4 spare-usage spare-usage-case
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 
 # The final layout: the release 1.2 ECO, the release 1.3 repaired routed
-# layout, or in release 1.4 the repaired routed base-layer database
+# layout, or in release 1.4 the metal-only ECO on the base-layer database
 ifeq ($(RELEASE),1.2)
 LAYOUT_DIR     := $(ECO12_DIR)
 LAYOUT_RESULTS := $(ECO12_RESULTS)
 LAYOUT_STAMP   := eco_1_2
 SCAN_STITCHED  := $(ECO12_DIR)/scan_chains.txt
-else
+else ifeq ($(RELEASE),1.3)
 LAYOUT_DIR     := $(ECO_DIR)
 LAYOUT_RESULTS := $(ECO_RESULTS)
 LAYOUT_STAMP   := eco
+SCAN_STITCHED  := $(FLOW_RESULTS)/scan_chains.txt
+else
+LAYOUT_DIR     := $(ECO14_DIR)
+LAYOUT_RESULTS := $(ECO14_RESULTS)
+LAYOUT_STAMP   := eco_1_4
 SCAN_STITCHED  := $(FLOW_RESULTS)/scan_chains.txt
 endif
 VIEW_COMMITTED := $(if $(filter base,$(GRADE)),views,views/$(GRADE))
@@ -489,8 +639,10 @@ release-1-3:
 
 ifeq ($(RELEASE),1.2)
 layout: release-1-1 eco-1-2 bump-sources handoff
-else
+else ifeq ($(RELEASE),1.3)
 layout: eco bump-sources handoff
+else
+layout: eco-1-4 spare-usage bump-sources handoff
 endif
 
 # Each mode's constraints, the macros and the supplies are checked on the
@@ -549,6 +701,7 @@ ci-flow: place flow-checks check-floorplan check-floorplan-case early equivalenc
 
 ci-function:
 	$(SIGNOFF_EXE) run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants -j $(THREADS)
+	$(MAKE) --no-print-directory counter-saturation
 
 ci-grade: ci-function ci-flow
 

@@ -783,3 +783,33 @@ stops on a difference. Sign-off's frozen check then holds the base
 layers, ports, pins, pin order and outline against the base-layer
 database, and its equivalence check holds the result against the new
 RTL's synthesis.
+
+14.4 Release 1.4 change
+-----------------------
+
+Release 1.4 stops the walk at a Hop-by-Hop Options header after the first
+header (section 4). In each walker step from 2 to ``WALK_DEPTH`` the
+change holds the step's kind, position and fragment fields and sets its
+stop code to MALFORMED, as the odd-AH rule does. The start already holds
+that action behind one net of each step, the term that the odd-AH rule
+drives, so the change enters each step at that net and not at its 17 data
+pins. The points are found on the start by ``eco/find_points.py``: it
+simulates the start and the golden netlist from shared register outputs,
+with types drawn to hold Hop-by-Hop, the other extension headers and
+types one or two bits away from 0, forces or holds each net behind the
+step's position data with the rule's condition, and keeps the net nearest
+the data that gives the golden data of the whole step. Where a point
+leaves the stop code, two OR terms set it at the stop register's data
+pins. The condition is then cut to the bits of the step before that the
+start's own logic needs, because the start already tells an extension
+header from the other types. The equivalence checker proves the result
+over every register, as in section 12.2, and a map that takes one
+condition bit from the wrong register fails that proof.
+
+The condition's gates stand by the registers of the step before, and each
+point's gate, a cell of its own, by the point, so that the start's
+registers drive no long patch wire and the late point nets gain one gate
+and a short detour. Earlier patches at the 105 data pins of the steps and
+at the consume select of each step took far more spares and missed setup;
+the run record *Release 1.4 metal-only change* gives each attempt with its
+figures.

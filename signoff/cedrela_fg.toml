@@ -6,12 +6,15 @@ include = ["signoff/cedrela_fg.limits.toml", "signoff/cedrela_fg.power.toml"]
 design  = "design.json"
 patience = 3
 
-# The base-layer database: the release 1.3 RTL laid out with spare cells
+# Release 1.4: the metal-only ECO on the base-layer database, which is the
+# release 1.3 RTL laid out with spare cells. Equivalence holds it against
+# the synthesis of the release 1.4 RTL.
 [vars]
-layout = "build/base/eco/cedrela_fg"
+layout = "build/base/eco_1_4/cedrela_fg"
+start  = "build/base/eco/cedrela_fg"
 
 [files]
-synth = "build/base/synth_1_3/cedrela_fg.v"
+synth = "build/base/synth/cedrela_fg.v"
 def   = "$layout.def"
 gds   = "$layout.gds"
 
@@ -124,6 +127,29 @@ min    = 0.047
 [[goal]]
 figure = "clock_skew_ns"
 max    = 0.080
+
+# ---------------------------------------------------------------- frozen
+# A metal-only change: the cells, their places and the fill of the start
+# stay, as do its ports, pins, pin order, outline and clock tree
+[frozen]
+start = "$start.def"
+keep  = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
 
 # ---------------------------------------------------------------- views
 [[rebuilt]]

@@ -6,12 +6,15 @@ include = ["signoff/cedrela_fg_full_rate.limits.toml", "signoff/cedrela_fg_full_
 design  = "design_full_rate.json"
 patience = 3
 
-# The base-layer database: the release 1.3 RTL laid out with spare cells
+# Release 1.4: the metal-only ECO on the base-layer database, which is the
+# release 1.3 RTL laid out with spare cells. Equivalence holds it against
+# the synthesis of the release 1.4 RTL.
 [vars]
-layout = "build/full_rate/eco/cedrela_fg"
+layout = "build/full_rate/eco_1_4/cedrela_fg"
+start  = "build/full_rate/eco/cedrela_fg"
 
 [files]
-synth = "build/full_rate/synth_1_3/cedrela_fg.v"
+synth = "build/full_rate/synth/cedrela_fg.v"
 def   = "$layout.def"
 gds   = "$layout.gds"
 
@@ -113,6 +116,29 @@ min    = 0.010
 [[goal]]
 figure = "clock_skew_ns"
 max    = 0.080
+
+# ---------------------------------------------------------------- frozen
+# A metal-only change: the cells, their places and the fill of the start
+# stay, as do its ports, pins, pin order, outline and clock tree
+[frozen]
+start = "$start.def"
+keep  = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
 
 # ---------------------------------------------------------------- views
 [[rebuilt]]
