@@ -715,8 +715,9 @@ tie         ``TIELOx1``    1            37
 
 That is 1,147 spares and 37 tie cells, about 2 % of the placed cells, and
 74 spare flip-flops. AND and AND-OR gates lead the mix, because a change
-that holds or selects a register's data takes one of them a bit. All are LVT, the threshold of the flip-flops and of
-most of the logic, so that a patch times like the logic that it joins. The
+that holds or selects a register's data takes one of them a bit. All are
+LVT, faster than the RVT of most of the logic, because a patch gate always
+adds a detour to the cluster, and an idle LVT cell leaks little. The
 spares count in power, drop, SLVT share and utilization.
 
 The clusters stand on a grid. The north band holds two rows of 11, at

@@ -62,7 +62,7 @@ export TAP_DISTANCE        = 25
 export NORTH_PIN_TRACKS    = 4
 
 # Spare cells, placed with SPARE_CELLS = 1 (release 1.4 on). One cluster of
-# 31 cells and a tie cell on a grid of about SPARE_PITCH um, LVT as the flops.
+# 31 cells and a tie cell on a grid of about SPARE_PITCH um, all LVT.
 export SPARE_CLUSTER       = INVx1:3 INVx3:1 BUFx2:2 BUFx4:1 NAND2x1:2 NAND3x1:1 NOR2x1:2 NOR3x1:1 \
                              AND2x2:5 OR2x2:2 AO22x1:3 AOI21x1:1 AOI22x1:1 OAI21x1:1 OAI22x1:1 \
                              XOR2x1:1 XNOR2x1:1 SDFHx1:2
