@@ -532,13 +532,19 @@ spare-usage: $(ECO14_DIR)/$(TOP).gds
 	  --out $(ECO14_DIR)/spare_usage.txt
 	@cat $(ECO14_DIR)/spare_usage.txt
 
+# The run record's picture of the spare clusters and the spares used
+spare-picture: $(ECO14_DIR)/$(TOP).gds
+	$(PYTHON_EXE) eco/spare_picture.py --def $(ECO14_DIR)/$(TOP).def --start $(ECO14_START_DEF) \
+	  $(addprefix --lef ,$(CELL_LEFS)) --png $(ECO14_DIR)/spares.png
+	convert $(ECO14_DIR)/spares.png -resize 900x -colors 32 -strip runs/r21_spares_$(GRADE).png
+
 # A used spare with a floating input must fail the report
 spare-usage-case:
 	@mkdir -p $(ECO14_DIR)
 	@$(call expect_failure,spare-usage-case,python3 eco/spare_usage.py --def tests/cases/spare_floating_input.def \
 	  --start tests/cases/spare_floating_input.def --lef $(CELL_LEFS),$(ECO14_DIR)/spare_usage_case.log,input B floating)
 
-.PHONY: base-layers eco14-patch eco14-patch-case eco-1-4 spare-usage spare-usage-case
+.PHONY: spare-picture base-layers eco14-patch eco14-patch-case eco-1-4 spare-usage spare-usage-case
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -21,7 +21,10 @@ patch plan and reset constraints side by side, before their layout. F1
 to F3 and F9 come from the full-rate grade's plan and layout, and F4 to
 F8 from a reviewer who had no part in that plan and read it with the trial
 layout at 840 ps, before the layout that was signed off. G1 to G7 come
-from the release 1.4 walker rule and its bench. Each finding below gives the failing case, its
+from the release 1.4 walker rule and its bench. P1 to P3 come from a
+reviewer who had no part in the spare plan and read it with the ECO
+method and trial layouts before the base-layer layouts, and P4 to P10 from
+the spare cells' design, layouts and sign-off. Each finding below gives the failing case, its
 severity, the fix and the test or run that covers it. Bench runs are
 named by their plusargs (``test=rules`` and so on), and layout runs by the
 titles of their run records.
@@ -600,6 +603,96 @@ titles of their run records.
        and ``VECTORS`` count in every cycle of the write's transfer, so one
        write suffices there.
      - ``make counter-saturation``.
+   * - P1
+     - The patch planned on the 105 data pins of walker steps 2 to 8
+       needed about 126 AND2, 35 AO22 and 56 INV spares, against 24, 12
+       and 18 in the six clusters round the steps' registers, so most of
+       it would come from clusters 60 to 100 um away.
+     - serious
+     - The change enters each step at the net that the odd-AH rule
+       drives, found on the start, with the condition cut to the bits the
+       start needs: 29 spares in the base grade and 19 in the full-rate
+       grade. The cluster mix holds five AND2 and three AO22.
+     - Run record *Release 1.4 metal-only change* (the data-pin patch of
+       210 spares missed setup by 522 ps on a trial layout);
+       ``make spare-usage``.
+   * - P2
+     - Release 1.2's rule of a buffer beside each start register that
+       feeds the patch needs 112 buffers, more than the block's 111, and a
+       spare never stands beside a register.
+     - minor
+     - The patch loads the start registers directly (specification,
+       section 14.3), and the gates fed by them alone stand by them.
+     - Setup and hold of every mode in the ECO's sign-off run.
+   * - P3
+     - The only repair on a routed database, the flow's resizer, adds and
+       resizes cells, which a metal-only change may not.
+     - minor
+     - The stage runs no resizer. It compares every cell, its master,
+       place and orientation, and the fill before and after, and stops
+       on a difference.
+     - ``make eco-1-4`` (0 cells changed in both grades); sign-off's
+       ``frozen`` check.
+   * - P4
+     - Neither grade had a spare cell, so the known late change to the
+       walker would need new cells and new base layers.
+     - serious
+     - 37 clusters of 31 spares and a tie cell on a grid over the north
+       band and the five macro channels (specification, section 14),
+       placed and fixed before global placement.
+     - ``make spare-reach`` (worst register 18.9 um from a cluster
+       centre, limit 20 um) and ``spare-reach-case``.
+   * - P5
+     - The first placement of the spares kept one row piece for each row
+       height, so channel clusters landed at the east end of their rows
+       and registers lay up to 99.9 um from a cluster.
+     - serious
+     - Every row piece is kept with its own origin, and a line of a
+       cluster goes only within 6 um of its centre.
+     - ``make spare-reach`` on each base-layer database.
+   * - P6
+     - Synthesis merged a step's condition into the point's gate, so the
+       gate, placed at the point, loaded a walker register 110 um away
+       and cost 90 ps at 840 ps.
+     - serious
+     - The point's gate is a cell of its own in the patch logic. Gates fed
+       only by the step before stand by its registers, the others by the
+       point.
+     - Run record *Release 1.4 metal-only change*, section 2.
+   * - P7
+     - Each grade's base-layer database must pass sign-off before a
+       metal-only change is made on it.
+     - serious
+     - Whole sign-off runs with ``--record`` on commit ``2d33988`` (release
+       1.3 RTL and bench): SIGNOFF PASS with 29 passed in each grade. The
+       DEF SHA-256 of each is recorded, and the ECO checks its start
+       against it.
+     - Run record *Spare cells and base-layer databases*, section 2.
+   * - P8
+     - Each grade's metal-only change must hold the base layers, ports,
+       pins, pin order, outline and clock tree of its base-layer database,
+       and its result must equal the new RTL.
+     - serious
+     - Sign-off's ``[frozen]`` table keeps ``base_layers``, ``placement``,
+       ``clock_tree``, ``ports``, ``pins``, ``pin_order`` and ``outline``
+       against the base-layer DEF, with goals of no cell added, removed,
+       moved or resized, and ``files.synth`` is the new RTL's synthesis.
+     - Whole sign-off runs with ``--record``: base grade on commit
+       ``f0c7cb0`` (SIGNOFF PASS, 30 passed, 76 nets rerouted, 29
+       spares), full-rate grade on the same commit (SIGNOFF PASS, 30
+       passed, 52 nets rerouted, 19 spares); equiv and rtl passed in both;
+       ``make spare-usage``.
+   * - P9
+     - The full-rate ECO layout's timing view reads the desc output slack
+       42.8 ps (setup) and 46.8 ps (hold) below the flat timing at SS, over
+       the view check's 30 ps. The view's output arcs hold the descriptor
+       registers' late latency in full, which flat timing credits back by
+       up to the reference register's early-to-late spread, 57.5 ps here.
+     - minor
+     - None made. The view errs on the pessimistic side at the desc
+       outputs only; every other figure is within 20 ps at SS and 10.4 ps
+       at FF. The row stands in ``signoff/pending``.
+     - ``make GRADE=full_rate view-check`` (fails, listed).
 
 2. Surviving mutants
 ====================

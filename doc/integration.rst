@@ -44,7 +44,11 @@ views; the LEF is unchanged. Its timing meets the release 1.1 goals, with
 setup at SS +74.6 ps in func and mbist and hold at FF +11.3 ps (whole
 sign-off run on commit ``4d87249``, run record *Release 1.2 patch at its
 rectification points*). In shift mode the reset pins are now timed as scan
-inputs (section 8.1).
+inputs (section 8.1). From release 1.4 each grade is a layout of its own
+from the release 1.3 RTL with spare cells (section 10), on the same
+outline, pins, pin order, macros, grid, bumps and scan chains, and the
+release 1.4 walker rule is a metal-only change on it. Section 9 gives both
+grades' release 1.4 figures (whole sign-off runs on commit ``f0c7cb0``).
 
 2. Views
 ========
@@ -504,10 +508,9 @@ handoff``. The chip times it with ``constraints/full_rate/func.sdc`` and
 the other mode files there, each of which sets the period and sources the
 base grade's file of the same mode.
 
-Its figures beside the base grade's are given below. The full-rate figures
-come from the whole sign-off run on commit ``6b097b1`` and the project's
-checks on the same layout, the base grade's from release 1.2 (whole run on
-commit ``4d87249``) unless the sections above name another run.
+The figures of both grades' release 1.4 layouts are given below, from
+the whole sign-off runs on commit ``f0c7cb0`` and the project's checks on
+the same layouts.
 
 =========================================  ==================  ==================
 Figure                                     Base grade          Full-rate grade
@@ -515,27 +518,83 @@ Figure                                     Base grade          Full-rate grade
 ``clk`` period                             941 ps              840 ps
 Header input budget after the port delay   561 ps              460 ps
 Descriptor output budget after the delay   521 ps              420 ps
-``clk`` insertion delay SS / TT / FF       360.2 / 257.6 /     360.3 / 257.4 /
-                                           199.6 ps (5.2)      199.4 ps
-``pclk`` insertion delay SS / FF           140.8 / 77.1 ps     112.2 / 59.2 ps
-                                           (5.2)
-Port skew (limit 5 % of the period)        18.0 ps (47.05)     16.3 ps (42.0)
-Setup at SS, func and mbist                +74.6 ps            +37.9 ps
-Hold at FF, every mode                     +11.3 ps            +12.0 ps
-Hold at SS / TT                            +24.6 / +17.7 ps    +27.5 / +20.0 ps
-Clock skew, own check SS / FF              45.7 / 43.2 ps      46.7 / 33.9 ps
-Timing views against the layout, SS / FF   19.0 / 11.1 ps      19.0 / 14.8 ps
-Power under the virus                      115.28 mW           128.82 mW
-Worst drop at 1.0x, VDD / VSS              4.66 / 5.76 mV      5.35 / 5.97 mV
+``clk`` insertion SS / FF, own check       381.5 to 434.3 /    365.5 to 410.4 /
+                                           204.8 to 238.8 ps   194.8 to 227.0 ps
+Port skew (limit 5 % of the period)        16.4 ps (47.05)     19.6 ps (42.0)
+Setup at SS, func and mbist                +62.3 ps            +55.2 ps
+Hold at FF, func / shift / mbist           +11.5 / +11.5 /     +10.4 / +10.4 /
+                                           +11.5 ps            +12.5 ps
+Hold at SS / TT                            +27.7 / +20.9 ps    +32.3 / +24.0 ps
+Clock skew, own check SS / FF              57.5 / 34.0 ps      47.0 / 32.3 ps
+Timing views against the layout, SS / FF   20.3 / 11.0 ps      42.8 / 10.4 ps
+                                                               (desc outputs;
+                                                               over 30 ps)
+Power under the virus                      115.15 mW           128.91 mW
+Worst drop at 1.0x, VDD / VSS              4.87 / 5.29 mV      5.27 / 5.76 mV
+Placed cells, of them spares and ties      55,749 (1,184)      55,974 (1,184)
 ``rst_n`` minimum                          64 cycles           72 cycles
 =========================================  ==================  ==================
 
-The least hold slack of the full-rate grade at FF is on a copy between two
-descriptor walk stages (``u_desc.g_walk[2].addresses_q[62]`` to
-``u_desc.g_walk[3].addresses_q[62]``), and flat chip-level timing should
-again allow 4 to 6 ps (section 5.3). The least setup slack at SS is on the
-header valid input into the ingress clock gate. Scan shift, the memory
+The least hold slack of the full-rate grade at FF is on a write data pin
+of the way 2 destination macro (``u_table.entry_key[245]`` to ``wd_in[117]``),
+and flat chip-level timing should again allow 4 to 6 ps (section 5.3). Its
+least setup slack at SS is on the table's aging ages
+(``u_table.cycle_count`` to ``u_table.stored_age``). In the base grade
+the least setup slack at SS is on walker step 8, through the release 1.4
+change, and the least hold slack at FF on a copy between two descriptor
+wait stages. Scan shift, the memory
 test procedure and its cycle counts are the same in both grades. The
 memory test runs at the functional period, so it takes 11 % less time at
 the full rate.
 
+
+10. Spare cells and metal-only changes
+======================================
+
+From release 1.4 each grade carries 1,147 spare cells and 37 tie cells in
+37 clusters, two rows of 11 over the north band and three down the centre
+of each macro channel (specification, section 14). Every cluster holds the
+kinds below, all LVT, with their inputs on the cluster's tie cell
+(``spare_cNN_tielo``, net ``spare_cNN_tie``) and their outputs open. The
+spare flip-flops are on the ``clk`` tree and off the scan chains.
+
+========================================================  ===========  ==========
+Kind                                                      In cluster   In block
+========================================================  ===========  ==========
+``INVx1``, ``INVx3``                                      3, 1         111, 37
+``BUFx2``, ``BUFx4``                                      2, 1         74, 37
+``NAND2x1``, ``NAND3x1``, ``NOR2x1``, ``NOR3x1``          2, 1, 2, 1   74, 37,
+                                                                       74, 37
+``AND2x2``, ``OR2x2``                                     5, 2         185, 74
+``AO22x1``                                                3            111
+``AOI21x1``, ``AOI22x1``, ``OAI21x1``, ``OAI22x1``        1 each       37 each
+``XOR2x1``, ``XNOR2x1``                                   1 each       37 each
+``SDFHx1``                                                2            74
+========================================================  ===========  ==========
+
+The release 1.4 walker change (interface, section 4.2) is a metal-only
+change on each grade's base-layer database: no cell added, removed, moved
+or resized, the fill unchanged, and only spare pins and the data of the
+rectified nets reconnected. The spares that it took and those left are
+listed below (``make spare-usage``). It took none in the macro channels,
+which keep all 93 spares each.
+
+========================================  ==============================  ==============================
+Item                                      Base grade                      Full-rate grade
+========================================  ==============================  ==============================
+Spares taken                              29: 19 AND2, 4 NAND2, 2 NAND3,  19: 12 AND2, 3 NAND2, 1 NAND3,
+                                          1 NOR2, 3 OR2                   3 OR2
+Clusters used                             c07, c13 to c19                 c07, c13, c16 to c19
+Start pins reconnected                    16                              14
+Nets rerouted                             75                              52
+Longest new wire                          87.2 um                         86.6 um
+Spares left                               1,118 (north band 653)          1,128 (north band 663)
+AND2 and OR2 left in the north band       91 and 41                       98 and 41
+========================================  ==============================  ==============================
+
+A later metal-only change finds every kind in every cluster. The walker's
+own clusters (c06 to c08, c17 to c19) hold the fewest: in the base grade
+c17 and c18 gave 8 and 6 of their 31. The base-layer databases' DEF
+SHA-256 (``eco/base_layers_base.sha256``, ``eco/base_layers_full_rate.sha256``)
+fix the start of any further change, as release 1.1's fingerprint did for
+release 1.2.

@@ -458,6 +458,44 @@ the way 2 macros to the top of the north band, over the walker. The maps
 of section 7 are those of the base grade and were not drawn for the
 full-rate layout.
 
+6.6 Release 1.4
+---------------
+
+From release 1.4 each grade is a layout of its own from the release 1.3
+RTL with 1,147 spare cells and 37 tie cells on a grid over the north band
+and the macro channels, and the release 1.4 walker rule is a metal-only
+change on it (run records *Spare cells and base-layer databases* and
+*Release 1.4 metal-only change*). The grid and bumps are those of the
+earlier releases. The spares count in power and drop like any cell: idle,
+with their inputs tied, they draw leakage alone, and the spare flip-flops
+load the clock tree. The whole sign-off runs on commit ``f0c7cb0`` gave
+the figures below.
+
+=====================  =========  =======  =========  ==============  ==============  ============================
+Grade, rail            Worst      Worst    Average    At 1.25 x       At 1.25 x       Worst instance, location
+                       (mV)       (%)      (mV)       (mV)            (%)             (um)
+=====================  =========  =======  =========  ==============  ==============  ============================
+Base, VDD              4.87       0.70     1.84       6.08            0.87            fill cell at (115.020,
+                                                                                      136.350), top of the band
+Base, VSS              5.29       0.76     1.91       6.61            0.94            ``rebuffer3755``, (221.427,
+                                                                                      2.700), foot of the way 2
+                                                                                      channel
+Full rate, VDD         5.27       0.75     2.06       6.59            0.94            ``clkbuf_0__015002_``,
+                                                                                      (114.480, 136.350)
+Full rate, VSS         5.76       0.82     2.14       7.20            1.03            way 3 destination macro,
+                                                                                      (296.666, 44.064)
+=====================  =========  =======  =========  ==============  ==============  ============================
+
+Power under the virus is 115.15 mW in the base grade (macros 68.22 mW,
+clock tree 9.24 mW, leakage 1.56 mW) and 128.91 mW in the full-rate
+grade (76.23, 10.41 and 1.57 mW), against 115.28 and 128.82 mW for
+releases 1.2 and 1.3. The base-layer databases before the change read
+the same drops within 0.02 mV and 115.17 and 128.94 mW. The patches (29
+and 19 spares) lie in the north band, away from every worst point. Both
+grades keep at least 65 % of the 2.4 % limit at 1.0 times virus power.
+The maps of section 7 are those of release 1.1 and were not drawn for the
+release 1.4 layouts.
+
 7. Drop maps
 ============
 

@@ -615,8 +615,9 @@ Core clock             941 ps (1.0625 GHz)             840 ps (1.1905 GHz)
 Fragment rate          531.3 M/s                       595.2 M/s
 Vector rate            1,062.7 M/s                     1,190.5 M/s
 Scan shift, APB        10 ns                           10 ns
-Layout                 release 1.1 with the release    its own layout of the same RTL
-                       1.2 ECO (section 12)
+Layout                 base-layer database with        base-layer database with
+                       spares and the release 1.4      spares and the release 1.4
+                       metal-only change (section 14)  metal-only change (section 14)
 Constraints            ``constraints/``                ``constraints/full_rate/``
 Macro power, virus     3.0 and 1.8 mW                  3.37 and 2.02 mW (x 941/840)
 =====================  ==============================  ==============================
@@ -662,14 +663,17 @@ the full rate, and ``TIMEOUT`` is set in ticks for the grade in use.
 13.4 Build
 ----------
 
-``make GRADE=full_rate layout`` builds the full-rate grade under
-``build/full_rate``: synthesis, floorplan, placement, clock tree,
-routing, finishing and the scripted repair on the routed database, then
-the bump feed points, views and hand-off. The repair buffers any input
-that meets logic directly, because the flow's own repair can take away the
-buffer that it put at a port (``presetn`` in the first full-rate layout).
-``make signoff`` rebuilds and signs off both grades. The full-rate views
-are committed under ``views/full_rate``.
+``make layout`` builds a grade under ``build/base`` or, with
+``GRADE=full_rate``, ``build/full_rate``: synthesis of the release 1.3
+RTL, floorplan with spares, placement, clock tree, routing, finishing and
+the scripted repair on the routed database, which is the base-layer
+database, then the release 1.4 metal-only change (section 14), the bump
+feed points, views and hand-off. The repair buffers any input that meets
+logic directly, because the flow's own repair can take away the buffer
+that it put at a port (``presetn`` in the first full-rate layout). ``make
+signoff`` rebuilds releases 1.2 and 1.3 to their signed-off DEFs, then
+rebuilds and signs off both grades. The full-rate views are committed
+under ``views/full_rate``.
 
 14. Spare cells and metal-only changes
 ======================================
@@ -807,7 +811,9 @@ header from the other types. The equivalence checker proves the result
 over every register, as in section 12.2, and a map that takes one
 condition bit from the wrong register fails that proof.
 
-The condition's gates stand by the registers of the step before, and each
+The patch takes 29 spares in the base grade and 19 in the full-rate grade,
+all in the north band (integration notes, section 10). The condition's
+gates stand by the registers of the step before, and each
 point's gate, a cell of its own, by the point, so that the start's
 registers drive no long patch wire and the late point nets gain one gate
 and a short detour. Earlier patches at the 105 data pins of the steps and

@@ -81,3 +81,17 @@ r19,2026-12-25,6b097b1,signoff,37.9,0.0,12.0,,0,8633.2,full-rate grade with the 
 r19,2026-12-25,93990e5,signoff,37.9,0.0,12.0,,0,8633.2,full-rate release run (--release): SIGNOFF PASS with 30 passed; goals 9/9; record 21/21
 r19,2026-12-25,6b097b1,drc,,,,,0,,full-rate review draws with seeds 18 19 21 33 25 27 12 13 44 45 6 22: each passed; with the recorded run 315 of 465 windows; seeds 2 to 50 reach 356
 r19,2026-12-25,3865a90,signoff,37.9,0.0,12.0,,0,8633.2,clean clone with empty build and HOME: make signoff 55 min on 8 threads; base SIGNOFF PASS 30 passed with the release 1.2 DEF; full-rate SIGNOFF PASS 29 passed with the same DEF; project checks passed for both
+r20,2026-12-26,9aa6fda,place,,,,,,,base grade trial placement with spares: spare reach check failed (registers up to 99.9 um from a cluster; clusters placed on the easternmost row piece of each height)
+r20,2026-12-26,2d33988,eco,88.9,0.0,14.1,,,8713.1,base grade base-layer database (release 1.3 RTL with 1147 spares): flow figures after the routed repair; DEF 5ae0b213
+r20,2026-12-26,2d33988,eco,48.3,0.0,14.0,,,8704.2,full-rate base-layer database: flow figures after the routed repair; DEF a4d21cfe
+r20,2026-12-26,2d33988,signoff,96.4,0.0,11.5,,0,8713.1,base grade base-layer database: SIGNOFF PASS with 29 passed (--record); skew 31.5 ps; drop 0.76 %; SLVT 1.38 %
+r20,2026-12-26,2d33988,signoff,55.2,0.0,10.4,,0,8704.2,full-rate base-layer database: SIGNOFF PASS with 29 passed (--record); skew 42.3 ps; drop 0.82 %; SLVT 2.45 %
+r21,2026-12-26,9aa6fda,eco,-522.1,-16377.0,11.7,,,,trial on the release 1.3 full-rate layout with spares added after routing: patch on the 105 walker data pins took 210 spares
+r21,2026-12-26,a86ef61,eco,-23.4,,22.6,,,,base grade: consume-select points with OR terms on the stop code (83 spares); -47.4 before the gates with most loads chose first
+r21,2026-12-26,a86ef61,eco,-61.6,-755.1,30.9,,,,full rate: consume-select points with OR terms on the stop code (79 spares)
+r21,2026-12-26,a86ef61,eco,-71.0,-1091.4,22.6,,,,base grade: odd-AH points with the 11-bit condition (58 spares); the condition tree crossed four clusters
+r21,2026-12-26,a86ef61,eco,23.8,,22.6,,,,base grade: condition cut to the bits the start needs (27 spares); full rate -115.4 with 18 spares
+r21,2026-12-26,1a6cf0a,eco,39.1,0.0,10.3,,,8713.1,base grade: point gates as cells of their own; 29 spares; 76 nets rerouted; flow figures
+r21,2026-12-26,1a6cf0a,eco,42.8,0.0,14.0,,,8704.2,full rate: point gates as cells of their own; 19 spares; 52 nets rerouted; flow figures
+r21,2026-12-26,f0c7cb0,signoff,62.3,0.0,11.5,,0,8713.1,base grade ECO: SIGNOFF PASS with 30 passed (--record); goals 16/16; frozen 7/7 with 0 cells added removed moved resized and 76 nets rerouted; equiv and rtl passed
+r21,2026-12-26,f0c7cb0,signoff,55.2,0.0,10.4,,0,8704.2,full-rate ECO: SIGNOFF PASS with 30 passed (--record); goals 13/13; frozen 7/7 with 0 cells added removed moved resized and 52 nets rerouted; equiv and rtl passed

@@ -139,7 +139,7 @@ spare-reach-case:
 	@ODB=$(LAYOUT_ODB) DEF=$(CASE_DIR)/spare_reach/layout.def CHECK_CASE=tests/cases/spare_clusters_removed.tcl \
 	  $(PNR_COMMAND) scripts/export_layout.tcl > $(CASE_DIR)/spare_reach/export.log 2>&1 \
 	  || { tail -5 $(CASE_DIR)/spare_reach/export.log; exit 1; }
-	@$(call expect_failure,spare-reach-case,DEF=$(CASE_DIR)/spare_reach/layout.def tclsh scripts/spare_reach.tcl,$(CASE_DIR)/spare_reach.log,FAIL register u_walker)
+	@$(call expect_failure,spare-reach-case,DEF=$(CASE_DIR)/spare_reach/layout.def tclsh scripts/spare_reach.tcl,$(CASE_DIR)/spare_reach.log,FAIL register .* from the nearest spare cluster)
 
 # ----------------------------------------------------------------------------
 # Clock skew
