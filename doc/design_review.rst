@@ -693,6 +693,16 @@ titles of their run records.
        outputs only; every other figure is within 20 ps at SS and 10.4 ps
        at FF. The row stands in ``signoff/pending``.
      - ``make GRADE=full_rate view-check`` (fails, listed).
+   * - P10
+     - DRC runs on 93 of the die's 465 windows in each draw, so a single
+       run leaves most of each ECO layout, and part of its ECO wiring,
+       unchecked.
+     - minor
+     - Review draws chosen first to cover every window that holds a used
+       spare or a rerouted wire (38 base, 31 full rate), then by the
+       windows they add: 266 and 299 windows checked, no marker judged.
+       Seeds 2 to 50 reach 363 windows, so 90 % is out of reach of them.
+     - Run record *Release 1.4 metal-only change*, section 4.
 
 2. Surviving mutants
 ====================

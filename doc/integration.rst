@@ -520,9 +520,9 @@ Header input budget after the port delay   561 ps              460 ps
 Descriptor output budget after the delay   521 ps              420 ps
 ``clk`` insertion SS / FF, own check       381.5 to 434.3 /    365.5 to 410.4 /
                                            204.8 to 238.8 ps   194.8 to 227.0 ps
-Port skew (limit 5 % of the period)        16.4 ps (47.05)     19.6 ps (42.0)
+Port skew (limit 5 % of the period)        16.4 ps (47.05)     19.5 ps (42.0)
 Setup at SS, func and mbist                +62.3 ps            +55.2 ps
-Hold at FF, func / shift / mbist           +11.5 / +11.5 /     +10.4 / +10.4 /
+Hold at FF, func / shift / mbist           +11.5 / +11.5 /     +10.35 / +10.35 /
                                            +11.5 ps            +12.5 ps
 Hold at SS / TT                            +27.7 / +20.9 ps    +32.3 / +24.0 ps
 Clock skew, own check SS / FF              57.5 / 34.0 ps      47.0 / 32.3 ps

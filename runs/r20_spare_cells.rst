@@ -62,7 +62,8 @@ Verdict                                 SIGNOFF PASS, 29      SIGNOFF PASS, 29
 Setup SS func / shift / mbist (ps)      +96.4 / +666.1 /      +55.2 / +581.7 /
                                         +96.4                 +55.2
 Setup TT / FF func (ps)                 +260.6 / +333.0       +182.5 / +242.6
-Hold FF func / shift / mbist (ps)       +11.5 / +11.5 / +11.5 +10.4 / +10.4 / +12.5
+Hold FF func / shift / mbist (ps)       +11.5 / +11.5 /       +10.36 / +10.36 /
+                                        +11.5                 +12.5
 Hold SS / TT func (ps)                  +27.6 / +20.9         +32.3 / +24.0
 Clock skew (sign-off)                   31.5 ps               42.3 ps
 Port skew                               16.4 ps               19.5 ps

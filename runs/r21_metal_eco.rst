@@ -110,9 +110,10 @@ Figure                                  Base grade             Full-rate grade
 Setup SS func / shift / mbist (ps)      +62.3 / +666.1 /       +55.2 / +581.7 /
                                         +62.3 (+96.4 before)   +55.2 (+55.2)
 Setup TT / FF func (ps)                 +258.2 / +331.5        +181.1 / +242.7
-Hold FF func / shift / mbist (ps)       +11.5 / +11.5 / +11.5  +10.4 / +10.4 / +12.5
+Hold FF func / shift / mbist (ps)       +11.5 / +11.5 / +11.5  +10.35 / +10.35 /
+                                                               +12.5
 Hold SS / TT func (ps)                  +27.7 / +20.9          +32.3 / +24.0
-Clock skew, port skew (ps)              31.5, 16.4             42.3, 19.6
+Clock skew, port skew (ps)              31.5, 16.4             42.3, 19.5
 Frozen: cells added, removed, moved,    0, 0, 0, 0             0, 0, 0, 0
 resized
 Frozen: nets rerouted                   76                     52
@@ -141,3 +142,58 @@ arcs hold the descriptor registers' late latency, which flat timing
 credits back by up to the reference register's early-to-late spread of
 57.5 ps on this layout. The row stands in ``signoff/pending`` (design
 review P9).
+
+4. DRC windows
+==============
+
+The deck runs on 93 of the die's 465 windows in each draw, and the
+windows depend on the seed alone. Each window is counted by the cell of a
+31 x 15 grid over the die that holds the centre of its clipped layout. The
+windows of the recorded run and of seeds 2 to 50 were listed by starting
+each draw and stopping it once its clips were written, before its deck
+ran; together they reach 363 windows (78.1 %). The windows that hold a
+used spare or a wire of a net whose routing changed were found from the
+ECO's DEF against the base-layer DEF: 38 in the base grade and 31 in the
+full-rate grade, all in the north band. The draws that cover them ran
+first, then those that add most windows, each as ``signoff run ... --seed
+N --only drc`` with its own output folder and three threads. Every draw
+below passed with no marker that the deck judges.
+
+Base grade (38 windows hold a used spare or a rerouted wire):
+
+=================  ===========  ============  ============  ===========  ===========
+Draw               Windows      New           Together      ECO windows  Judged markers
+=================  ===========  ============  ============  ===========  ===========
+recorded run       93           93            93            19           0
+``--seed 5``       93           58            151           32           0
+``--seed 43``      93           41            192           36           0
+``--seed 28``      93           22            214           38           0
+``--seed 50``      93           20            234           38           0
+``--seed 12``      93           17            251           38           0
+``--seed 25``      93           15            266           38           0
+=================  ===========  ============  ============  ===========  ===========
+
+Full-rate grade (31 windows hold a used spare or a rerouted wire):
+
+=================  ===========  ============  ============  ===========  ===========
+Draw               Windows      New           Together      ECO windows  Judged markers
+=================  ===========  ============  ============  ===========  ===========
+recorded run       93           93            93            16           0
+``--seed 5``       93           58            151           28           0
+``--seed 12``      93           48            199           31           0
+``--seed 19``      93           31            230           31           0
+``--seed 25``      93           23            253           31           0
+``--seed 13``      93           16            269           31           0
+``--seed 3``       93           13            282           31           0
+``--seed 44``      93           9             291           31           0
+``--seed 22``      93           8             299           31           0
+=================  ===========  ============  ============  ===========  ===========
+
+Together the draws checked 266 of the base grade's windows (57.2 %) and
+299 of the full-rate grade's (64.3 %), every window with ECO wiring among
+them. The others were not checked on these layouts. Seeds 2 to 50 and the
+recorded run reach 363 windows, so 90 % (419) is out of reach of those
+seeds. Seeds beyond 50 were not listed and no deck ran on them. Two
+further draws (base grade seed 13, full-rate grade seed 15) stopped with
+an error when the machine's disk filled, and three queued base grade draws
+(seeds 19, 44 and 22) did not start; none of them counts above.

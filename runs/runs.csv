@@ -85,7 +85,7 @@ r20,2026-12-26,9aa6fda,place,,,,,,,base grade trial placement with spares: spare
 r20,2026-12-26,2d33988,eco,88.9,0.0,14.1,,,8713.1,base grade base-layer database (release 1.3 RTL with 1147 spares): flow figures after the routed repair; DEF 5ae0b213
 r20,2026-12-26,2d33988,eco,48.3,0.0,14.0,,,8704.2,full-rate base-layer database: flow figures after the routed repair; DEF a4d21cfe
 r20,2026-12-26,2d33988,signoff,96.4,0.0,11.5,,0,8713.1,base grade base-layer database: SIGNOFF PASS with 29 passed (--record); skew 31.5 ps; drop 0.76 %; SLVT 1.38 %
-r20,2026-12-26,2d33988,signoff,55.2,0.0,10.4,,0,8704.2,full-rate base-layer database: SIGNOFF PASS with 29 passed (--record); skew 42.3 ps; drop 0.82 %; SLVT 2.45 %
+r20,2026-12-26,2d33988,signoff,55.2,0.0,10.36,,0,8704.2,full-rate base-layer database: SIGNOFF PASS with 29 passed (--record); skew 42.3 ps; drop 0.82 %; SLVT 2.45 %
 r21,2026-12-26,9aa6fda,eco,-522.1,-16377.0,11.7,,,,trial on the release 1.3 full-rate layout with spares added after routing: patch on the 105 walker data pins took 210 spares
 r21,2026-12-26,a86ef61,eco,-23.4,,22.6,,,,base grade: consume-select points with OR terms on the stop code (83 spares); -47.4 before the gates with most loads chose first
 r21,2026-12-26,a86ef61,eco,-61.6,-755.1,30.9,,,,full rate: consume-select points with OR terms on the stop code (79 spares)
@@ -94,4 +94,9 @@ r21,2026-12-26,a86ef61,eco,23.8,,22.6,,,,base grade: condition cut to the bits t
 r21,2026-12-26,1a6cf0a,eco,39.1,0.0,10.3,,,8713.1,base grade: point gates as cells of their own; 29 spares; 76 nets rerouted; flow figures
 r21,2026-12-26,1a6cf0a,eco,42.8,0.0,14.0,,,8704.2,full rate: point gates as cells of their own; 19 spares; 52 nets rerouted; flow figures
 r21,2026-12-26,f0c7cb0,signoff,62.3,0.0,11.5,,0,8713.1,base grade ECO: SIGNOFF PASS with 30 passed (--record); goals 16/16; frozen 7/7 with 0 cells added removed moved resized and 76 nets rerouted; equiv and rtl passed
-r21,2026-12-26,f0c7cb0,signoff,55.2,0.0,10.4,,0,8704.2,full-rate ECO: SIGNOFF PASS with 30 passed (--record); goals 13/13; frozen 7/7 with 0 cells added removed moved resized and 52 nets rerouted; equiv and rtl passed
+r21,2026-12-26,f0c7cb0,signoff,55.2,0.0,10.35,,0,8704.2,full-rate ECO: SIGNOFF PASS with 30 passed (--record); goals 13/13; frozen 7/7 with 0 cells added removed moved resized and 52 nets rerouted; equiv and rtl passed
+r21,2026-12-26,7a10bb7,signoff,62.3,0.0,11.5,,0,8713.1,base grade release run (--release): SIGNOFF PASS with 31 passed; goals 16/16; record 21/21
+r21,2026-12-26,7a10bb7,signoff,55.2,0.0,10.35,,0,8704.2,full-rate release run (--release): SIGNOFF PASS with 31 passed; goals 13/13; record 21/21
+r21,2026-12-26,7a10bb7,ci,,,,,,,.ci/run in a fresh clone with an empty HOME: 4 passed in 16 min 15 s
+r21,2026-12-26,f0c7cb0,drc,,,,,0,,base grade review draws with seeds 5 43 28 50 12 25: each passed; with the recorded run 266 of 465 windows; all 38 windows with ECO wiring
+r21,2026-12-26,f0c7cb0,drc,,,,,0,,full-rate review draws with seeds 5 12 19 25 13 3 44 22: each passed; with the recorded run 299 of 465 windows; all 31 windows with ECO wiring
