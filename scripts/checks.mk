@@ -218,10 +218,11 @@ outline-case:
 # ----------------------------------------------------------------------------
 
 # The views of build/views, each timed in a wrapper under the functional
-# constraints, against the routed block at the same corner. The tolerance
-# is derived in the integration notes, section 3.1.
-VIEW_CHECK_DIR = $(CHECK_DIR)/view_check
-VIEW_TOLERANCE = 30
+# constraints, against the routed block at the same corner. The tolerances
+# are derived in the integration notes, section 5.4.
+VIEW_CHECK_DIR           = $(CHECK_DIR)/view_check
+VIEW_SLACK_TOLERANCE     = 5
+VIEW_INSERTION_TOLERANCE = 30
 VIEW_TECH_LEF  = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
 # One session: corner, side, libraries, view, log, case
@@ -236,7 +237,7 @@ endef
 define view_corner
 $(call view_timing,$(1),flat,$(2),,$(3)/flat_$(1).log,$(4)); \
 $(call view_timing,$(1),view,$(2),$(VIEW_DIR)/$(TOP)_$(shell echo $(1) | tr A-Z a-z).lib,$(3)/view_$(1).log,$(4)); \
-CORNER=$(1) TOLERANCE=$(VIEW_TOLERANCE) FLAT_LOG=$(3)/flat_$(1).log VIEW_LOG=$(3)/view_$(1).log tclsh scripts/view_compare.tcl
+CORNER=$(1) SLACK_TOLERANCE=$(VIEW_SLACK_TOLERANCE) INSERTION_TOLERANCE=$(VIEW_INSERTION_TOLERANCE) FLAT_LOG=$(3)/flat_$(1).log VIEW_LOG=$(3)/view_$(1).log tclsh scripts/view_compare.tcl
 endef
 
 view-check:

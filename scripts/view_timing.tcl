@@ -204,27 +204,55 @@ proc seen_by_view {path group direction delay} {
 # Worst slack of each group, direction and check, or a dash where the
 # constraints leave no path. Every endpoint's worst path is taken, so that
 # each path of a scan port is moved by its own register's latency.
-foreach group [dict keys $kinds] {
-    foreach direction {input output} {
-        set ports [get_ports -quiet ${group}_* -filter "direction == $direction"]
-        if {![llength $ports]} continue
-        set key [expr {$direction eq "input" ? "-from" : "-to"}]
-        set line [format "Group %-4s %-6s" $group $direction]
-        foreach {delay label} {max setup min hold} {
-            set signed ""
-            set seen ""
-            foreach path [find_timing_paths $key $ports -path_delay $delay -group_path_count 100000 -endpoint_path_count 1] {
-                set slack [get_property $path slack]
-                set view_slack [seen_by_view $path $group $direction $delay]
-                if {$signed eq "" || $slack < $signed} { set signed $slack }
-                if {$seen eq "" || $view_slack < $seen} { set seen $view_slack }
-            }
-            if {$signed eq ""} {
-                append line [format " %s %7s %7s" $label - -]
-            } else {
-                append line [format " %s %7.1f %7.1f" $label $signed $seen]
+proc group_slacks {} {
+    global kinds
+    set found {}
+    foreach group [dict keys $kinds] {
+        foreach direction {input output} {
+            set ports [get_ports -quiet ${group}_* -filter "direction == $direction"]
+            if {![llength $ports]} continue
+            set key [expr {$direction eq "input" ? "-from" : "-to"}]
+            foreach delay {max min} {
+                set signed ""
+                set seen ""
+                foreach path [find_timing_paths $key $ports -path_delay $delay -group_path_count 100000 -endpoint_path_count 1] {
+                    set slack [get_property $path slack]
+                    set view_slack [seen_by_view $path $group $direction $delay]
+                    if {$signed eq "" || $slack < $signed} { set signed $slack }
+                    if {$seen eq "" || $view_slack < $seen} { set seen $view_slack }
+                }
+                dict set found "$group $direction" $delay [list $signed $seen]
             }
         }
-        puts $line
     }
+    return $found
+}
+
+# A view has no clock path inside that a top could share with it, so it
+# cannot take the credit for clock reconvergence pessimism. The flat side
+# is timed again without that credit, and the credit is printed apart.
+set slacks [group_slacks]
+if {$side eq "flat"} {
+    set ::sta_crpr_enabled 0
+    set plain [group_slacks]
+    set ::sta_crpr_enabled 1
+} else {
+    set plain $slacks
+}
+dict for {key delays} $slacks {
+    set line [format "Group %-4s %-6s" {*}$key]
+    set credits [format "Credit %-4s %-6s" {*}$key]
+    foreach {delay label} {max setup min hold} {
+        lassign [dict get $delays $delay] signed with_credit
+        set seen [lindex [dict get $plain $key $delay] 1]
+        if {$signed eq ""} {
+            append line [format " %s %7s %7s" $label - -]
+            append credits [format " %s %7s" $label -]
+        } else {
+            append line [format " %s %7.1f %7.1f" $label $signed $seen]
+            append credits [format " %s %7.1f" $label [expr {$with_credit - $seen}]]
+        }
+    }
+    puts $line
+    if {$side eq "flat"} { puts $credits }
 }
