@@ -683,16 +683,21 @@ titles of their run records.
        passed, 52 nets rerouted, 19 spares); equiv and rtl passed in both;
        ``make spare-usage``.
    * - P9
-     - The full-rate ECO layout's timing view reads the desc output slack
+     - The full-rate ECO layout's timing view read the desc output slack
        42.8 ps (setup) and 46.8 ps (hold) below the flat timing at SS, over
        the view check's 30 ps. The view's output arcs hold the descriptor
        registers' late latency in full, which flat timing credits back by
        up to the reference register's early-to-late spread, 57.5 ps here.
      - minor
-     - None made. The view errs on the pessimistic side at the desc
-       outputs only; every other figure is within 20 ps at SS and 10.4 ps
-       at FF. The row stands in ``signoff/pending``.
-     - ``make GRADE=full_rate view-check`` (fails, listed).
+     - The view check times the flat side again without the reconvergence
+       credit, which a view cannot hold, holds the view to that within
+       5 ps, and reports the credit as the view's pessimism at each output
+       group (integration notes, section 5.4). Slack then agrees within
+       2.1 ps at SS and 1.7 ps at FF on both grades; the credit reaches
+       46.8 ps at the full-rate desc outputs at SS.
+     - ``make view-check`` and ``make GRADE=full_rate view-check`` on
+       commit ``2f45f8f`` (pass); ``make view-check-case`` (the SS view at
+       FF fails on every insertion and slack figure).
    * - P10
      - DRC runs on 93 of the die's 465 windows in each draw, so a single
        run leaves most of each ECO layout, and part of its ECO wiring,

@@ -282,53 +282,69 @@ their paths is moved by its own register's latency behind the clock
 port's first buffer. The view's insertion is its clock pin's arrival in
 the wrapper plus its clock tree arcs, read at that pin's slew.
 
-Three terms separate the two sides. The views are written without driving
-cells, and the wrapper's drivers then load the view's lumped pin
-capacitance in place of the routed port net. The view's tables are read by
-linear interpolation between points 20 to 40 ps apart in slew. Both terms
-show together at the inputs, whose paths start at the driver, and stay
-within 1.5 ps. The third term is the latency that the arcs hold. An output
-arc holds its register's late latency in full, while flat timing credits
-the clock path that this register shares with the reference register
-(clock reconvergence pessimism removal). That credit is bounded by the
-reference register's early-to-late spread (51.3 ps at SS, 28.5 ps at FF),
-and reached 23.7 ps at SS on the layout of commit ``e65e613``, the largest
-latency term measured so far. The tolerance is that 23.7 ps with the 1.5 ps
-of drivers and tables, rounded up to 30 ps. The view therefore reads the
-desc and apb output slack up to 24 ps below the flat timing at SS.
+A view has no clock path inside it that a top could share with the
+block's registers, so it cannot take the credit for clock reconvergence
+pessimism that flat timing gives. An output arc holds its register's late
+latency in full, while flat timing credits back the clock path that this
+register shares with the reference register. The flat side is therefore
+timed twice. The view is compared with the flat timing without the
+credit, and the credit is reported apart, as the amount by which the view
+reads an output below the signed-off slack. The credit is bounded by the
+reference register's early-to-late clock spread. It is zero at the inputs
+and scan ports, whose paths launch from a port.
 
-The measured differences on the release 1.1 layout are listed below, as
-the view's figure less the flat one, in ps (``make view-check`` in the
-project checks of commit ``0fe0553``). The output credit reached 15.3 ps at
-SS there. The view's first and last insertion differ from the flat first
-and last register by up to 18.9 ps at SS, and its mean by 2.1 ps.
+Two terms then remain. The views are written without driving cells, and
+the wrapper's drivers load the view's lumped pin capacitance in place of
+the routed port net. The view's tables are read by linear interpolation
+between points 20 to 40 ps apart in slew. Together they stay within
+2.1 ps, so the slack figures are held to 5 ps. The view's first and last
+insertion are its minimum and maximum tree arcs, which differ from the
+flat first and last register by up to 19.9 ps, and its mean by up to
+7.4 ps. The insertion figures are held to 30 ps, a limit set above these
+measured values.
 
-==========================  =======  =======  =======  =======  =======  =======
-Figure                      Flat SS  View SS  Diff SS  Flat FF  View FF  Diff FF
-==========================  =======  =======  =======  =======  =======  =======
-``clk`` insertion mean        359.0    361.1     +2.1    198.2    203.3     +5.1
-``clk`` insertion first       312.0    327.8    +15.8    168.9    177.6     +8.7
-``clk`` insertion last        413.2    394.3    -18.9    240.2    229.1    -11.1
-``pclk`` insertion mean       143.1    144.8     +1.7     77.9     79.0     +1.1
-``pclk`` insertion first      131.3    138.1     +6.8     70.8     75.1     +4.3
-``pclk`` insertion last       156.0    151.6     -4.4     85.0     82.9     -2.1
-``hv`` setup                  531.7    531.2     -0.5    547.4    546.9     -0.5
-``hv`` hold                  -296.3   -295.2     +1.1   -167.2   -166.3     +0.9
-``desc`` setup               -216.5   -231.8    -15.3    128.9    120.9     -8.0
-``desc`` hold                 462.1    447.3    -14.8    238.8    230.8     -8.0
-``apb`` input setup          5764.4   5765.5     +1.1   5871.1   5872.2     +1.1
-``apb`` input hold            -82.5    -83.9     -1.4    -55.4    -56.7     -1.3
-``apb`` output setup         5639.7   5625.1    -14.6   5805.4   5798.4     -7.0
-``apb`` output hold           274.7    263.4    -11.3    134.9    130.4     -4.5
-``scan`` input setup          669.1    673.7     +4.6    822.6    827.1     +4.5
-``scan`` output setup         213.2    212.0     -1.2    548.4    547.5     -0.9
-==========================  =======  =======  =======  =======  =======  =======
+The differences on both grades' release 1.4 layouts are listed below, as
+the view's figure less the flat one, in ps (``make view-check`` and
+``make GRADE=full_rate view-check`` on commit ``2f45f8f``). Each check
+passed.
 
-The slack figures count from the clock edge, so the flat ones differ from
-the signed-off slack by the reference register's arrival. The scan ports
-have no hold check in the func mode. On the release 1.2 layout the
-largest difference is 19.0 ps at SS and 11.1 ps at FF (project checks on
-commit ``8b94be4``).
+===========================  =======  =======  =========  =========
+Figure                       Base SS  Base FF  Full SS    Full FF
+===========================  =======  =======  =========  =========
+``clk`` insertion mean          +7.4     +1.9       +0.3       -1.1
+``clk`` insertion first        +16.3     +8.9      +15.7       +8.5
+``clk`` insertion last         -19.9    -11.0      -18.8      -10.4
+``pclk`` insertion mean         +1.0     +1.1       +1.6       +1.4
+``pclk`` insertion first        +5.9     +3.7       +8.8       +5.3
+``pclk`` insertion last         -3.7     -1.6       -6.0       -2.8
+``hv`` setup                    -1.2     -0.9       -0.1       -0.3
+``hv`` hold                     +1.9     +1.6       +0.8       +0.8
+``desc`` setup                  +0.2     -0.1       -0.1       -0.1
+``desc`` hold                   -0.1     -0.2        0.0       -0.1
+``apb`` input setup             +1.1     +1.0       +1.4       +1.2
+``apb`` input hold              -1.2     -1.0       -1.5       -1.3
+``apb`` output setup            -1.8     -1.4       -2.1       -1.7
+``apb`` output hold             +1.0     +1.1       +1.3       +1.3
+``scan`` input setup            -0.5     +0.4       +0.3       +1.3
+``scan`` output setup           -0.2     -1.0       -1.0       -0.8
+===========================  =======  =======  =========  =========
+
+The credit that the views cannot hold is listed below in ps, from the same
+runs. A top that reads a view sees these outputs that much below the
+signed-off slack. The largest is at the full-rate grade's desc outputs at
+SS, whose setup slack of +134.9 ps and hold slack of +97.3 ps against the
+budgets of section 5.1 read about +92 ps and +51 ps through the view.
+
+=========================  =======  =======  =========  =========
+Output group and check     Base SS  Base FF  Full SS    Full FF
+=========================  =======  =======  =========  =========
+``desc`` setup                13.9      7.4       42.7        9.8
+``desc`` hold                 13.9      7.4       46.8        9.8
+``apb`` setup                 18.5      5.3       17.4        8.5
+``apb`` hold                  11.1      5.3       19.2        9.3
+=========================  =======  =======  =========  =========
+
+The scan ports have no hold check in the func mode.
 
 6. Clocks and resets
 ====================
@@ -526,9 +542,8 @@ Hold at FF, func / shift / mbist           +11.5 / +11.5 /     +10.35 / +10.35 /
                                            +11.5 ps            +12.5 ps
 Hold at SS / TT                            +27.7 / +20.9 ps    +32.3 / +24.0 ps
 Clock skew, own check SS / FF              57.5 / 34.0 ps      47.0 / 32.3 ps
-Timing views against the layout, SS / FF   20.3 / 11.0 ps      42.8 / 10.4 ps
-                                                               (desc outputs;
-                                                               over 30 ps)
+View slack less flat, SS / FF (5.4)        1.9 / 1.6 ps        2.1 / 1.7 ps
+View output pessimism, SS / FF (5.4)       18.5 / 7.4 ps       46.8 / 9.8 ps
 Power under the virus                      115.15 mW           128.91 mW
 Worst drop at 1.0x, VDD / VSS              4.87 / 5.29 mV      5.27 / 5.76 mV
 Placed cells, of them spares and ties      55,749 (1,184)      55,974 (1,184)

@@ -102,3 +102,4 @@ r21,2026-12-26,f0c7cb0,drc,,,,,0,,base grade review draws with seeds 5 43 28 50 
 r21,2026-12-26,f0c7cb0,drc,,,,,0,,full-rate review draws with seeds 5 12 19 25 13 3 44 22: each passed; with the recorded run 299 of 465 windows; all 31 windows with ECO wiring
 r21,2026-12-26,7a10bb7,signoff,62.3,0.0,11.5,,0,8713.1,clean clone with empty build and HOME: releases 1.2 and 1.3 and both base-layer databases to their recorded DEFs; both ECO layouts to the recorded DEFs; base SIGNOFF PASS 30 passed and project checks passed
 r21,2026-12-26,7a10bb7,signoff,55.2,0.0,10.35,,0,8704.2,clean clone: full-rate SIGNOFF PASS 30 passed (make GRADE=full_rate signoff-grade after the disk filled in the first make signoff); project checks passed but the view check (42.8 ps, listed)
+r22,2026-12-26,2f45f8f,view-check,,,,,,,both grades' views against flat timing without the reconvergence credit: slack within 2.1 ps SS and 1.7 ps FF; credit up to 46.8 ps (full rate desc outputs SS); both pass
