@@ -103,3 +103,6 @@ r21,2026-12-26,f0c7cb0,drc,,,,,0,,full-rate review draws with seeds 5 12 19 25 1
 r21,2026-12-26,7a10bb7,signoff,62.3,0.0,11.5,,0,8713.1,clean clone with empty build and HOME: releases 1.2 and 1.3 and both base-layer databases to their recorded DEFs; both ECO layouts to the recorded DEFs; base SIGNOFF PASS 30 passed and project checks passed
 r21,2026-12-26,7a10bb7,signoff,55.2,0.0,10.35,,0,8704.2,clean clone: full-rate SIGNOFF PASS 30 passed (make GRADE=full_rate signoff-grade after the disk filled in the first make signoff); project checks passed but the view check (42.8 ps, listed)
 r22,2026-12-26,2f45f8f,view-check,,,,,,,both grades' views against flat timing without the reconvergence credit: slack within 2.1 ps SS and 1.7 ps FF; credit up to 46.8 ps (full rate desc outputs SS); both pass
+r22,2026-12-26,c53ee93,signoff,62.3,0.0,11.5,,0,8713.1,base grade signoff run --release (own out): SIGNOFF PASS 31 passed; make project-checks passed
+r22,2026-12-26,c53ee93,signoff,55.2,0.0,10.35,,0,8704.2,full-rate signoff run --release (own out): SIGNOFF PASS 31 passed; make GRADE=full_rate project-checks passed (view check included)
+r22,2026-12-26,c53ee93,ci,,,,,,,.ci/run in a fresh clone with an empty HOME: 4 passed in 15 min 33 s
