@@ -705,9 +705,12 @@ titles of their run records.
      - minor
      - Review draws chosen first to cover every window that holds a used
        spare or a rerouted wire (38 base, 31 full rate), then by the
-       windows they add: 266 and 299 windows checked, no marker judged.
-       Seeds 2 to 50 reach 363 windows, so 90 % is out of reach of them.
-     - Run record *Release 1.4 metal-only change*, section 4.
+       windows they add among seeds 1 to 333, listed before their
+       decks ran: 421 and 421 windows checked (90.5 % and
+       90.5 %), no marker judged, over the goal of 90 % (419). The
+       last draws added 2 windows each.
+     - Run records *Release 1.4 metal-only change*, section 4, and *View
+       credit and further DRC windows*, section 2.
 
 2. Surviving mutants
 ====================

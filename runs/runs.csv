@@ -106,3 +106,5 @@ r22,2026-12-26,2f45f8f,view-check,,,,,,,both grades' views against flat timing w
 r22,2026-12-26,c53ee93,signoff,62.3,0.0,11.5,,0,8713.1,base grade signoff run --release (own out): SIGNOFF PASS 31 passed; make project-checks passed
 r22,2026-12-26,c53ee93,signoff,55.2,0.0,10.35,,0,8704.2,full-rate signoff run --release (own out): SIGNOFF PASS 31 passed; make GRADE=full_rate project-checks passed (view check included)
 r22,2026-12-26,c53ee93,ci,,,,,,,.ci/run in a fresh clone with an empty HOME: 4 passed in 15 min 33 s
+r22,2026-12-26,c53ee93,drc,,,,,0,,base grade review draws with seeds 13 19 103 22 44 116 45 72 122 157 185 84 145 2 35 240 58 85 257 155 213 86 239 249 258 261 263 6 62 64 65 78 90 113 114 139 137: each passed; with the earlier draws 421 of 465 windows (90.5 %)
+r22,2026-12-26,c53ee93,drc,,,,,0,,full-rate review draws with seeds 58 105 116 45 72 6 37 48 157 51 185 103 79 208 240 85 86 134 155 213 216 249 258 261 269 14 30 65 78 90 122 139 141 145 152: each passed; with the earlier draws 421 of 465 windows (90.5 %)
