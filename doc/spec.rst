@@ -78,8 +78,8 @@ Unit                 Function
 ``fg_apb``           APB3 slave and the request and acknowledge bridge to ``clk``
 ``fg_regs``          seed, timeout, control, counters, memory test control
 ``fg_mbist``         March C- engine over all twelve macros in parallel
-``fg_sram_256x128``  macro wrapper with the memory test multiplexer
-``fg_sram_256x64``   macro wrapper with the memory test multiplexer
+``fg_sram_256x128``  macro wrapper with the memory test multiplexer and clock gate
+``fg_sram_256x64``   macro wrapper with the memory test multiplexer and clock gate
 ``fg_reset_sync``    reset synchronizer, asynchronous assertion, four stages
 ``fg_bit_sync``      two-flop synchronizer
 ``fg_clock_gate``    integrated clock gate wrapper
@@ -820,3 +820,127 @@ and a short detour. Earlier patches at the 105 data pins of the steps and
 at the consume select of each step took far more spares and missed setup;
 the run record *Release 1.4 metal-only change* gives each attempt with its
 figures.
+
+15. Power recovery
+==================
+
+Release 1.5 draws at least 10 % less power than release 1.4 under the
+power virus in each grade, at most 103.6 mW in the base grade and 116.0 mW
+in the full-rate grade, as sign-off's power figure at TT in func with the
+macros' fixed estimates counted as before. Function, latency, throughput,
+outline, pins, modes and every timing goal stay as they are. Each grade is
+a new layout from the release 1.5 RTL with the spare plan of section 14,
+all spares free again.
+
+15.1 Where the power goes
+-------------------------
+
+*cedrela_fg power-virus IR report*, section 5, splits release 1.4's power
+of each grade by group and by unit. Of the base grade's 115.2 mW, the
+twelve macros take 68.2 mW: 31.2 mW of fixed estimates and 37.0 mW of
+their views, of which 34.5 mW is clock-pin energy. Each view charges
+1.345 pJ on every clock edge whether ``ce_in`` is high or not, and the
+table's macros are clocked on every edge of ``clk``. Under the virus the
+macros' chip enables are high in 60 to 66 % of the cycles (the activity
+of the virus run), so about 37 % of that energy buys nothing. All leakage
+together is 1.6 mW, so a change of threshold voltage is no lever.
+
+15.2 Candidates
+---------------
+
+Each candidate below was weighed on release 1.4's power report before any
+layout. A saving is the internal power of the cells whose clock stops,
+times the share of cycles in which it stops under the virus. The
+full-rate grade saves more, because the same energy per edge comes at a
+higher rate.
+
+========================================  ===========  ===========  =========
+Candidate                                 Base         Full rate    Taken
+========================================  ===========  ===========  =========
+Clock gate per macro on its chip enable   12.9 mW      14.5 mW      yes
+Clock gates of the per-way key copies,    1.0 mW       1.1 mW       yes
+the request and the write-phase entry
+Clock gates on the valid rows by group    about 1 mW   about 1 mW   no
+Hold buffers, vector and descriptor       0.4 mW       0.5 mW       no
+Threshold voltage                         under 1.6    under 1.8    no
+========================================  ===========  ===========  =========
+
+The macro gates carry the saving. The key copies of the four ways (1,024
+flip-flops), the request register and the entry register load only on a
+lookup's capture or in the write phase, so behind a gate of their own they
+are clocked in about half the cycles under the virus. The valid rows would
+need one gate per group of rows and a reset path through each, for a
+saving of the same size, so they stay as they are. The hold buffers draw
+0.4 mW in all, too little to redraw the clock arrival plan for. Under the
+virus every pipeline stage of the walker and the descriptor loads in every
+cycle, so their registers save nothing from gating, and their fields are
+read at their last stage.
+
+15.3 Macro clock gates
+----------------------
+
+Each macro wrapper holds an integrated clock gate in front of its macro's
+clock pin. The gate's enable is the macro's own chip enable after the
+memory test multiplexer, the net that the macro samples at the same edge.
+The gate's latch holds that net through the high phase, so the macro is
+clocked in exactly the cycles in which it is read or written. The enable
+comes from flip-flops through two or three gates: the read phase, the
+waiting flag and the registered lookup valid for a read, the registered
+write and insert flags for a write, the aging flag in an idle read phase,
+and the engine's registered chip enable in mbist.
+
+The behaviour in each mode and state is listed below.
+
+=====================  ================================================================
+Mode or state          Macro clock gate
+=====================  ================================================================
+func, lookup           open in the read phase for all twelve macros
+func, update, insert   open in the write phase for the written way's state macro,
+                       and for its two address macros on an insert
+func, aging read       open in the idle read phase for the four state macros
+func, idle             closed
+bypass                 no macro access, so no effect (the bypass reads flip-flops)
+mbist                  open in each cycle in which the engine reads or writes
+shift                  open, because ``scan_en`` is the gate's test enable
+capture                as in func, from the enable that the scan load sets
+reset                  as in func, so the macros are clocked only by aging reads
+=====================  ================================================================
+
+A macro that is not clocked keeps its read data, where before it returned
+unknown data after a cycle without a read. No logic reads the macro data
+outside the cycle after a read, so this changes nothing at the ports.
+
+15.4 Register clock gates
+-------------------------
+
+Three more gates join the table. Each way's key copy is clocked on the
+lookup's capture, which loads it, and so is the request register. The
+entry register, which holds the set and key for the write phase, is
+clocked in the write phase. These registers lose their load enable and
+keep their values exactly as before. Each takes ``scan_en`` as its test
+enable.
+
+15.5 Clock tree
+---------------
+
+The macro clock gates stand beside their macros' clock pins. Before the
+tree is built the gates' clock pins, not the macros', leave the clock net.
+After the tree, each gate takes its clock from the parent of the register
+leaf buffer nearest its macro, where release 1.4 put a copy of that leaf
+buffer (section 10.2). The gate stands in for that copy, so the macro's
+clock arrives one gate's delay after the registers around it, as it
+arrived one buffer's delay after them before. The table's read and write
+paths thus keep the insertion delay of the registers around them. The
+key, request and entry gates are ordinary clock gates of the register
+tree.
+
+15.6 Test
+---------
+
+The memory test runs with the gates in place and opens each gate in every
+cycle that the engine accesses. A check of the project's own follows
+every macro's clock pin over the workload and memory test runs and fails
+if a macro is accessed (chip enable high at an edge of ``clk``) without a
+rising edge of its clock pin. A copy of the RTL whose gate enables come a
+cycle late must fail it. Scan shift, the four-state reset run and the
+counter saturation run are repeated on the new layouts.
