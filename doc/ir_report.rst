@@ -101,6 +101,171 @@ The Liberty part of the total splits into 62.93 mW of internal, 19.33 mW of
 switching and 1.60 mW of leakage power. The 31.2 mW of estimates lie outside
 that split.
 
+3.1 Power by group and unit, release 1.4
+----------------------------------------
+
+The tables of this section come from the ``signoff run --release`` of each
+grade on commit ``c53ee93``, release 1.4, each run with its own output
+folder (run table ``runs/runs.csv``, rows r22). ``scripts/power_split.py``
+made them from each run's ``report.json``, ``power/instances.tsv`` and
+``activity/activity.tcl`` and the grade's limits file, through
+``make power-split`` and ``make GRADE=full_rate power-split`` with
+``POWER_REPORT`` naming the run's folder. The activity is that of the
+gate-level workload run, which has no cell delays, so glitch power is left
+out (notes of the power check). Leakage is 1.565 mW in the base grade and
+1.571 mW in the full-rate grade, 1.4 % and 1.2 % of the total, and 1.547 mW
+of it is the leakage that the twelve macro views state; the cells leak
+0.018 and 0.024 mW. All leakage is about 1.6 mW, so threshold voltage is
+no lever on this block's power.
+
+Each instance counts in the first group that takes it, in this order:
+
+* Macros, masters ``fakeram_*``. The view energy is the sum of their rows;
+  the fixed estimate is the limits file's ``macro_mw`` for each instance,
+  3.0 and 1.8 mW in the base grade and 3.37 and 2.02 mW in the full-rate
+  grade.
+* Spare cells, names that start with ``spare_c`` as ``flow/spares.tcl``
+  names them. Spares that an ECO used keep their names and count here.
+* Clock tree and clock gates, masters ``ICG*`` and names that start with
+  ``clkbuf``, ``clkload``, ``clkchain`` or ``clkearly``.
+* Hold buffers, names that start with ``hold``.
+* Registers, the other sequential masters, here ``SDFHx1``, ``SDFHx2``,
+  ``DFFHQNx1``, ``DFFHQNx2`` and ``DFFASRHQNx1``.
+* Fill, decap, taps and ties. Their only power is the leakage of the tie
+  cells outside the spare clusters, 10 pW from nine in the base grade and
+  8 pW from seven in the full-rate grade, so the row reads 0.00.
+* Combinational logic, every other instance.
+
+The rows and the fixed estimate sum to ``power_mw`` of each report to
+within 0.001 mW, inside the script's limit of 0.1 %. The groups of the
+base grade:
+
+==========================  ==========  =======
+Group                       Power (mW)  Share
+==========================  ==========  =======
+Macros, view energy         37.02       32.1 %
+Macros, fixed estimate      31.20       27.1 %
+Spare cells                 0.10        0.1 %
+Clock tree and clock gates  9.24        8.0 %
+Hold buffers                0.44        0.4 %
+Registers                   25.51       22.1 %
+Combinational logic         11.65       10.1 %
+Fill, decap, taps and ties  0.00        0.0 %
+Total                       115.15      100.0 %
+==========================  ==========  =======
+
+The groups of the full-rate grade:
+
+==========================  ==========  =======
+Group                       Power (mW)  Share
+==========================  ==========  =======
+Macros, view energy         41.19       32.0 %
+Macros, fixed estimate      35.04       27.2 %
+Spare cells                 0.11        0.1 %
+Clock tree and clock gates  10.41       8.1 %
+Hold buffers                0.49        0.4 %
+Registers                   28.62       22.2 %
+Combinational logic         13.05       10.1 %
+Fill, decap, taps and ties  0.00        0.0 %
+Total                       128.91      100.0 %
+==========================  ==========  =======
+
+The unit of an instance is the first component of its name where that
+starts with ``u_``. Synthesis kept the hierarchy in the names of the
+registers and clock gates but named the combinational cells ``_N_``, so
+these stand in a row of their own, 6.03 mW in the base grade and 6.56 mW
+in the full-rate grade, and the rows of the units hold their registers,
+clock gates and macros. The cells that the flow inserted (clock tree, hold
+buffers, the buffers of the repairs, spares, fill and taps) stand in the
+row *Inserted by the flow*. A split of the combinational logic by unit
+needs the connectivity that ``make cell-units`` reads, which the script
+does not. The units of the base grade, in mW:
+
+==============================  ==========  ==========  ======  =====  ====  =========  =====  =========  ======
+Unit (mW)                       Macro view  Macro est.  Spares  Clock  Hold  Registers  Comb.  Fill etc.  Total
+==============================  ==========  ==========  ======  =====  ====  =========  =====  =========  ======
+``u_table``                     37.02       31.20       --      --     --    4.63       --     --         72.84
+``u_desc``                      --          --          --      0.02   --    9.11       --     --         9.13
+``u_walker``                    --          --          --      0.02   --    8.26       --     --         8.27
+``u_ingress``                   --          --          --      0.00   --    2.00       --     --         2.00
+``u_hash``                      --          --          --      0.02   --    0.71       --     --         0.72
+``u_regs``                      --          --          --      0.00   --    0.63       --     --         0.63
+``u_apb``                       --          --          --      --     --    0.12       0.00   0.00       0.12
+``u_mbist``                     --          --          --      --     --    0.04       --     --         0.04
+``u_rules``                     --          --          --      --     --    0.02       --     --         0.02
+``u_core_reset_sync``           --          --          --      --     --    0.01       0.00   0.00       0.01
+Synthesis, no unit in the name  --          --          --      --     --    --         6.03   --         6.03
+Inserted by the flow            --          --          0.10    9.17   0.44  --         5.63   --         15.34
+Total                           37.02       31.20       0.10    9.24   0.44  25.51      11.65  0.00       115.15
+==============================  ==========  ==========  ======  =====  ====  =========  =====  =========  ======
+
+The units of the full-rate grade, in mW:
+
+==============================  ==========  ==========  ======  =====  ====  =========  =====  =========  ======
+Unit (mW)                       Macro view  Macro est.  Spares  Clock  Hold  Registers  Comb.  Fill etc.  Total
+==============================  ==========  ==========  ======  =====  ====  =========  =====  =========  ======
+``u_table``                     41.19       35.04       --      --     --    5.19       --     --         81.42
+``u_desc``                      --          --          --      0.03   --    10.25      --     --         10.28
+``u_walker``                    --          --          --      0.02   --    9.24       --     --         9.26
+``u_ingress``                   --          --          --      0.00   --    2.24       --     --         2.24
+``u_hash``                      --          --          --      0.02   --    0.79       --     --         0.81
+``u_regs``                      --          --          --      0.01   --    0.70       --     --         0.71
+``u_apb``                       --          --          --      --     --    0.13       0.00   0.00       0.13
+``u_mbist``                     --          --          --      --     --    0.04       --     --         0.04
+``u_rules``                     --          --          --      --     --    0.02       --     --         0.02
+``u_core_reset_sync``           --          --          --      --     --    0.01       0.00   0.00       0.01
+Synthesis, no unit in the name  --          --          --      --     --    --         6.56   --         6.56
+Inserted by the flow            --          --          0.11    10.33  0.49  --         6.49   --         17.43
+Total                           41.19       35.04       0.11    10.41  0.49  28.62      13.05  0.00       128.91
+==============================  ==========  ==========  ======  =====  ====  =========  =====  =========  ======
+
+Each macro view states the same internal power, 2.87 mW in the base grade
+and 3.22 mW in the full-rate grade, whatever the probability that its
+``ce_in`` is 1 (0.60 to 0.66 in either grade). The view thus charges a
+clock energy in every cycle. A macro clock gated by ``ce_in`` would save
+about (1 - P) x internal, the sum of which is 12.93 mW in the base grade and
+14.49 mW in the full-rate grade, 11.2 % of each total and 37.5 % of the
+views' internal power. The estimate leaves the fixed estimates as they are.
+The macros of the base grade:
+
+================================================  =======  =============  ============  =======================
+Macro                                             Size     Internal (mW)  P(ce_in = 1)  (1 - P) x internal (mW)
+================================================  =======  =============  ============  =======================
+``u_table.g_way[0].u_way.u_destination.u_macro``  256x128  2.872          0.664         0.966
+``u_table.g_way[0].u_way.u_source.u_macro``       256x128  2.872          0.664         0.966
+``u_table.g_way[0].u_way.u_state.u_macro``        256x64   2.873          0.664         0.965
+``u_table.g_way[1].u_way.u_destination.u_macro``  256x128  2.873          0.626         1.075
+``u_table.g_way[1].u_way.u_source.u_macro``       256x128  2.873          0.626         1.075
+``u_table.g_way[1].u_way.u_state.u_macro``        256x64   2.873          0.626         1.075
+``u_table.g_way[2].u_way.u_destination.u_macro``  256x128  2.873          0.611         1.117
+``u_table.g_way[2].u_way.u_source.u_macro``       256x128  2.873          0.611         1.117
+``u_table.g_way[2].u_way.u_state.u_macro``        256x64   2.873          0.611         1.116
+``u_table.g_way[3].u_way.u_destination.u_macro``  256x128  2.872          0.598         1.153
+``u_table.g_way[3].u_way.u_source.u_macro``       256x128  2.872          0.598         1.153
+``u_table.g_way[3].u_way.u_state.u_macro``        256x64   2.873          0.599         1.153
+Total                                             --       34.470         --            12.932
+================================================  =======  =============  ============  =======================
+
+The macros of the full-rate grade:
+
+================================================  =======  =============  ============  =======================
+Macro                                             Size     Internal (mW)  P(ce_in = 1)  (1 - P) x internal (mW)
+================================================  =======  =============  ============  =======================
+``u_table.g_way[0].u_way.u_destination.u_macro``  256x128  3.218          0.663         1.083
+``u_table.g_way[0].u_way.u_source.u_macro``       256x128  3.218          0.663         1.083
+``u_table.g_way[0].u_way.u_state.u_macro``        256x64   3.218          0.664         1.082
+``u_table.g_way[1].u_way.u_destination.u_macro``  256x128  3.218          0.626         1.205
+``u_table.g_way[1].u_way.u_source.u_macro``       256x128  3.218          0.626         1.205
+``u_table.g_way[1].u_way.u_state.u_macro``        256x64   3.218          0.626         1.204
+``u_table.g_way[2].u_way.u_destination.u_macro``  256x128  3.218          0.611         1.251
+``u_table.g_way[2].u_way.u_source.u_macro``       256x128  3.218          0.611         1.251
+``u_table.g_way[2].u_way.u_state.u_macro``        256x64   3.218          0.612         1.250
+``u_table.g_way[3].u_way.u_destination.u_macro``  256x128  3.218          0.599         1.292
+``u_table.g_way[3].u_way.u_source.u_macro``       256x128  3.218          0.599         1.292
+``u_table.g_way[3].u_way.u_state.u_macro``        256x64   3.218          0.599         1.291
+Total                                             --       38.615         --            14.488
+================================================  =======  =============  ============  =======================
+
 4. Supply model
 ===============
 

@@ -387,6 +387,32 @@ clock-groups-case:
 	@$(call expect_failure,clock-groups-case,$(call groups_run,$(ECO_FINAL).odb,spef,$(ECO_FINAL).spef,tests/cases/clock_group_loose.tcl),$(CASE_DIR)/clock_groups.log,FAIL clock-groups: .* is clocked by no gate)
 
 # ----------------------------------------------------------------------------
+# Power split
+# ----------------------------------------------------------------------------
+
+# Not one of the project checks: the sign-off power report of one grade by
+# group and by unit, against a second report if POWER_BEFORE names one, as
+# reStructuredText tables for the IR report. The macro estimates come from
+# the grade's limits file.
+POWER_REPORT ?= build/signoff/$(LEVEL)
+POWER_BEFORE ?=
+POWER_RST    ?= $(CHECK_DIR)/power_split.rst
+POWER_CASE    = tests/cases/power_split_garbled
+power_split   = python3 scripts/power_split.py $(1) --limits $(2) $(if $(3),--before $(3)) --rst $(4)
+
+.PHONY: power-split power-split-case
+
+power-split:
+	@mkdir -p $(dir $(POWER_RST))
+	@$(call power_split,$(POWER_REPORT),signoff/$(LEVEL).limits.toml,$(POWER_BEFORE),$(POWER_RST))
+
+# A power table with one line whose fields ran together must stop the split
+power-split-case:
+	@rm -rf $(CASE_DIR)/power_split && mkdir -p $(CASE_DIR)/power_split
+	@$(call expect_failure,power-split-case,$(call power_split,$(POWER_CASE),$(POWER_CASE)/limits.toml,,$(CASE_DIR)/power_split/power_split.rst),$(CASE_DIR)/power_split.log,^FAIL power-split: .*instances.tsv line 5: 5 fields)
+	@test ! -e $(CASE_DIR)/power_split/power_split.rst || { echo "FAIL power-split-case: a table was written"; exit 1; }
+
+# ----------------------------------------------------------------------------
 # All
 # ----------------------------------------------------------------------------
 
