@@ -431,8 +431,8 @@ Group                  Clock gates
 =====================  ===========================================================
 Walker                 ``u_ingress`` and the eight ``u_walker`` step gates
 Descriptor walk        the eight ``u_desc`` walk stage gates
-Descriptor wait        the four ``u_desc`` wait stage gates, the fields gate and
-                       the output gate
+Descriptor wait        the four ``u_desc`` wait stage gates, the fields gate, the
+                       output gate and the four table key gates (section 15.4)
 =====================  ===========================================================
 
 The header vector's input paths are one port buffer long and their least
@@ -835,7 +835,7 @@ all spares free again.
 15.1 Where the power goes
 -------------------------
 
-*cedrela_fg power-virus IR report*, section 5, splits release 1.4's power
+*cedrela_fg power-virus IR report*, section 3.1, splits release 1.4's power
 of each grade by group and by unit. Of the base grade's 115.2 mW, the
 twelve macros take 68.2 mW: 31.2 mW of fixed estimates and 37.0 mW of
 their views, of which 34.5 mW is clock-pin energy. Each view charges
@@ -858,17 +858,20 @@ higher rate.
 Candidate                                 Base         Full rate    Taken
 ========================================  ===========  ===========  =========
 Clock gate per macro on its chip enable   12.9 mW      14.5 mW      yes
-Clock gates of the per-way key copies,    1.0 mW       1.1 mW       yes
-the request and the write-phase entry
+Clock gates of the per-way key copies     0.7 mW       0.8 mW       yes
+Clock gates of the request and entry      0.3 mW       0.3 mW       no
 Clock gates on the valid rows by group    about 1 mW   about 1 mW   no
 Hold buffers, vector and descriptor       0.4 mW       0.5 mW       no
 Threshold voltage                         under 1.6    under 1.8    no
 ========================================  ===========  ===========  =========
 
 The macro gates carry the saving. The key copies of the four ways (1,024
-flip-flops), the request register and the entry register load only on a
-lookup's capture or in the write phase, so behind a gate of their own they
-are clocked in about half the cycles under the virus. The valid rows would
+flip-flops) load only on a lookup's capture, so behind a gate of their own
+they are clocked in about half the cycles under the virus. The request and
+entry registers load as seldom, but they drive the macros' address and
+write data pins, whose hold margin at FF was 10 to 14 ps in release 1.4.
+A gate of their own would launch them from another branch of the tree and
+cost hold buffers on those pins, so they keep their load enables. The valid rows would
 need one gate per group of rows and a reset path through each, for a
 saving of the same size, so they stay as they are. The hold buffers draw
 0.4 mW in all, too little to redraw the clock arrival plan for. Under the
@@ -903,21 +906,20 @@ bypass                 no macro access, so no effect (the bypass reads flip-flop
 mbist                  open in each cycle in which the engine reads or writes
 shift                  open, because ``scan_en`` is the gate's test enable
 capture                as in func, from the enable that the scan load sets
-reset                  as in func, so the macros are clocked only by aging reads
+reset                  as in func; the read phase is held, so with aging enabled the
+                       four state macros are clocked in every cycle of a reset
 =====================  ================================================================
 
 A macro that is not clocked keeps its read data, where before it returned
 unknown data after a cycle without a read. No logic reads the macro data
 outside the cycle after a read, so this changes nothing at the ports.
 
-15.4 Register clock gates
--------------------------
+15.4 Key copy clock gates
+------------------------
 
-Three more gates join the table. Each way's key copy is clocked on the
-lookup's capture, which loads it, and so is the request register. The
-entry register, which holds the set and key for the write phase, is
-clocked in the write phase. These registers lose their load enable and
-keep their values exactly as before. Each takes ``scan_en`` as its test
+Each way's key copy is clocked by a gate of its own on the lookup's
+capture, which loads it. The copies lose their load enable and keep their
+values exactly as before. The gates take ``scan_en`` as their test
 enable.
 
 15.5 Clock tree
@@ -927,12 +929,15 @@ The macro clock gates stand beside their macros' clock pins. Before the
 tree is built the gates' clock pins, not the macros', leave the clock net.
 After the tree, each gate takes its clock from the parent of the register
 leaf buffer nearest its macro, where release 1.4 put a copy of that leaf
-buffer (section 10.2). The gate stands in for that copy, so the macro's
-clock arrives one gate's delay after the registers around it, as it
-arrived one buffer's delay after them before. The table's read and write
-paths thus keep the insertion delay of the registers around them. The
-key, request and entry gates are ordinary clock gates of the register
-tree.
+buffer (section 10.2). The gate stands in for that copy and takes the
+copy's strength (``ICGx4`` to ``ICGx6p67DC`` for a leaf of ``x4`` to
+``x6``), so the macro's clock arrives one gate's delay after the registers
+around it, as it arrived one buffer's delay after them before. The
+smallest gate would put the macro clock about 140 ps late at SS, with a
+slew past the library's limit. The table's read and write paths thus keep
+the insertion delay of the registers around them. The key copies load
+from the descriptor's fields register, which sits behind the descriptor's
+wait group (section 10.2), so the four key gates join that group.
 
 15.6 Test
 ---------
