@@ -224,6 +224,7 @@ module cedrela_fg #(
     .event_evict     (event_evict),
     .event_aged      (event_aged),
     .train_state     (train_state),
+    .scan_en         (scan_en),
     .mbist_mode      (mbist_mode),
     .bist_ce         (bist_ce),
     .bist_we         (bist_we),

@@ -5,6 +5,7 @@
 module fg_sram_256x64 (
   input  logic        clk,
   input  logic        mbist_mode,
+  input  logic        scan_en,
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -20,6 +21,7 @@ module fg_sram_256x64 (
 );
 
   logic        macro_ce;
+  logic        macro_clk;
   logic        macro_we;
   logic [7:0]  macro_addr;
   logic [63:0] macro_wdata;
@@ -30,8 +32,21 @@ module fg_sram_256x64 (
   assign macro_addr  = mbist_mode ? bist_addr : addr;
   assign macro_wdata = mbist_mode ? {64{bist_data}} : wdata;
 
+  // Macro clock gate
+  // The macro's view charges its clock energy on every edge, whether it is
+  // accessed or not, so the macro is clocked only in the cycles that access
+  // it. The gate latches the macro's own chip enable, the net the macro
+  // samples at the same edge, so it opens in every cycle that reads or
+  // writes, in func and in mbist alike. scan_en opens it in shift.
+  fg_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (macro_ce),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram_256x64 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (macro_ce),
     .we_in   (macro_we),
     .addr_in (macro_addr),

@@ -22,6 +22,7 @@ module fg_table (
   output logic         event_evict,
   output logic [2:0]   event_aged,
   output logic [31:0]  train_state,
+  input  logic         scan_en,
   input  logic         mbist_mode,
   input  logic         bist_ce,
   input  logic         bist_we,
@@ -424,6 +425,7 @@ module fg_table (
     fg_way u_way (
       .clk             (clk),
       .mbist_mode      (mbist_mode),
+      .scan_en         (scan_en),
       .set             (macro_set),
       .address_read    (access_read),
       .address_write   (entry_insert[index]),

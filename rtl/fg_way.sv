@@ -5,6 +5,7 @@
 module fg_way (
   input  logic         clk,
   input  logic         mbist_mode,
+  input  logic         scan_en,
   input  logic [7:0]   set,
   input  logic         address_read,
   input  logic         address_write,
@@ -33,10 +34,17 @@ module fg_way (
   logic         state_enable;
 
   // Key copy
-  always_ff @(posedge clk) begin
-    if (key_load) begin
-      key <= lookup_address;
-    end
+  logic key_clk;
+
+  fg_clock_gate u_key_gate (
+    .clk         (clk),
+    .enable      (key_load),
+    .test_enable (scan_en),
+    .gated_clk   (key_clk)
+  );
+
+  always_ff @(posedge key_clk) begin
+    key <= lookup_address;
   end
 
   // Address compare
@@ -53,6 +61,7 @@ module fg_way (
   fg_sram_256x128 u_source (
     .clk             (clk),
     .mbist_mode      (mbist_mode),
+    .scan_en         (scan_en),
     .ce              (address_enable),
     .we              (address_write),
     .addr            (set),
@@ -70,6 +79,7 @@ module fg_way (
   fg_sram_256x128 u_destination (
     .clk             (clk),
     .mbist_mode      (mbist_mode),
+    .scan_en         (scan_en),
     .ce              (address_enable),
     .we              (address_write),
     .addr            (set),
@@ -87,6 +97,7 @@ module fg_way (
   fg_sram_256x64 u_state (
     .clk             (clk),
     .mbist_mode      (mbist_mode),
+    .scan_en         (scan_en),
     .ce              (state_enable),
     .we              (state_write),
     .addr            (set),
