@@ -10,18 +10,32 @@ set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 # The tree builder would put the twelve SRAMs on a tree of their own, clocked
 # well ahead of the registers that feed them, and the hold repair on their
 # inputs would then take hundreds of buffers. Their clock pins leave the clock
-# net here and are joined to the register tree once it is built.
+# net here and are joined to the register tree once it is built. A macro
+# behind a clock gate of its own keeps its pin on the gate, and the gate's
+# clock pin leaves the net in its place.
 set block [ord::get_db_block]
 set ::macro_clock_pins {}
+set ::macro_clock_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set pin [$inst findITerm clk]
     set net [$pin getNet]
     if {$net eq "NULL"} { error "macro [$inst getName] has no clock" }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set gate [$driver getInst]
+        if {[llength [$net getITerms]] != 2} { error "macro clock gate [$gate getName] drives more than its macro" }
+        set pin [$gate findITerm CLK]
+        set net [$pin getNet]
+        lappend ::macro_clock_gates [list [$inst getName] [$gate getName] [$net getName]]
+        $pin disconnect
+        continue
+    }
     lappend ::macro_clock_pins [list [$inst getName] [$net getName]]
     $pin disconnect
 }
 puts "Macro clock pins held off the tree: [llength $::macro_clock_pins]"
+puts "Macro clock gates held off the tree: [llength $::macro_clock_gates]"
 
 # Clock gates of one pipeline behind one buffer
 # Each pipeline stage has its own clock gate, and registers copy fields from

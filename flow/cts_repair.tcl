@@ -85,6 +85,53 @@ foreach entry $::macro_clock_pins {
     incr index
 }
 
+# Clock gates for the macros, by drive strength
+set db [ord::get_db]
+set ::macro_gate_masters {2 ICGx2_ASAP7_75t_R 3 ICGx3_ASAP7_75t_R 4 ICGx4_ASAP7_75t_R 5 ICGx5_ASAP7_75t_R
+                          6 ICGx6p67DC_ASAP7_75t_R 8 ICGx8DC_ASAP7_75t_R}
+
+# A macro behind its own clock gate takes the gate in place of the leaf copy:
+# the gate stands beside the macro's clock pin and is driven from the parent
+# of the register leaf nearest that pin
+foreach entry $::macro_clock_gates {
+    lassign $entry name gate_name net_name
+    set leaves [leaf_drivers [$block findNet $net_name]]
+    if {![llength $leaves]} { error "no register leaf on $net_name for macro $name" }
+    set pin [[$block findInst $name] findITerm clk]
+    lassign [pin_centre $pin] px py
+    set best ""
+    set best_distance 0
+    foreach driver $leaves {
+        lassign [pin_centre $driver] dx dy
+        set distance [expr {abs($dx - $px) + abs($dy - $py)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $driver
+            set best_distance $distance
+        }
+    }
+
+    set leaf   [$best getInst]
+    set parent [[$leaf findITerm A] getNet]
+    set gate   [$block findInst $gate_name]
+    [$gate findITerm CLK] connect $parent
+    [[$gate findITerm GCLK] getNet] setSigType CLOCK
+    $gate setLocation $px $py
+    $gate setPlacementStatus PLACED
+
+    # The RTL's gate is the smallest; the macro pin needs the leaf's strength,
+    # or its clock arrives over 100 ps late at SS with a slew past the limit
+    regexp {x(\d+)} [[$leaf getMaster] getName] -> leaf_size
+    set strength ""
+    foreach {size master} $::macro_gate_masters {
+        if {$size >= $leaf_size} { set strength $master; break }
+    }
+    if {$strength eq ""} { set strength [lindex $::macro_gate_masters end] }
+    $gate swapMaster [$db findMaster $strength]
+    $gate setDoNotTouch 1
+    puts [format "Macro %s clocked by its gate %s (%s) beside its pin, on the parent of %s (%s) from %.1f um away" $name \
+        $gate_name $strength [$leaf getName] [[$leaf getMaster] getName] [ord::dbu_to_microns $best_distance]]
+}
+
 # ----------------------------------------------------------------------------
 # Header vector registers clocked early
 # ----------------------------------------------------------------------------

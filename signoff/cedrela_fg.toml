@@ -6,15 +6,13 @@ include = ["signoff/cedrela_fg.limits.toml", "signoff/cedrela_fg.power.toml"]
 design  = "design.json"
 patience = 3
 
-# Release 1.4: the metal-only ECO on the base-layer database, which is the
-# release 1.3 RTL laid out with spare cells. Equivalence holds it against
-# the synthesis of the release 1.4 RTL.
+# Release 1.5: a layout of its own from the release 1.5 RTL, with the
+# spare plan of release 1.4 and every spare free
 [vars]
-layout = "build/base/eco_1_4/cedrela_fg"
-start  = "build/base/eco/cedrela_fg"
+layout = "build/base_1_5/eco/cedrela_fg"
 
 [files]
-synth = "build/base/synth/cedrela_fg.v"
+synth = "build/base_1_5/synth/cedrela_fg.v"
 def   = "$layout.def"
 gds   = "$layout.gds"
 
@@ -128,34 +126,17 @@ min    = 0.047
 figure = "clock_skew_ns"
 max    = 0.080
 
-# ---------------------------------------------------------------- frozen
-# A metal-only change: the cells, their places and the fill of the start
-# stay, as do its ports, pins, pin order, outline and clock tree
-[frozen]
-start = "$start.def"
-keep  = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-
+# ---------------------------------------------------------------- power
+# At least 10 % below release 1.4 under the power virus (115.15 mW)
 [[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
+figure = "power_mw"
+max    = 103.6
 
 # ---------------------------------------------------------------- views
 [[rebuilt]]
 committed = "views/*.lib"
-built     = "build/base/views/*.lib"
+built     = "build/base_1_5/views/*.lib"
 
 [[rebuilt]]
 committed = "views/*.lef"
-built     = "build/base/views/*.lef"
+built     = "build/base_1_5/views/*.lef"

@@ -6,15 +6,13 @@ include = ["signoff/cedrela_fg_full_rate.limits.toml", "signoff/cedrela_fg_full_
 design  = "design_full_rate.json"
 patience = 3
 
-# Release 1.4: the metal-only ECO on the base-layer database, which is the
-# release 1.3 RTL laid out with spare cells. Equivalence holds it against
-# the synthesis of the release 1.4 RTL.
+# Release 1.5: a layout of its own from the release 1.5 RTL, with the
+# spare plan of release 1.4 and every spare free
 [vars]
-layout = "build/full_rate/eco_1_4/cedrela_fg"
-start  = "build/full_rate/eco/cedrela_fg"
+layout = "build/full_rate_1_5/eco/cedrela_fg"
 
 [files]
-synth = "build/full_rate/synth/cedrela_fg.v"
+synth = "build/full_rate_1_5/synth/cedrela_fg.v"
 def   = "$layout.def"
 gds   = "$layout.gds"
 
@@ -117,34 +115,17 @@ min    = 0.010
 figure = "clock_skew_ns"
 max    = 0.080
 
-# ---------------------------------------------------------------- frozen
-# A metal-only change: the cells, their places and the fill of the start
-# stay, as do its ports, pins, pin order, outline and clock tree
-[frozen]
-start = "$start.def"
-keep  = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-
+# ---------------------------------------------------------------- power
+# At least 10 % below release 1.4 under the power virus (128.91 mW)
 [[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
+figure = "power_mw"
+max    = 116.0
 
 # ---------------------------------------------------------------- views
 [[rebuilt]]
 committed = "views/full_rate/*.lib"
-built     = "build/full_rate/views/*.lib"
+built     = "build/full_rate_1_5/views/*.lib"
 
 [[rebuilt]]
 committed = "views/full_rate/*.lef"
-built     = "build/full_rate/views/*.lef"
+built     = "build/full_rate_1_5/views/*.lef"
