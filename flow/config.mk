@@ -98,12 +98,10 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_
 
 # Clock gates of the walker pipeline, of the descriptor's walk stages and
 # of its wait and output stages, each set behind a buffer of its own. The
-# table's key copies load from the descriptor's fields register, so their
-# gates (release 1.5 on) join the wait group. The
 # ingress gate takes its clock one tree stage earlier through a small
 # buffer, because the stage alone put the ingress registers 48 ps before
 # the mean at SS, over the port skew limit of 5 % of the period.
-export CLOCK_GATE_CHAINS      = walker:u_ingress.*,u_walker.* walk:u_desc.g_walk* wait:u_desc.g_wait*,u_desc.u_fields_gate*,u_desc.u_output_gate*,u_table.g_way*.u_key_gate*
+export CLOCK_GATE_CHAINS      = walker:u_ingress.*,u_walker.* walk:u_desc.g_walk* wait:u_desc.g_wait*,u_desc.u_fields_gate*,u_desc.u_output_gate*
 export CLOCK_CHAIN_BUFFER     = BUFx12f_ASAP7_75t_R
 export CLOCK_GATE_EARLY       = u_ingress.u_clock_gate.u_icg
 export CLOCK_EARLY_STAGES     = 1

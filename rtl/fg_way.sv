@@ -34,17 +34,10 @@ module fg_way (
   logic         state_enable;
 
   // Key copy
-  logic key_clk;
-
-  fg_clock_gate u_key_gate (
-    .clk         (clk),
-    .enable      (key_load),
-    .test_enable (scan_en),
-    .gated_clk   (key_clk)
-  );
-
-  always_ff @(posedge key_clk) begin
-    key <= lookup_address;
+  always_ff @(posedge clk) begin
+    if (key_load) begin
+      key <= lookup_address;
+    end
   end
 
   // Address compare
