@@ -25,7 +25,7 @@ CELL_LEFS = $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavou
             $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(m).lef)
 FAST_LIBS = $(subst _SS_,_FF_,$(SYNTH_LIBS))
 
-PROJECT_CHECKS := scan-shift reset-xprop counter-saturation slvt-share clock-skew outline view-check spare-reach
+PROJECT_CHECKS := scan-shift reset-xprop counter-saturation gate-open slvt-share clock-skew outline view-check spare-reach
 CHECK_TARGETS  := $(PROJECT_CHECKS) $(addsuffix -case,$(PROJECT_CHECKS)) project-checks project-checks-cases
 
 .PHONY: $(CHECK_TARGETS)
@@ -106,6 +106,43 @@ counter-saturation:
 counter-saturation-case:
 	@mkdir -p $(CASE_DIR)
 	@$(call expect_failure,counter-saturation-case,( DESIGN=$(DESIGN_JSON) $(SIM_BENCH) '+test=counters'; status=$$?; cat $(SIM_BENCH_LOGS)/test=counters.log; exit $$status ),$(CASE_DIR)/counter_saturation.log,G2 counter)
+
+# ----------------------------------------------------------------------------
+# Gate open
+# ----------------------------------------------------------------------------
+
+# The workload and memory test runs of the grade's design file, with a probe
+# bound to every table macro that counts accesses, misses and gated edges
+GATE_OPEN_DIR   = $(CURDIR)/$(CHECK_DIR)/gate_open
+GATE_OPEN_CASE  = $(CURDIR)/$(CASE_DIR)/gate_open
+GATE_OPEN_PROBE = tests/gate_open/fg_gate_open.sv
+gate_open_runs  = python3 -c 'import json, sys; runs = json.load(open(sys.argv[1]))["bench"]["plusargs"]; \
+                  print("\n".join(run for run in runs if run.split()[0] in ["+test=" + name for name in sys.argv[2:]]))' $(1) $(2)
+
+# Bench runs under one source root: root, tests, report folder
+define gate_open_run
+runs=$$($(call gate_open_runs,$(1)/$(DESIGN_JSON),$(2))) && test -n "$$runs" \
+  || { echo "FAIL gate-open: no $(2) run in $(DESIGN_JSON)"; exit 1; }; \
+echo "$$runs" | { status=0; index=0; while IFS= read -r run; do \
+  index=$$((index + 1)); report=$(3)/$${index}_$$(echo $$run | sed 's/^+test=//; s/ .*//').report; \
+  DESIGN=$(DESIGN_JSON) BENCH_EXTRA=$(GATE_OPEN_PROBE) $(1)/$(SIM_BENCH) "$$run +gate_open_report=$$report" || status=1; \
+  if [ -s $$report ]; then grep -E "^(Gate open:|FAIL)" $$report; else echo "FAIL gate-open: no report from $$run"; status=1; fi; \
+  grep -qx "Gate open passed" $$report 2>/dev/null || status=1; \
+done; exit $$status; }
+endef
+
+.PHONY: gate-open gate-open-case
+
+gate-open:
+	@rm -rf $(GATE_OPEN_DIR) && mkdir -p $(GATE_OPEN_DIR)
+	@$(call gate_open_run,.,workload mbist,$(GATE_OPEN_DIR))
+
+# The bench runs on a copy of the sources with every gate enabled a cycle late
+gate-open-case:
+	@rm -rf $(GATE_OPEN_CASE) && mkdir -p $(GATE_OPEN_CASE)/reports
+	@cp --parents $(DESIGN_JSON) $(SIM_BENCH) $(RTL_FILES) $(GATE_OPEN_PROBE) $(GATE_OPEN_CASE) && cp -r tb $(GATE_OPEN_CASE)/
+	@patch -s -d $(GATE_OPEN_CASE) -p1 < tests/cases/gate_enable_late.patch || { echo "FAIL gate-open-case: the patch does not apply"; exit 1; }
+	@$(call expect_failure,gate-open-case,( $(call gate_open_run,$(GATE_OPEN_CASE),workload,$(GATE_OPEN_CASE)/reports) ),$(CASE_DIR)/gate_open.log,Gate open: workload. 12 macros. [0-9]+ accesses. [1-9][0-9]* missed)
 
 # ----------------------------------------------------------------------------
 # SLVT share
