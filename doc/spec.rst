@@ -431,8 +431,8 @@ Group                  Clock gates
 =====================  ===========================================================
 Walker                 ``u_ingress`` and the eight ``u_walker`` step gates
 Descriptor walk        the eight ``u_desc`` walk stage gates
-Descriptor wait        the four ``u_desc`` wait stage gates, the fields gate, the
-                       output gate and the four table key gates (section 15.4)
+Descriptor wait        the four ``u_desc`` wait stage gates, the fields gate and
+                       the output gate
 =====================  ===========================================================
 
 The header vector's input paths are one port buffer long and their least
@@ -858,7 +858,7 @@ higher rate.
 Candidate                                 Base         Full rate    Taken
 ========================================  ===========  ===========  =========
 Clock gate per macro on its chip enable   12.9 mW      14.5 mW      yes
-Clock gates of the per-way key copies     0.7 mW       0.8 mW       yes
+Clock gates of the per-way key copies     0.7 mW       0.8 mW       no
 Clock gates of the request and entry      0.3 mW       0.3 mW       no
 Clock gates on the valid rows by group    about 1 mW   about 1 mW   no
 Hold buffers, vector and descriptor       0.4 mW       0.5 mW       no
@@ -867,7 +867,8 @@ Threshold voltage                         under 1.6    under 1.8    no
 
 The macro gates carry the saving. The key copies of the four ways (1,024
 flip-flops) load only on a lookup's capture, so behind a gate of their own
-they are clocked in about half the cycles under the virus. The request and
+they would be clocked in about half the cycles under the virus. They keep
+their load enables for the reason given in section 15.4. The request and
 entry registers load as seldom, but they drive the macros' address and
 write data pins, whose hold margin at FF was 10 to 14 ps in release 1.4.
 A gate of their own would launch them from another branch of the tree and
@@ -917,10 +918,16 @@ outside the cycle after a read, so this changes nothing at the ports.
 15.4 Key copy clock gates
 ------------------------
 
-Each way's key copy is clocked by a gate of its own on the lookup's
-capture, which loads it. The copies lose their load enable and keep their
-values exactly as before. The gates take ``scan_en`` as their test
-enable.
+A first layout of the base grade gave each way's key copy a gate of its
+own on the lookup's capture, in the descriptor's wait group. It drew
+98.61 mW against 100.76 mW for the same layout without those gates, and
+its hold buffers did not grow. The scan chains end on key copies, however,
+and the timing views then gave the scan outputs that those copies launch
+7.5 ps (SS) and 8.0 ps (full rate) less slack than the flat timing, over
+the view check's limit of 5 ps (integration notes, section 5.4). The
+macro gates alone meet the power goal of both grades, so the key copies
+keep their load enables. The run record *Release 1.5 power recovery*
+gives both layouts.
 
 15.5 Clock tree
 ---------------
@@ -930,14 +937,12 @@ tree is built the gates' clock pins, not the macros', leave the clock net.
 After the tree, each gate takes its clock from the parent of the register
 leaf buffer nearest its macro, where release 1.4 put a copy of that leaf
 buffer (section 10.2). The gate stands in for that copy and takes the
-copy's strength (``ICGx4`` to ``ICGx6p67DC`` for a leaf of ``x4`` to
-``x6``), so the macro's clock arrives one gate's delay after the registers
+copy's strength (``ICGx5`` to ``ICGx8DC`` for a leaf of ``x5`` to ``x8``
+and above), so the macro's clock arrives one gate's delay after the registers
 around it, as it arrived one buffer's delay after them before. The
 smallest gate would put the macro clock about 140 ps late at SS, with a
 slew past the library's limit. The table's read and write paths thus keep
-the insertion delay of the registers around them. The key copies load
-from the descriptor's fields register, which sits behind the descriptor's
-wait group (section 10.2), so the four key gates join that group.
+the insertion delay of the registers around them.
 
 15.6 Test
 ---------

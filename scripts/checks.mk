@@ -464,3 +464,18 @@ project-checks project-checks-cases:
 	done; \
 	if [ -n "$$failed" ]; then echo "$@ failed:$$failed"; exit 1; fi; \
 	echo "$@ passed"
+
+# ----------------------------------------------------------------------------
+# Macro clock gates
+# ----------------------------------------------------------------------------
+
+# Not a check: the worst slack at the macro clock gates' enables and the
+# macros' clock arrival, on the final layout at both corners
+macro-gate-timing:
+	$(call need,macro-gate-timing,$(ECO_FINAL).odb,final database)
+	@ODB=$(ECO_FINAL).odb SPEF=$(ECO_FINAL)_func.spef SDC=$(SDC_DIR)/func.sdc SLOW_LIBS="$(SYNTH_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+	  $(PNR_COMMAND) scripts/macro_gate_timing.tcl > $(CHECK_DIR)/macro_gate_timing.log 2>&1 \
+	  || { tail -5 $(CHECK_DIR)/macro_gate_timing.log; exit 1; }
+	@grep "^Macro" $(CHECK_DIR)/macro_gate_timing.log
+
+.PHONY: macro-gate-timing
