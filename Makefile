@@ -759,13 +759,36 @@ signoff:
 	$(MAKE) --no-print-directory GRADE=full_rate signoff-grade || status=1; \
 	exit $$status
 
-# The README's picture of the routed layout, reduced to 800 pixels and 48 colours
+# The README's picture of the routed layout with the twelve macro clock
+# gates marked, reduced to 800 pixels and 48 colours, and a close-up of the
+# gates along the macro row for the run records. Both are drawn in the GUI,
+# because the marks are labels, which are drawn only there.
 LAYOUT_PICTURE := doc/$(LEVEL)_layout.png
+GATE_PICTURE   := runs/r23_macro_gates$(patsubst $(TOP)%,%,$(LEVEL)).png
+layout_picture  = QT_QPA_PLATFORM=offscreen DEF=$(LAYOUT_DIR)/$(TOP).def PNG=$(1) WIDTH=$(2) CLOSE_UP=$(3) CHECK_CASE=$(4) \
+                  $(VIEW_EXE) -gui -no_init -exit flow/layout_picture.tcl > $(5) 2>&1 \
+                  || { grep "^FAIL" $(5) || tail -5 $(5); exit 1; }
+
+.PHONY: gate-picture layout-picture-case
 
 layout-picture: $(LAYOUT_DIR)/$(TOP).gds
-	QT_QPA_PLATFORM=offscreen DEF=$(LAYOUT_DIR)/$(TOP).def PNG=$(LAYOUT_DIR)/layout.png \
-	  $(VIEW_EXE) -no_init -exit flow/layout_picture.tcl > $(LAYOUT_DIR)/layout_picture.log 2>&1
+	rm -f $(LAYOUT_DIR)/layout.png
+	$(call layout_picture,$(LAYOUT_DIR)/layout.png,1600,,,$(LAYOUT_DIR)/layout_picture.log)
+	@grep "^Layout picture" $(LAYOUT_DIR)/layout_picture.log
 	convert $(LAYOUT_DIR)/layout.png -resize 800x -colors 48 $(LAYOUT_PICTURE)
+
+gate-picture: $(LAYOUT_DIR)/$(TOP).gds
+	rm -f $(LAYOUT_DIR)/gate_picture.png
+	$(call layout_picture,$(LAYOUT_DIR)/gate_picture.png,1200,1,,$(LAYOUT_DIR)/gate_picture.log)
+	@grep "^Layout picture" $(LAYOUT_DIR)/gate_picture.log
+	convert $(LAYOUT_DIR)/gate_picture.png -colors 48 -strip $(GATE_PICTURE)
+
+# Two state macros on one gate must stop the picture
+layout-picture-case:
+	$(call need,layout-picture-case,$(wildcard $(LAYOUT_DIR)/$(TOP).def),routed DEF)
+	@rm -rf $(CASE_DIR)/layout_picture && mkdir -p $(CASE_DIR)/layout_picture
+	@$(call expect_failure,layout-picture-case,( $(call layout_picture,$(CASE_DIR)/layout_picture/layout.png,800,,tests/cases/macro_gate_shared.tcl,$(CASE_DIR)/layout_picture/run.log) ),$(CASE_DIR)/layout_picture.log,^FAIL layout-picture: 11 macro clock gates)
+	@test ! -e $(CASE_DIR)/layout_picture/layout.png || { echo "FAIL layout-picture-case: a picture was written"; exit 1; }
 
 # The specification's floorplan picture, cells coloured by unit, from the
 # placed DEF unless PICTURE_DEF names another
