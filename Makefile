@@ -733,6 +733,7 @@ ci-flow: place flow-checks check-floorplan check-floorplan-case early equivalenc
 ci-function:
 	$(SIGNOFF_EXE) run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants -j $(THREADS)
 	$(MAKE) --no-print-directory counter-saturation
+	$(MAKE) --no-print-directory gate-open
 
 ci-grade: ci-function ci-flow
 
