@@ -613,3 +613,48 @@ c17 and c18 gave 8 and 6 of their 31. The base-layer databases' DEF
 SHA-256 (``eco/base_layers_base.sha256``, ``eco/base_layers_full_rate.sha256``)
 fix the start of any further change, as release 1.1's fingerprint did for
 release 1.2.
+
+
+11. Release 1.5 macro clock gates and power
+===========================================
+
+From release 1.5 each table macro is clocked through an integrated clock
+gate of its own, placed beside the macro's clock pin (specification,
+section 15). The gate opens in exactly the cycles in which the macro is
+read or written, in func and in mbist, and ``scan_en`` opens it in shift,
+as it opens every clock gate of the block. The gates add no pin, mode or
+constraint, and the abstract LEF is unchanged. Each grade is a new layout
+with every spare free again.
+
+The figures of both grades' release 1.5 layouts are given below, from the
+whole sign-off runs with ``--record`` on commit ``704ddf8`` and the
+project's checks on the same layouts.
+
+=========================================  ==================  ==================
+Figure                                     Base grade          Full-rate grade
+=========================================  ==================  ==================
+Power under the virus (release 1.4)        100.76 mW (115.15)  112.59 mW (128.91)
+``clk`` insertion delay SS / TT / FF       365.3 / 260.1 /     367.5 / 262.5 /
+                                           200.9 ps            203.4 ps
+``clk`` insertion SS / FF, own check       381.8 to 424.9 /    377.4 to 431.3 /
+                                           202.0 to 230.8 ps   205.3 to 240.1 ps
+Macro clock arrival SS / FF                372.2 to 397.8 /    369.5 to 402.5 /
+                                           204.3 to 216.4 ps   206.4 to 224.2 ps
+Port skew (limit 5 % of the period)        16.2 ps (47.05)     12.6 ps (42.0)
+Setup at SS, func and mbist                +70.3 ps            +28.4 ps
+Hold at FF, every mode                     +11.7 ps            +12.3 ps
+Clock skew, sign-off / own check SS        34.2 / 46.9 ps      39.7 / 53.9 ps
+View slack less flat, SS / FF (5.4)        3.9 / 1.0 ps        2.6 / 1.1 ps
+View output pessimism, SS / FF (5.4)       47.0 / 8.4 ps       14.4 / 7.8 ps
+Worst drop at 1.0x, VDD / VSS              5.24 / 4.61 mV      4.95 / 5.39 mV
+Placed cells, of them spares and ties      55,408 (1,184)      55,609 (1,184)
+=========================================  ==================  ==================
+
+The insertion delay is the mean arrival at the registers, counted from
+the ``clk`` pin (figures ``clock_arrival_clk_*``). The own skew check
+counts the twelve macro clock pins among its sinks, and the macro clock
+arrival is the mean of early and late arrival at each macro pin (``make
+macro-gate-timing``). The views hold these delays
+in their arcs, and the outputs' reconvergence credit of section 5.4 now
+reaches 47.0 ps at SS in the base grade, on the descriptor outputs. A top
+that needs that margin must time the block flat.

@@ -266,6 +266,99 @@ Macro                                             Size     Internal (mW)  P(ce_i
 Total                                             --       38.615         --            14.488
 ================================================  =======  =============  ============  =======================
 
+3.2 Power by group and unit, release 1.5
+----------------------------------------
+
+Release 1.5 clocks each table macro through a clock gate of its own on
+the macro's chip enable (specification, section 15). The tables below
+come from the whole sign-off runs with ``--record`` of release 1.5 on each
+grade's final layout (run record *Release 1.5 power recovery*), set
+against the release 1.4 runs of section 3.1 by ``make power-split`` with
+``POWER_BEFORE`` naming the release 1.4 run. The base grade draws
+100.76 mW, 14.39 mW (12.5 %) less than release 1.4, against a goal of
+103.6 mW:
+
+==========================  ===========  ==========  ===========  =======
+Group                       Before (mW)  After (mW)  Change (mW)  Change
+==========================  ===========  ==========  ===========  =======
+Macros, view energy         37.02        23.64       -13.38       -36.1 %
+Macros, fixed estimate      31.20        31.20       +0.00        +0.0 %
+Spare cells                 0.10         0.10        -0.00        -2.5 %
+Clock tree and clock gates  9.24         9.16        -0.08        -0.9 %
+Hold buffers                0.44         0.31        -0.13        -28.6 %
+Registers                   25.51        25.33       -0.17        -0.7 %
+Combinational logic         11.65        11.02       -0.64        -5.5 %
+Fill, decap, taps and ties  0.00         0.00        -0.00        -11.1 %
+Total                       115.15       100.76      -14.39       -12.5 %
+==========================  ===========  ==========  ===========  =======
+
+The full-rate grade draws 112.59 mW, 16.33 mW (12.7 %) less, against a
+goal of 116.0 mW:
+
+==========================  ===========  ==========  ===========  =======
+Group                       Before (mW)  After (mW)  Change (mW)  Change
+==========================  ===========  ==========  ===========  =======
+Macros, view energy         41.19        26.28       -14.91       -36.2 %
+Macros, fixed estimate      35.04        35.04       +0.00        +0.0 %
+Spare cells                 0.11         0.11        -0.00        -0.1 %
+Clock tree and clock gates  10.41        10.24       -0.17        -1.6 %
+Hold buffers                0.49         0.21        -0.29        -58.4 %
+Registers                   28.62        28.13       -0.48        -1.7 %
+Combinational logic         13.05        12.58       -0.47        -3.6 %
+Fill, decap, taps and ties  0.00         0.00        +0.00        +0.0 %
+Total                       128.91       112.59      -16.33       -12.7 %
+==========================  ===========  ==========  ===========  =======
+
+The macro views' part of the saving is 13.38 mW in the base grade and
+14.91 mW in the full-rate grade: their clock pins now toggle only in the
+60 to 66 % of the cycles that access them. The logic's part is 1.01 and
+1.42 mW, most of it in the hold buffers and the combinational logic,
+which a new layout places and repairs afresh. A compiled SRAM gates its own
+internal clock on its chip enable, so in silicon the macros' part of the
+saving would be smaller than the views give. The twelve gates themselves
+count in the clock group. Leakage stays at 1.56 and 1.57 mW.
+
+The units of the base grade, in mW:
+
+==============================  ==========  ==========  ======  =====  ====  =========  =====  =========  ======
+Unit (mW)                       Macro view  Macro est.  Spares  Clock  Hold  Registers  Comb.  Fill etc.  Total
+==============================  ==========  ==========  ======  =====  ====  =========  =====  =========  ======
+``u_table``                     23.64       31.20       --      0.13   --    4.55       --     --         59.51
+``u_desc``                      --          --          --      0.02   --    9.12       --     --         9.14
+``u_walker``                    --          --          --      0.02   --    8.16       --     --         8.18
+``u_ingress``                   --          --          --      0.00   --    1.99       --     --         1.99
+``u_hash``                      --          --          --      0.02   --    0.70       --     --         0.72
+``u_regs``                      --          --          --      0.00   --    0.63       --     --         0.63
+``u_apb``                       --          --          --      --     --    0.12       0.00   0.00       0.12
+``u_mbist``                     --          --          --      --     --    0.04       --     --         0.04
+``u_rules``                     --          --          --      --     --    0.02       --     --         0.02
+``u_core_reset_sync``           --          --          --      --     --    0.01       0.00   0.00       0.01
+Synthesis, no unit in the name  --          --          --      --     --    --         5.32   --         5.32
+Inserted by the flow            --          --          0.10    8.97   0.31  --         5.69   --         15.08
+Total                           23.64       31.20       0.10    9.16   0.31  25.33      11.02  0.00       100.76
+==============================  ==========  ==========  ======  =====  ====  =========  =====  =========  ======
+
+The units of the full-rate grade, in mW:
+
+==============================  ==========  ==========  ======  =====  ====  =========  =====  =========  ======
+Unit (mW)                       Macro view  Macro est.  Spares  Clock  Hold  Registers  Comb.  Fill etc.  Total
+==============================  ==========  ==========  ======  =====  ====  =========  =====  =========  ======
+``u_table``                     26.28       35.04       --      0.16   --    5.06       --     --         66.53
+``u_desc``                      --          --          --      0.03   --    10.03      --     --         10.06
+``u_walker``                    --          --          --      0.02   --    9.12       --     --         9.13
+``u_ingress``                   --          --          --      0.00   --    2.24       --     --         2.24
+``u_hash``                      --          --          --      0.02   --    0.79       --     --         0.80
+``u_regs``                      --          --          --      0.01   --    0.71       --     --         0.71
+``u_apb``                       --          --          --      --     --    0.13       0.00   0.00       0.13
+``u_mbist``                     --          --          --      --     --    0.04       --     --         0.04
+``u_rules``                     --          --          --      --     --    0.02       --     --         0.02
+``u_core_reset_sync``           --          --          --      --     --    0.01       0.00   0.00       0.01
+Synthesis, no unit in the name  --          --          --      --     --    --         6.09   --         6.09
+Inserted by the flow            --          --          0.11    10.01  0.21  --         6.49   --         16.82
+Total                           26.28       35.04       0.11    10.24  0.21  28.13      12.58  0.00       112.59
+==============================  ==========  ==========  ======  =====  ====  =========  =====  =========  ======
+
+
 4. Supply model
 ===============
 
@@ -660,6 +753,34 @@ and 19 spares) lie in the north band, away from every worst point. Both
 grades keep at least 65 % of the 2.4 % limit at 1.0 times virus power.
 The maps of section 7 are those of release 1.1 and were not drawn for the
 release 1.4 layouts.
+
+6.7 Release 1.5
+---------------
+
+From release 1.5 each grade is a new layout from the release 1.5 RTL on
+the same grid, bumps and spare plan. The whole sign-off runs with
+``--record`` on the final layouts gave the figures below. The average is
+the mean drop over every supply pin of the voltage report.
+
+=====================  =========  =======  =========  ==============  ==============  ============================
+Grade, rail            Worst      Worst    Average    At 1.25 x       At 1.25 x       Worst instance, location
+                       (mV)       (%)      (mV)       (mV)            (%)             (um)
+=====================  =========  =======  =========  ==============  ==============  ============================
+Base, VDD              5.24       0.75     1.57       6.55            0.94            ``clkbuf_leaf_4__014999_``,
+                                                                                      (98.766, 95.310)
+Base, VSS              4.61       0.66     1.60       5.76            0.82            ``clkbuf_leaf_158_clk``,
+                                                                                      (223.722, 6.480)
+Full rate, VDD         4.95       0.71     1.78       6.19            0.88            ``clkbuf_leaf_0__015000_``,
+                                                                                      (114.156, 119.610)
+Full rate, VSS         5.39       0.77     1.79       6.74            0.96            ``_052908_``, (203.850,
+                                                                                      2.700)
+=====================  =========  =======  =========  ==============  ==============  ============================
+
+The lower power moved the worst points from the fill and macros of
+release 1.4 to clock buffers, and the worst drop of each grade fell by
+0.05 mV (base) and 0.37 mV (full rate). Both grades keep at least 68 % of
+the 2.4 % limit at 1.0 times virus power. The maps of section 7 were not
+drawn for the release 1.5 layouts.
 
 7. Drop maps
 ============

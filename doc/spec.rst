@@ -615,9 +615,9 @@ Core clock             941 ps (1.0625 GHz)             840 ps (1.1905 GHz)
 Fragment rate          531.3 M/s                       595.2 M/s
 Vector rate            1,062.7 M/s                     1,190.5 M/s
 Scan shift, APB        10 ns                           10 ns
-Layout                 base-layer database with        base-layer database with
-                       spares and the release 1.4      spares and the release 1.4
-                       metal-only change (section 14)  metal-only change (section 14)
+Layout                 layout of its own with spares   layout of its own with spares
+                       and macro clock gates           and macro clock gates
+                       (sections 14 and 15)            (sections 14 and 15)
 Constraints            ``constraints/``                ``constraints/full_rate/``
 Macro power, virus     3.0 and 1.8 mW                  3.37 and 2.02 mW (x 941/840)
 =====================  ==============================  ==============================
@@ -663,16 +663,17 @@ the full rate, and ``TIMEOUT`` is set in ticks for the grade in use.
 13.4 Build
 ----------
 
-``make layout`` builds a grade under ``build/base`` or, with
-``GRADE=full_rate``, ``build/full_rate``: synthesis of the release 1.3
-RTL, floorplan with spares, placement, clock tree, routing, finishing and
-the scripted repair on the routed database, which is the base-layer
-database, then the release 1.4 metal-only change (section 14), the bump
-feed points, views and hand-off. The repair buffers any input that meets
+``make layout`` builds a grade under ``build/base_1_5`` or, with
+``GRADE=full_rate``, ``build/full_rate_1_5``: synthesis of the RTL,
+floorplan with spares, placement, clock tree, routing, finishing and the
+scripted repair on the routed database, then the bump feed points, views
+and hand-off. ``RELEASE=1.4`` builds release 1.4 under ``build/base`` or
+``build/full_rate``: the base-layer database from the release 1.3 RTL and
+the metal-only change on it (section 14). The repair buffers any input that meets
 logic directly, because the flow's own repair can take away the buffer
 that it put at a port (``presetn`` in the first full-rate layout). ``make
-signoff`` rebuilds releases 1.2 and 1.3 to their signed-off DEFs, then
-rebuilds and signs off both grades. The full-rate views are committed
+signoff`` rebuilds releases 1.2, 1.3 and 1.4 to their signed-off DEFs,
+then rebuilds and signs off both grades. The full-rate views are committed
 under ``views/full_rate``.
 
 14. Spare cells and metal-only changes
@@ -916,7 +917,7 @@ unknown data after a cycle without a read. No logic reads the macro data
 outside the cycle after a read, so this changes nothing at the ports.
 
 15.4 Key copy clock gates
-------------------------
+-------------------------
 
 A first layout of the base grade gave each way's key copy a gate of its
 own on the lookup's capture, in the descriptor's wait group. It drew
