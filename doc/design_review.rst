@@ -24,7 +24,10 @@ layout at 840 ps, before the layout that was signed off. G1 to G7 come
 from the release 1.4 walker rule and its bench. P1 to P3 come from a
 reviewer who had no part in the spare plan and read it with the ECO
 method and trial layouts before the base-layer layouts, and P4 to P10 from
-the spare cells' design, layouts and sign-off. Each finding below gives the failing case, its
+the spare cells' design, layouts and sign-off. Q1 to Q9 come from a
+reviewer who had no part in the release 1.5 power plan and read it with
+the RTL change and the clock tree scripts before any layout, and Q10 to
+Q15 from the power recovery's layouts and sign-off. Each finding below gives the failing case, its
 severity, the fix and the test or run that covers it. Bench runs are
 named by their plusargs (``test=rules`` and so on), and layout runs by the
 titles of their run records.
@@ -711,6 +714,148 @@ titles of their run records.
        last draws added 2 windows each.
      - Run records *Release 1.4 metal-only change*, section 4, and *View
        credit and further DRC windows*, section 2.
+   * - Q1
+     - The macro clock gate is the wrapper's ``ICGx1``, the weakest gate
+       of the kit, driving a macro clock pin of 25 fF: at SS it delays the
+       macro clock by about 213 ps with a 427 ps slew, 140 ps later than
+       release 1.4's leaf copy and past the 320 ps slew limit, which breaks
+       the macro read paths at SS and the macro input hold at FF.
+     - serious
+     - After the tree, each macro gate takes the strength of the leaf copy
+       that it replaces (``ICGx5`` to ``ICGx8DC``) and is kept from repair.
+     - Layout logs of both grades (gate master per macro); ``make
+       macro-gate-timing``: macro clock arrival at SS 372.2 to 397.8 ps
+       (base) and 369.5 to 402.5 ps (full rate); sign-off ``electrical``
+       and ``slack`` of both release 1.5 layouts (run record *Release 1.5
+       power recovery*).
+   * - Q2
+     - The gate's clock pin hangs on the leaf's parent, a stage earlier
+       than a macro pin, and its enable needs more setup than the macro's
+       chip enable, so the enable from the lookup valid and slot flags
+       might not meet the gate's setup at SS.
+     - minor
+     - Enable kept as the macro's own chip enable, a few gates from flip-flops; slack measured on each layout.
+     - ``make macro-gate-timing``: worst enable setup at SS +140.2 ps (base) and +104.6 ps (full rate), hold at FF +125.0 and +136.2 ps.
+   * - Q3
+     - Gates on the key, request and entry registers launch copies from
+       other branches of the tree than the descriptor's fields register
+       and the macros, which costs hold buffers on those copies and at the
+       macro address and write data pins, whose FF hold was 10 to 14 ps.
+     - serious
+     - The request and entry registers keep their load enables. The key
+       gates joined the descriptor's wait group in a first layout.
+     - First base layout with key gates: hold buffers 0.46 mW against
+       0.44 mW in release 1.4; the key gates were then left out for the
+       view reason of Q10 (run record *Release 1.5 power recovery*).
+   * - Q4
+     - The leaf nearest a macro can lie far from its pin once registers
+       move behind new gates, leaving a long wire from the parent net to
+       the gate.
+     - minor
+     - Each macro's leaf, its distance and the gate's master are written
+       to the clock tree log.
+     - Layout logs: leaves 4.7 to 24.0 um from their macro pins; skew at
+       sign-off within the 80 ps goal in both grades.
+   * - Q5
+     - A name pattern such as ``*u_gate*`` would also take the ten seed
+       shadow gates of ``fg_regs`` off the clock net.
+     - minor
+     - The flow finds each macro gate as the driver of its macro's clock
+       net and checks that it drives nothing else.
+     - Layout logs: 12 macro clock gates held off the tree, 0 macro pins;
+       ``make macro-gate-timing`` fails unless it finds exactly 12 gates.
+   * - Q6
+     - In shift the gates are open, so the macros are clocked with
+       scan-driven chip enables and addresses, as in release 1.4, and
+       their input hold checks stay live in shift.
+     - note
+     - None needed.
+     - Sign-off hold in shift of both layouts; ``make scan-shift`` through
+       all 16 chains on both layouts.
+   * - Q7
+     - A macro that is not clocked keeps its read data instead of going
+       unknown, so the four-state runs no longer catch logic that reads
+       macro data outside the cycle after a read.
+     - note
+     - Open. The bench is locked; the current RTL qualifies every read
+       (``compare``, ``compare_lookup``, ``merge_lookup``, ``merge_aging``,
+       ``bist_check``).
+     - Not covered by a test. Listed as a weakness.
+   * - Q8
+     - The gate-open check compares the gate with the macro's own chip
+       enable, so it finds wiring faults only, and it skips the cycles
+       around reset, when the state macros' gates open in every cycle for
+       aging.
+     - note
+     - The check fails on an unknown enable after reset and on a gate
+       enable a cycle late.
+     - ``make gate-open`` and ``make gate-open-case``. The reset runs are
+       not covered; listed as a weakness.
+   * - Q9
+     - No proof ties the release 1.5 RTL to release 1.4's function; the
+       equivalence check compares each layout with its own RTL.
+     - note
+     - Open. The locked bench, its coverage and both mutant draws pass on
+       the release 1.5 RTL in both grades.
+     - Sign-off ``bench``, ``coverage`` and ``mutants``; no sequential
+       equivalence between the releases was run.
+   * - Q10
+     - Levers were to be judged by the sign-off power report before any
+       was taken.
+     - minor
+     - Power split by group and unit (``make power-split``); each lever
+       laid out and measured with sign-off's power check.
+     - IR report section 3; base grade with macro and key gates 98.61 mW,
+       macro gates alone 100.76 mW; the key gates' views gave the scan
+       outputs 7.5 ps (SS) and 8.0 ps (full rate) less slack than the flat
+       timing, so only the macro gates were taken (run record *Release 1.5
+       power recovery*).
+   * - Q11
+     - A gate closed in a cycle that reads or writes its macro would lose
+       the access silently.
+     - serious
+     - Gate enable is the macro's own chip enable; the gate-open check
+       follows every macro's clock pin.
+     - ``make gate-open``: 0 missed of 332,380 (base) and 332,652 (full
+       rate) workload accesses and 109,092 and 99,656 in the memory test
+       run; 38.7 % and 38.8 % of the macros' clock edges gated under the
+       workload. ``make gate-open-case`` fails with 1,797 missed accesses.
+   * - Q12
+     - MBIST or shift with a gate closed.
+     - serious
+     - The engine's chip enable opens the gate; ``scan_en`` opens it in
+       shift.
+     - Bench run ``test=mbist`` (locked bench) and ``make gate-open`` over
+       it; ``make scan-shift`` on both layouts; sign-off ``gatesim`` on
+       both layouts' netlists.
+
+   * - Q13
+     - Each grade must meet its power goal (103.6 and 116.0 mW) and every
+       timing goal in a whole sign-off run.
+     - serious
+     - Macro clock gates; the goals in each grade's sign-off
+       configuration.
+     - Whole sign-off runs with ``--record`` on commit ``704ddf8``:
+       SIGNOFF PASS, 100.76 and 112.59 mW, setup at SS +70.3 and +28.4
+       ps, hold at FF +11.7 and +12.3 ps, skew 34.2 and 39.7 ps;
+       ``--release`` runs with their own output folders (README, section
+       2).
+   * - Q14
+     - The earlier releases must still rebuild from committed files once
+       the flow scripts change for the macro gates.
+     - serious
+     - The clock tree scripts take the old path where a macro has no gate
+       of its own; ``make releases`` checks each DEF's SHA-256.
+     - ``make release-1-2``, ``release-1-3`` and ``release-1-4`` on this
+       machine and in a clean clone of ``704ddf8``: every DEF equal to
+       the signed-off one (README, section 3).
+   * - Q15
+     - DRC runs on 93 of the die's 465 windows in each draw, so a single
+       run leaves most of each new layout unchecked.
+     - minor
+     - Review draws by the seeds that added most windows in the release
+       1.4 listing, each draw's windows recorded from its deck reports.
+     - DRC_ROW
 
 2. Surviving mutants
 ====================
@@ -718,6 +863,9 @@ titles of their run records.
 The default draw of the mutant check on the closure layout's RTL and the
 review draws with seeds 2 and 3 leave the survivors below. Each one changes nothing that the port and
 register interface lets a testbench check, so no test was added for it.
+On the release 1.5 RTL the default draws of both grades leave four of
+them, the ``start`` and ``raise`` conditions, address bit 5 and
+``EVICTIONS`` bit 23, and none in the macro clock gates.
 
 =============================  ==============================================  ==========================================================
 Place                          Change                                          Reason no test shows it
@@ -735,7 +883,7 @@ Place                          Change                                          R
                                                                                (3.8 ns) of the raise and does not read it again in that
                                                                                transfer.
 ``fg_sram_256x128.sv`` line    address bit 5 of way 0's destination macro      Every functional access of the macro sees the same
-30                             inverted on the functional side of the          inversion, so each set still has a row of its own. The
+32 (30 before release 1.5)     inverted on the functional side of the          inversion, so each set still has a row of its own. The
                                memory test multiplexer                         memory test takes the other input.
 ``fg_reset_sync.sv`` line 49   bridge's ``clk``-side reset never asserted      The ``clk`` side then completes every request it has
                                by ``presetn`` in functional mode               seen. The interface allows a write in flight when

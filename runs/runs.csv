@@ -108,3 +108,8 @@ r22,2026-12-26,c53ee93,signoff,55.2,0.0,10.35,,0,8704.2,full-rate signoff run --
 r22,2026-12-26,c53ee93,ci,,,,,,,.ci/run in a fresh clone with an empty HOME: 4 passed in 15 min 33 s
 r22,2026-12-26,c53ee93,drc,,,,,0,,base grade review draws with seeds 13 19 103 22 44 116 45 72 122 157 185 84 145 2 35 240 58 85 257 155 213 86 239 249 258 261 263 6 62 64 65 78 90 113 114 139 137: each passed; with the earlier draws 421 of 465 windows (90.5 %)
 r22,2026-12-26,c53ee93,drc,,,,,0,,full-rate review draws with seeds 58 105 116 45 72 6 37 48 157 51 185 103 79 208 240 85 86 134 155 213 216 249 258 261 269 14 30 65 78 90 122 139 141 145 152: each passed; with the earlier draws 421 of 465 windows (90.5 %)
+r23,2026-12-26,0617356,power,54.2,0.0,14.1,,,8590.5,base layout B (macro gates at the leaf's strength and key copy gates): sign-off power 98.61 mW (own out); flow figures; view check failed on scan outputs by 7.5 ps SS
+r23,2026-12-26,0617356,power,36.6,0.0,14.2,,,,full-rate layout B: sign-off power 110.28 mW (own out); flow figures; view check failed on scan outputs by 8.0 ps SS
+r23,2026-12-26,704ddf8,signoff,70.3,0.0,11.7,,0,8666.5,base layout C (macro gates alone) signoff run --record: SIGNOFF PASS 29 passed; 100.76 mW against at most 103.6; make project-checks passed
+r23,2026-12-26,704ddf8,signoff,28.4,0.0,12.3,,0,8680.8,full-rate layout C signoff run --record: SIGNOFF PASS 29 passed; 112.59 mW against at most 116.0; make project-checks passed
+r23,2026-12-26,704ddf8,signoff,70.3,0.0,11.7,,0,8666.5,base signoff run --release (own out): SIGNOFF PASS 30 passed (record 21 of 21)
