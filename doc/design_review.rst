@@ -855,7 +855,10 @@ titles of their run records.
      - minor
      - Review draws by the seeds that added most windows in the release
        1.4 listing, each draw's windows recorded from its deck reports.
-     - DRC_ROW
+     - Recorded runs and review draws, each passed with no judged
+       marker: 341 of 465 windows (base, 15 draws) and 345 (full rate,
+       16 draws), under the goal of 90 %, which stays open (run
+       record *Release 1.5 power recovery*, section 6).
 
 2. Surviving mutants
 ====================

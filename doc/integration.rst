@@ -627,8 +627,9 @@ constraint, and the abstract LEF is unchanged. Each grade is a new layout
 with every spare free again.
 
 The figures of both grades' release 1.5 layouts are given below, from the
-whole sign-off runs with ``--record`` on commit ``704ddf8`` and the
-project's checks on the same layouts.
+whole sign-off runs with ``--record`` on the build inputs of commit
+``704ddf8``, which holds their record, and the project's checks on the
+same layouts.
 
 =========================================  ==================  ==================
 Figure                                     Base grade          Full-rate grade

@@ -168,7 +168,34 @@ project-checks`` passed on both layouts, the view check included (slack
 within 3.9 and 2.6 ps at SS), and the outline check found the 1,564 pins
 of each grade equal to release 1.2's.
 
-6. Not checked
+6. DRC windows
+==============
+
+The deck runs on 93 of the die's 465 windows in each draw. The seeds were
+taken in the order that added most windows in the listing of seeds 1 to
+333 made on the release 1.4 layouts before any deck ran on them (run
+record *View credit and further DRC windows*, section 2). On the release
+1.5 layouts 84 to 89 of each draw's 93 windows were those of the listing,
+so the windows of every draw were read from its deck reports, each
+report's window taken as the one that holds the median of its markers.
+Every draw passed with no judged marker.
+
+=========  =========  ==================  ===========  ====================
+Grade      Draws      Windows checked     Unchecked    Unchecked over a
+                                                       macro
+=========  =========  ==================  ===========  ====================
+Base       15         341 (73.3 %)        124          104
+Full rate  16         345 (74.2 %)        120          98
+=========  =========  ==================  ===========  ====================
+
+The draws besides the recorded runs took seeds 3, 12, 19, 22, 25, 44,
+45, 75, 116, 157, 179, 185, 218, 240 and 296 (base) and 3, 12, 19, 22,
+25, 44, 75, 116, 122, 157, 179, 185, 218, 240, 249 and 296 (full rate).
+The goal of 90 % was not reached. Each draw takes 15 to 20 minutes at 4 threads, and the
+listing needs about 39 draws a grade beyond the recorded run, so the
+rest of the windows stay unchecked in this release.
+
+7. Not checked
 ==============
 
 The key copy gates were measured in one layout of each grade and not
@@ -176,4 +203,5 @@ signed off. The four-state runs no longer show macro read data as
 unknown after a cycle without a read, and no bench assertion stands in
 for that (design review Q7). The gate-open check skips the cycles around
 reset. No sequential equivalence between the release 1.4 and 1.5 RTL was
-run. Power and drop rest on the macros' estimates.
+run. Power and drop rest on the macros' estimates. DRC covered 73.3 % and 74.2 %
+of the windows (section 6).

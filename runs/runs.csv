@@ -113,3 +113,8 @@ r23,2026-12-26,0617356,power,36.6,0.0,14.2,,,,full-rate layout B: sign-off power
 r23,2026-12-26,704ddf8,signoff,70.3,0.0,11.7,,0,8666.5,base layout C (macro gates alone) signoff run --record: SIGNOFF PASS 29 passed; 100.76 mW against at most 103.6; make project-checks passed
 r23,2026-12-26,704ddf8,signoff,28.4,0.0,12.3,,0,8680.8,full-rate layout C signoff run --record: SIGNOFF PASS 29 passed; 112.59 mW against at most 116.0; make project-checks passed
 r23,2026-12-26,704ddf8,signoff,70.3,0.0,11.7,,0,8666.5,base signoff run --release (own out): SIGNOFF PASS 30 passed (record 21 of 21)
+r23,2026-12-26,704ddf8,signoff,28.4,0.0,12.3,,0,8680.8,full-rate signoff run --release (own out): SIGNOFF PASS 30 passed (record 21 of 21)
+r23,2026-12-26,704ddf8,release,,,,,,,clean clone with empty build folder and HOME: make signoff in 1 h 59 min at 8 threads; releases 1.2 1.3 1.4 rebuilt to their DEFs; release 1.5 DEFs equal to the recorded runs; SIGNOFF PASS 30 passed each; project checks passed
+r23,2026-12-26,07c7f7b,ci,,,,,,,.ci/run in a fresh clone with an empty HOME: 4 passed in 13 min 32 s
+r23,2026-12-26,704ddf8,drc,,,,,0,,base grade review draws with seeds 3 12 19 22 25 44 45 75 116 157 179 185 218 240 296: each passed; with the recorded run 341 of 465 windows (73.3 %)
+r23,2026-12-26,704ddf8,drc,,,,,0,,full-rate review draws with seeds 3 12 19 22 25 44 75 116 122 157 179 185 218 240 249 296: each passed; with the recorded run 345 of 465 windows (74.2 %)
