@@ -373,8 +373,9 @@ outcome of the lookup and the way that was hit or inserted.
 ---------
 
 The table works in two-cycle slots from reset: a read phase then a write
-phase. Let cycle 0 be the first cycle after a core reset in which a vector
-is accepted (section 6.1). Cycles 0, 2, 4 and so on are read phases.
+phase. Let cycle 0 be cycle *k* + 3 of section 6.1, the first cycle in
+which a vector can be accepted, whether or not one is presented. Cycles 0,
+2, 4 and so on are read phases.
 
 A vector presented in cycle *t* that accesses the table claims the read
 phase at cycle *t* + ``WALK_DEPTH`` + 2 if that cycle is a read phase, else
@@ -418,10 +419,14 @@ APB write to a counter in a cycle in which it       the write wins and the event
 counts or saturates
 seed commit while vectors are in flight             one vector boundary divides the vectors hashed
                                                     with the old seed from those hashed with the new
-                                                    one; the boundary falls inside the commit write's
-                                                    APB transfer
-``TIMEOUT`` or ``CTRL`` write while accesses are    the new value applies from one ``clk`` cycle inside
-in flight                                           the write's APB transfer
+                                                    one; the boundary, counted by the cycle in which
+                                                    each vector is presented, falls inside the commit
+                                                    write's APB transfer
+``TIMEOUT`` or ``CTRL`` write while accesses are    a new ``age_enable`` or ``TIMEOUT`` applies to
+in flight                                           every aging whose read phase is at or after one
+                                                    ``clk`` cycle inside the write's APB transfer, and
+                                                    a new ``tick_shift`` to the tick counter from one
+                                                    such cycle
 APB access during a reset                           section 6
 ==================================================  ====================================================
 
@@ -466,8 +471,9 @@ write has no effect. A
 transfer already waiting for the core when the core reset is seen is
 completed the same way. The APB side sees the core reset from the second
 rising edge of ``pclk`` after ``rst_n`` falls. A transfer whose
-acknowledge was already on its way back can still complete normally at the
-first two edges. Let edge *j* be the first rising edge of ``pclk`` that
+acknowledge was already on its way back can still complete normally, with
+``apb_pready`` sampled high at one of the first three rising edges of
+``pclk`` after ``rst_n`` falls. Let edge *j* be the first rising edge of ``pclk`` that
 samples ``rst_n`` high. The APB side stops seeing the core reset at edge
 *j* + 3, so a transfer whose setup phase starts in cycle *j* + 2 or later
 completes normally.
@@ -479,8 +485,9 @@ completes normally.
 bridge. It does not touch the train table, the registers or the counters.
 The APB side is cleared at the third rising edge of ``pclk`` after
 ``presetn`` falls, and from then until it leaves reset ``apb_pready``,
-``apb_pslverr`` and ``apb_prdata`` are 0. A transfer can still complete at
-the first two edges. A write in flight when ``presetn`` falls either has no
+``apb_pslverr`` and ``apb_prdata`` are 0. A transfer can still complete
+normally, with ``apb_pready`` sampled high at one of the first three rising
+edges of ``pclk`` after ``presetn`` falls. A write in flight when ``presetn`` falls either has no
 effect or takes full effect, because the ``clk`` side can still carry out a
 request that it saw before its own reset arrived.
 
