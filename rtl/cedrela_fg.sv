@@ -47,6 +47,22 @@ module cedrela_fg #(
   );
 
   // --------------------------------------------------------------------------
+  // Memory test mode
+  // --------------------------------------------------------------------------
+
+  // mbist_mode has no clock, so every clk user takes this synchronized copy.
+  // The core reset does not clear it, so that the mode stands when a reset
+  // ends.
+  logic memory_test;
+
+  fg_bit_sync u_mbist_mode_sync (
+    .clk   (clk),
+    .reset (1'b0),
+    .d     (mbist_mode),
+    .q     (memory_test)
+  );
+
+  // --------------------------------------------------------------------------
   // Input register, cycle 0
   // --------------------------------------------------------------------------
 
@@ -64,7 +80,7 @@ module cedrela_fg #(
     .clk            (clk),
     .reset          (reset),
     .scan_en        (scan_en),
-    .mbist_mode     (mbist_mode),
+    .mbist_mode     (memory_test),
     .hv_valid       (hv_valid),
     .hv_data        (hv_data),
     .valid          (in_valid),
@@ -225,7 +241,7 @@ module cedrela_fg #(
     .event_aged      (event_aged),
     .train_state     (train_state),
     .scan_en         (scan_en),
-    .mbist_mode      (mbist_mode),
+    .mbist_mode      (memory_test),
     .bist_ce         (bist_ce),
     .bist_we         (bist_we),
     .bist_addr       (bist_addr),
@@ -249,7 +265,7 @@ module cedrela_fg #(
     .clk              (clk),
     .reset            (reset),
     .scan_en          (scan_en),
-    .mbist_mode       (mbist_mode),
+    .mbist_mode       (memory_test),
     .in_valid         (in_valid),
     .addresses        (in_addresses),
     .stage_valid      (stage_valid),
@@ -322,7 +338,7 @@ module cedrela_fg #(
     .clk              (clk),
     .reset            (reset),
     .scan_en          (scan_en),
-    .mbist_mode       (mbist_mode),
+    .mbist_mode       (memory_test),
     .access_valid     (access_valid),
     .access_write     (access_write),
     .access_addr      (access_addr),
@@ -351,7 +367,7 @@ module cedrela_fg #(
   fg_mbist u_mbist (
     .clk             (clk),
     .reset           (reset),
-    .mbist_mode      (mbist_mode),
+    .mbist_mode      (memory_test),
     .start           (bist_start),
     .bist_ce         (bist_ce),
     .bist_we         (bist_we),
