@@ -513,9 +513,35 @@ any cycle of an APB transfer.
 In ``test_mode`` each domain's reset comes straight from its reset pin, so
 that scan can control it. A capture cycle then runs at the 10 ns shift
 period, and a reset pin that changes must settle 4 ns before its capture
-edge. While ``mbist_mode`` is 1, ``hv_valid`` is
-ignored and ``desc_valid`` is 0. The memory test overwrites the table
-macros, so the core must be reset before traffic resumes.
+edge.
+
+``mbist_mode`` has no clock. It enters the ``clk`` domain through a
+two-stage synchronizer, which the core reset does not clear, and the core
+uses only the synchronized copy. Let edge *n* be the first rising edge of
+``clk`` after ``mbist_mode`` changes. A change inside the setup and hold
+window of edge *n* can be taken one edge later, and every edge and cycle
+below then comes one later too. The table below gives what follows a rise
+and a fall at the ports.
+
+==============  =======================================  =======================================
+Item            ``mbist_mode`` rises                     ``mbist_mode`` falls
+==============  =======================================  =======================================
+vectors         accepted up to the one presented in      accepted from the one presented in
+                cycle *n*, ignored from cycle *n* + 1    cycle *n* + 1
+``desc_valid``  0 from edge *n* + 2                      follows the vectors accepted from edge
+                                                         *n* + 2
+memory test     can be started (section 7.3)             a running test has stopped at edge
+                                                         *n* + 2, with ``busy`` and ``done`` at 0
+==============  =======================================  =======================================
+
+``desc_valid`` is 0 at every edge from edge *n* + 2 after a rise to edge
+*n* + 1 after the next fall. At every other edge it follows the vectors accepted,
+and is 1 in cycle *t* + 15 for every vector presented in cycle *t* and
+accepted. While the synchronized copy is 1 the table macros take the
+memory test's port, so the table accesses of vectors in flight are lost,
+and a test overwrites the macros. The core must therefore be reset after
+``mbist_mode`` falls and before traffic resumes. Until that reset, the
+descriptors of vectors that make a table access are not defined.
 
 7. Registers
 ============
@@ -590,14 +616,17 @@ seed are no longer found after a commit and age out.
 7.3 Memory test
 ---------------
 
-A write of 1 to ``BIST_CTRL`` bit 0 while ``mbist_mode`` is 1 starts a March
-C- test on all twelve macros in parallel. The write is ignored when
-``mbist_mode`` is 0 or a test is running. Starting clears ``done``,
+A write of 1 to ``BIST_CTRL`` bit 0 starts a March C- test on all twelve
+macros in parallel when ``mbist_mode`` is 1 from the start of the write's
+setup phase to its completion. The write is ignored when ``mbist_mode`` is
+0 for the whole transfer or a test is running. Starting clears ``done``,
 ``fail`` and the flags and sets ``busy``. The test ends within 6,000
 ``clk`` cycles, and then ``busy`` is 0 and ``done`` is 1. ``fail`` is set
-when any flag is set. If ``mbist_mode`` falls while a test runs, the test
-stops, ``busy`` and ``done`` are 0, the flags keep what was found so far,
-and a later start runs the whole test again. The macro flags are numbered as below.
+when any flag is set. If ``mbist_mode`` falls while ``busy`` is 1, the
+test stops at edge *n* + 2 of section 6.4, ``busy`` and ``done`` are 0 from
+that edge on, the flags keep what was found so far, and a later start runs
+the whole test again. A read of ``BIST_STATUS`` whose setup phase starts
+after the fall returns ``busy`` and ``done`` at 0. The macro flags are numbered as below.
 
 =====  ===========================================
 Flag   Macro
