@@ -33,12 +33,20 @@ source constraints/crossings.sdc
 set_input_delay {*}$core_outside -min -10 $header_ports
 
 # Mode inputs
-# scan_en, test_mode and mbist_mode only change while the clocks are stopped or
-# at the shift rate. They keep a bound of one shift cycle and no hold check.
-set mode_ports [get_ports {scan_en test_mode mbist_mode}]
+# scan_en and test_mode change only at the shift rate or while the clocks
+# are stopped. They keep a bound of one shift cycle and no hold check.
+set mode_ports [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_outside 0 $mode_ports
 set_max_delay 10000 -ignore_clock_latency -from $mode_ports
 set_false_path -hold -from $mode_ports
+
+# Memory test mode
+# mbist_mode has no clock and reaches only the first stage of its
+# synchronizer. It keeps the bound of an asynchronous input, one core cycle
+# and no hold check.
+set_input_delay {*}$core_outside 0 [get_ports mbist_mode]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports mbist_mode]
+set_false_path -hold -from [get_ports mbist_mode]
 
 # Scan data at the share of the period that shift mode gives it
 set scan_budget [expr {0.4 * $core_period}]

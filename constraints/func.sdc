@@ -16,12 +16,19 @@ source constraints/clocks.sdc
 set_case_analysis 0 [get_ports scan_en]
 # Resets come from their synchronizers, not the pins
 set_case_analysis 0 [get_ports test_mode]
-# The macros take the table's ports, not the BIST engine
-set_case_analysis 0 [get_ports mbist_mode]
 
 source constraints/derates.sdc
 source constraints/ports.sdc
 source constraints/crossings.sdc
+
+# Memory test mode
+# mbist_mode is 0 in functional use, but it has no clock and can rise at any
+# time, so it is left free here. It reaches only the first stage of its
+# synchronizer and keeps the bound of an asynchronous input, one core cycle
+# and no hold check.
+set_input_delay {*}$core_outside 0 [get_ports mbist_mode]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports mbist_mode]
+set_false_path -hold -from [get_ports mbist_mode]
 
 # Resets
 # With test_mode at 0 the test-mode reset gates are closed, so the reset pins

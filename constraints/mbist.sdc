@@ -16,7 +16,7 @@ source constraints/clocks.sdc
 set_case_analysis 0 [get_ports scan_en]
 # Resets come from their synchronizers, not the pins
 set_case_analysis 0 [get_ports test_mode]
-# The BIST engine drives all twelve macros
+# Memory test mode stands, so its synchronizer holds 1
 set_case_analysis 1 [get_ports mbist_mode]
 
 source constraints/derates.sdc

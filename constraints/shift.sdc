@@ -17,7 +17,7 @@ source constraints/clocks.sdc
 set_case_analysis 1 [get_ports scan_en]
 # Resets come straight from the pins, past the synchronizers
 set_case_analysis 1 [get_ports test_mode]
-# The macros stay on the table's ports
+# Memory test mode is off, so its synchronizer holds 0
 set_case_analysis 0 [get_ports mbist_mode]
 
 source constraints/derates.sdc
