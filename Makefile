@@ -21,47 +21,51 @@ export FLOW_HOME
 # base-layer database, and the release's RTL change is a metal-only ECO on
 # it. From release 1.5 each grade is again a layout of its own from the
 # release's RTL, with the spare plan of release 1.4 and every spare free.
-# RELEASE = 1.2 (base grade), 1.3 (full-rate grade) and 1.4 (both) rebuild
-# the earlier layouts in build folders of their own.
-RELEASE ?= 1.5
+# RELEASE = 1.2 (base grade), 1.3 (full-rate grade), 1.4 and 1.5 (both)
+# rebuild the earlier layouts in build folders of their own.
+RELEASE ?= 1.6
+
+# Releases 1.2 to 1.5 are rebuilt with the constraints they were laid out
+# with, kept in constraints/release_1_5
+SDC_ROOT := $(if $(filter 1.6,$(RELEASE)),constraints,constraints/release_1_5)
 
 ifeq ($(GRADE),base)
 LEVEL       := $(TOP)
-SDC_DIR     := constraints
+SDC_DIR     := $(SDC_ROOT)
 else ifeq ($(GRADE),full_rate)
 LEVEL       := $(TOP)_full_rate
-SDC_DIR     := constraints/full_rate
+SDC_DIR     := $(SDC_ROOT)/full_rate
 else
 $(error GRADE must be base or full_rate, not $(GRADE))
 endif
 
-ifeq ($(RELEASE),1.5)
-BUILD         := build/$(GRADE)_1_5
-FLOW_SDC_FILE := $(if $(filter base,$(GRADE)),constraints/eco.sdc,$(SDC_DIR)/flow.sdc)
+ifneq ($(filter 1.5 1.6,$(RELEASE)),)
+BUILD         := build/$(GRADE)_$(subst .,_,$(RELEASE))
+FLOW_SDC_FILE := $(if $(filter base,$(GRADE)),$(SDC_ROOT)/eco.sdc,$(SDC_DIR)/flow.sdc)
 SPARE_CELLS   := 1
 else ifeq ($(RELEASE),1.4)
 BUILD         := build/$(GRADE)
-FLOW_SDC_FILE := $(if $(filter base,$(GRADE)),constraints/eco.sdc,$(SDC_DIR)/flow.sdc)
+FLOW_SDC_FILE := $(if $(filter base,$(GRADE)),$(SDC_ROOT)/eco.sdc,$(SDC_DIR)/flow.sdc)
 SPARE_CELLS   := 1
 else ifeq ($(RELEASE)-$(GRADE),1.2-base)
 BUILD         := build/release_1_2
-FLOW_SDC_FILE := constraints/flow.sdc
+FLOW_SDC_FILE := $(SDC_ROOT)/flow.sdc
 else ifeq ($(RELEASE)-$(GRADE),1.3-full_rate)
 BUILD         := build/release_1_3
-FLOW_SDC_FILE := constraints/full_rate/flow.sdc
+FLOW_SDC_FILE := $(SDC_ROOT)/full_rate/flow.sdc
 else
-$(error RELEASE $(RELEASE) has no $(GRADE) grade: 1.2 is base, 1.3 full_rate, 1.4 and 1.5 both)
+$(error RELEASE $(RELEASE) has no $(GRADE) grade: 1.2 is base, 1.3 full_rate, 1.4, 1.5 and 1.6 both)
 endif
 STAMPS      := $(BUILD)/stamps
 DESIGN_JSON := $(if $(filter base,$(GRADE)),design.json,design_$(GRADE).json)
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
-SDC_FILES := $(wildcard constraints/*.sdc) $(if $(filter-out constraints,$(SDC_DIR)),$(wildcard $(SDC_DIR)/*.sdc))
+SDC_FILES := $(sort $(wildcard constraints/*.sdc $(SDC_ROOT)/*.sdc $(SDC_DIR)/*.sdc))
 
 .PHONY: ci ci-grade ci-function signoff signoff-grade handoff handoff-commit layout-picture floorplan-picture
 .PHONY: all synth floorplan place cts grt route final eco views bump-sources layout flow-checks picture check-floorplan check-floorplan-case early equivalence ci-flow clean FORCE
 .PHONY: synth-1-1 release-1-1 fingerprint-case rtl-patch eco-patch eco-1-2 eco-toml eco-picture
-.PHONY: synth-1-3 release-def release-1-2 release-1-3 release-1-4 releases
+.PHONY: synth-1-3 release-def release-1-2 release-1-3 release-1-4 release-1-5 releases
 all: place
 
 # ----------------------------------------------------------------------------
@@ -106,13 +110,16 @@ HOLD_CELLS = HB*xp67_ASAP7_75t_R
 SYNTH_SETTINGS = $(TOP) $(RTL_FILES) $(SYNTH_LIBS) $(DONT_USE) $(shell $(SYNTH_EXE) --version)
 
 # Earlier RTL is a copy of rtl/ with the committed RTL differences reversed,
-# newest first: release 1.4 before the release 1.5 change, release 1.3 (the
-# same RTL as release 1.2) before the release 1.4 change, and release 1.1
-# before the release 1.2 change
+# newest first: release 1.5 before the release 1.6 change, release 1.4
+# before the release 1.5 change, release 1.3 (the same RTL as release 1.2)
+# before the release 1.4 change, and release 1.1 before the release 1.2
+# change
+RTL_1_6_PATCH   := eco/rtl_1_6.patch
 RTL_1_5_PATCH   := eco/rtl_1_5.patch
 RTL_1_4_PATCH   := eco/rtl_1_4.patch
 RTL_PATCH       := eco/rtl_1_2.patch
-RTL_1_4_REVERSE := $(wildcard $(RTL_1_5_PATCH))
+RTL_1_5_REVERSE := $(wildcard $(RTL_1_6_PATCH))
+RTL_1_4_REVERSE := $(RTL_1_5_REVERSE) $(wildcard $(RTL_1_5_PATCH))
 RTL_1_3_REVERSE := $(RTL_1_4_REVERSE) $(wildcard $(RTL_1_4_PATCH))
 RTL_1_1_REVERSE := $(RTL_1_3_REVERSE) $(RTL_PATCH)
 
@@ -129,10 +136,10 @@ SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_DONT_USE="$(DONT_USE
 @grep -E "FLOW-040|^cells|^registers|^area" $(1)/synth.log
 endef
 
-# The release's own RTL: rtl/ in release 1.5, the release 1.4 RTL in
-# release 1.4, the release 1.3 RTL before
-SYNTH_REVERSE := $(if $(filter 1.5,$(RELEASE)),,$(if $(filter 1.4,$(RELEASE)),$(RTL_1_4_REVERSE),$(RTL_1_3_REVERSE)))
-SYNTH_SDC     := $(if $(filter 1.2,$(RELEASE)),constraints/flow.sdc,$(FLOW_SDC_FILE))
+# The release's own RTL: rtl/ in release 1.6, the release 1.5 and 1.4 RTL
+# in those releases, the release 1.3 RTL before
+SYNTH_REVERSE := $(if $(filter 1.6,$(RELEASE)),,$(if $(filter 1.5,$(RELEASE)),$(RTL_1_5_REVERSE),$(if $(filter 1.4,$(RELEASE)),$(RTL_1_4_REVERSE),$(RTL_1_3_REVERSE))))
+SYNTH_SDC     := $(if $(filter 1.2,$(RELEASE)),$(SDC_ROOT)/flow.sdc,$(FLOW_SDC_FILE))
 SYNTH_RTL     := $(addprefix $(SYNTH_DIR)/,$(RTL_FILES))
 $(eval $(call stamp,synth,$(RTL_FILES) $(SYNTH_REVERSE) $(SYNTH_SCRIPT) $(SDC_FILES),$(SYNTH_SETTINGS) $(SYNTH_SDC)))
 
@@ -147,7 +154,7 @@ $(eval $(call stamp,synth_1_1,$(RTL_FILES) $(RTL_1_1_REVERSE) $(SYNTH_SCRIPT) $(
 
 synth-1-1: $(BASE_NETLIST)
 $(BASE_NETLIST): $(STAMPS)/synth_1_1.hash
-	$(call synthesize,$(BASE_DIR),$(RTL_1_1_REVERSE),constraints/flow.sdc)
+	$(call synthesize,$(BASE_DIR),$(RTL_1_1_REVERSE),$(SDC_ROOT)/flow.sdc)
 
 # Release 1.3 RTL, from which the release 1.4 base-layer databases are laid out
 SPARE_BASE_DIR     := $(BUILD)/synth_1_3
@@ -166,14 +173,17 @@ rtl-patch:
 	{ echo "Generated by 'make rtl-patch' (git diff of rtl/ from release 1.3, commit 3865a90, to release 1.4, commit c53ee93)."; \
 	  echo "The release 1.4 base-layer databases and the release 1.2 and 1.3 layouts are rebuilt from the release 1.4 RTL with this difference reversed."; echo; \
 	  git diff 3865a90 c53ee93 -- rtl/; } > $(RTL_1_4_PATCH)
-	{ echo "Generated by 'make rtl-patch' (git diff of rtl/ from release 1.4, commit c53ee93)."; \
+	{ echo "Generated by 'make rtl-patch' (git diff of rtl/ from release 1.4, commit c53ee93, to release 1.5, commit 704ddf8)."; \
+	  echo "The release 1.4 and earlier layouts are rebuilt from the release 1.5 RTL with this difference reversed."; echo; \
+	  git diff c53ee93 704ddf8 -- rtl/; } > $(RTL_1_5_PATCH)
+	{ echo "Generated by 'make rtl-patch' (git diff of rtl/ from release 1.5, commit 704ddf8)."; \
 	  echo "The earlier releases are rebuilt from rtl/ with this difference reversed."; echo; \
-	  git diff c53ee93 -- rtl/; } > $(RTL_1_5_PATCH)
+	  git diff 704ddf8 -- rtl/; } > $(RTL_1_6_PATCH)
 
 # The layout starts from the netlist of the release it rebuilds
 ifeq ($(RELEASE),1.2)
 LAYOUT_SYNTH := $(BASE_DIR)
-else ifneq ($(filter 1.3 1.5,$(RELEASE)),)
+else ifneq ($(filter 1.3 1.5 1.6,$(RELEASE)),)
 LAYOUT_SYNTH := $(SYNTH_DIR)
 else
 LAYOUT_SYNTH := $(SPARE_BASE_DIR)
@@ -193,7 +203,7 @@ PLACE_SCRIPTS     := flow/scan_stitch.tcl
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
        WORK_HOME=$(FLOW_WORK) NUM_CORES=$(THREADS) $(FLOW_TOOL_ARGS) DONT_USE_CELLS="$(DONT_USE)" HOLD_CELLS="$(HOLD_CELLS)" \
        SYNTH_NETLIST_FILES=$(CURDIR)/$(LAYOUT_NETLIST) $(ORFS_GRADE_ARGS)
-ORFS_GRADE_ARGS := $(if $(filter 1.2,$(RELEASE)),,SDC_FILE=$(CURDIR)/$(FLOW_SDC_FILE) FLOW_SDC=$(CURDIR)/$(FLOW_SDC_FILE)) \
+ORFS_GRADE_ARGS := SDC_FILE=$(CURDIR)/$(FLOW_SDC_FILE) FLOW_SDC=$(CURDIR)/$(FLOW_SDC_FILE) \
                    $(if $(SPARE_CELLS),SPARE_CELLS=1)
 
 $(eval $(call stamp,floorplan,$(LAYOUT_NETLIST) flow/config.mk $(FLOORPLAN_SCRIPTS) $(SDC_FILES),$(shell $(PNR_EXE) -version 2>&1 | tail -1) $(ORFS_GRADE_ARGS)))
@@ -356,7 +366,7 @@ ifeq ($(ECO12_PATCH),copied)
 else
 	python3 eco/rectify.py --start $(PATCH_DIR)/start.txt --start-def $(ECO_DIR)/$(TOP).def --fingerprint $(START_FINGERPRINT) \
 	  --map eco/patch_1_2.map --lib $(SYNTH_LIBS) --lef $(ECO_MACRO_LEFS) --ports $(PATCH_DIR)/ports.txt
-	ODB=$(ECO_RESULTS)/6_final.odb SPEF=$(ECO_RESULTS)/6_final_func.spef SDC=constraints/func.sdc SLOW_LIBS="$(SYNTH_LIBS)" \
+	ODB=$(ECO_RESULTS)/6_final.odb SPEF=$(ECO_RESULTS)/6_final_func.spef SDC=$(SDC_ROOT)/func.sdc SLOW_LIBS="$(SYNTH_LIBS)" \
 	PORTS=$(PATCH_DIR)/ports.txt OUT=$(PATCH_DIR)/logic.sdc PATCH_MARGIN=$(ECO12_PATCH_MARGIN) \
 	  $(PNR_COMMAND) eco/patch_timing.tcl > $(PATCH_DIR)/logic_timing.log 2>&1 || { tail -5 $(PATCH_DIR)/logic_timing.log; exit 1; }
 	$(call PATCH_SYNTH_COMMAND,fg_patch_1_2,$(PATCH_DIR)/logic.sdc,$(PATCH_DIR)/logic.v,eco/fg_patch_1_2.sv) \
@@ -378,7 +388,7 @@ $(ECO12_DIR)/$(TOP).gds: $(STAMPS)/eco_1_2.hash $(PATCH_DIR)/patch.tcl
 	rm -rf $(ECO12_DIR) $(ECO12_RESULTS) $(ECO12_LOGS) && mkdir -p $(ECO12_DIR) $(ECO12_RESULTS) $(ECO12_LOGS)
 	cp $(PATCH_DIR)/patch.json $(PATCH_DIR)/patch.tcl $(ECO12_DIR)/
 	ODB_IN=$(ECO_RESULTS)/6_final.odb ODB_OUT=$(ECO12_RESULTS)/6_1_fill.odb ECO_DIR=$(ECO12_DIR) PATCH=$(ECO12_DIR)/patch.tcl \
-	FLOW_SDC=constraints/eco.sdc SLOW_LIBS="$(SYNTH_LIBS)" FAST_LIBS="$(FAST_LIBS)" DONT_USE_CELLS="$(DONT_USE)" HOLD_CELLS="$(HOLD_CELLS)" \
+	FLOW_SDC=$(SDC_ROOT)/eco.sdc SLOW_LIBS="$(SYNTH_LIBS)" FAST_LIBS="$(FAST_LIBS)" DONT_USE_CELLS="$(DONT_USE)" HOLD_CELLS="$(HOLD_CELLS)" \
 	ECO_SETUP_MARGIN=$(ECO12_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_FILL_CLEARANCE=$(ECO_FILL_CLEARANCE) \
 	ECO_LEAF_SINKS=$(ECO_LEAF_SINKS) SCAN_CHAINS=16 OR_SEED=42 \
 	  /usr/bin/time -f "layout %e s" $(PNR_COMMAND) eco/functional_eco.tcl > $(ECO12_DIR)/eco.log 2>&1 || { tail -20 $(ECO12_DIR)/eco.log; exit 1; }
@@ -563,15 +573,15 @@ spare-usage-case:
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# The final layout: the release 1.2 ECO, the release 1.3 and 1.5 repaired
-# routed layouts, or in release 1.4 the metal-only ECO on the base-layer
-# database
+# The final layout: the release 1.2 ECO, the release 1.3, 1.5 and 1.6
+# repaired routed layouts, or in release 1.4 the metal-only ECO on the
+# base-layer database
 ifeq ($(RELEASE),1.2)
 LAYOUT_DIR     := $(ECO12_DIR)
 LAYOUT_RESULTS := $(ECO12_RESULTS)
 LAYOUT_STAMP   := eco_1_2
 SCAN_STITCHED  := $(ECO12_DIR)/scan_chains.txt
-else ifneq ($(filter 1.3 1.5,$(RELEASE)),)
+else ifneq ($(filter 1.3 1.5 1.6,$(RELEASE)),)
 LAYOUT_DIR     := $(ECO_DIR)
 LAYOUT_RESULTS := $(ECO_RESULTS)
 LAYOUT_STAMP   := eco
@@ -644,7 +654,7 @@ $(POWER_SOURCES): $(LAYOUT_DIR)/$(TOP).gds scripts/bump_sources.tcl
 	tclsh scripts/bump_sources.tcl $(LAYOUT_DIR)/$(TOP).def $@ | tail -1
 
 # The earlier releases are rebuilt to the DEF that was signed off
-RELEASE_SHA := $(if $(filter 1.2 1.3,$(RELEASE)),eco/release_$(subst .,_,$(RELEASE)).sha256,$(if $(filter 1.4,$(RELEASE)),eco/release_1_4_$(GRADE).sha256))
+RELEASE_SHA := $(if $(filter 1.2 1.3,$(RELEASE)),eco/release_$(subst .,_,$(RELEASE)).sha256,$(if $(filter 1.4 1.5,$(RELEASE)),eco/release_$(subst .,_,$(RELEASE))_$(GRADE).sha256))
 
 release-def: $(LAYOUT_DIR)/$(TOP).gds
 	@test -n "$(RELEASE_SHA)" || { echo "release $(RELEASE) has no recorded DEF"; exit 1; }
@@ -659,6 +669,9 @@ release-1-3:
 release-1-4:
 	$(MAKE) --no-print-directory GRADE=base RELEASE=1.4 base-layers release-def
 	$(MAKE) --no-print-directory GRADE=full_rate RELEASE=1.4 base-layers release-def
+release-1-5:
+	$(MAKE) --no-print-directory GRADE=base RELEASE=1.5 release-def
+	$(MAKE) --no-print-directory GRADE=full_rate RELEASE=1.5 release-def
 
 # Every earlier release, one after the other
 releases:
@@ -666,11 +679,12 @@ releases:
 	$(MAKE) --no-print-directory release-1-2 || status=1; \
 	$(MAKE) --no-print-directory release-1-3 || status=1; \
 	$(MAKE) --no-print-directory release-1-4 || status=1; \
+	$(MAKE) --no-print-directory release-1-5 || status=1; \
 	exit $$status
 
 ifeq ($(RELEASE),1.2)
 layout: release-1-1 eco-1-2 bump-sources handoff
-else ifneq ($(filter 1.3 1.5,$(RELEASE)),)
+else ifneq ($(filter 1.3 1.5 1.6,$(RELEASE)),)
 layout: eco bump-sources handoff
 else
 layout: eco-1-4 spare-usage bump-sources handoff

@@ -6,13 +6,13 @@ include = ["signoff/cedrela_fg_full_rate.limits.toml", "signoff/cedrela_fg_full_
 design  = "design_full_rate.json"
 patience = 3
 
-# Release 1.5: a layout of its own from the release 1.5 RTL, with the
+# Release 1.6: a layout of its own from the release 1.6 RTL, with the
 # spare plan of release 1.4 and every spare free
 [vars]
-layout = "build/full_rate_1_5/eco/cedrela_fg"
+layout = "build/full_rate_1_6/eco/cedrela_fg"
 
 [files]
-synth = "build/full_rate_1_5/synth/cedrela_fg.v"
+synth = "build/full_rate_1_6/synth/cedrela_fg.v"
 def   = "$layout.def"
 gds   = "$layout.gds"
 
@@ -79,6 +79,12 @@ reason = "APB reset pin, released through the pclk synchronizer and the bridge's
 
 [[crossing]]
 scheme = "synchroniser"
+from   = ["mbist_mode"]
+modes  = ["func"]
+reason = "memory test mode pin, which has no clock and can change with clk running; every clk user reads its synchronizer u_mbist_mode_sync"
+
+[[crossing]]
+scheme = "synchroniser"
 from   = ["u_apb.req", "u_apb.ack"]
 modes  = ["func", "mbist"]
 reason = "request and acknowledge levels of the four-phase register bridge"
@@ -124,8 +130,8 @@ max    = 116.0
 # ---------------------------------------------------------------- views
 [[rebuilt]]
 committed = "views/full_rate/*.lib"
-built     = "build/full_rate_1_5/views/*.lib"
+built     = "build/full_rate_1_6/views/*.lib"
 
 [[rebuilt]]
 committed = "views/full_rate/*.lef"
-built     = "build/full_rate_1_5/views/*.lef"
+built     = "build/full_rate_1_6/views/*.lef"
