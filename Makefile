@@ -738,7 +738,7 @@ early: $(FLOW_RESULTS)/3_place.def
 include tools/equivalence.mk
 include scripts/checks.mk
 
-ci-flow: place flow-checks check-floorplan check-floorplan-case early equivalence
+ci-flow: place flow-checks check-floorplan check-floorplan-case mode-sync mode-sync-case early equivalence
 
 # ----------------------------------------------------------------------------
 # Continuous integration, sign-off and hand-off

@@ -25,7 +25,7 @@ CELL_LEFS = $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavou
             $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(m).lef)
 FAST_LIBS = $(subst _SS_,_FF_,$(SYNTH_LIBS))
 
-PROJECT_CHECKS := scan-shift reset-xprop counter-saturation gate-open slvt-share clock-skew outline view-check spare-reach
+PROJECT_CHECKS := scan-shift reset-xprop counter-saturation gate-open mode-sync slvt-share clock-skew outline view-check spare-reach
 CHECK_TARGETS  := $(PROJECT_CHECKS) $(addsuffix -case,$(PROJECT_CHECKS)) project-checks project-checks-cases
 
 .PHONY: $(CHECK_TARGETS)
@@ -143,6 +143,29 @@ gate-open-case:
 	@cp --parents $(DESIGN_JSON) $(SIM_BENCH) $(RTL_FILES) $(GATE_OPEN_PROBE) $(GATE_OPEN_CASE) && cp -r tb $(GATE_OPEN_CASE)/
 	@patch -s -d $(GATE_OPEN_CASE) -p1 < tests/cases/gate_enable_late.patch || { echo "FAIL gate-open-case: the patch does not apply"; exit 1; }
 	@$(call expect_failure,gate-open-case,( $(call gate_open_run,$(GATE_OPEN_CASE),workload,$(GATE_OPEN_CASE)/reports) ),$(CASE_DIR)/gate_open.log,Gate open: workload. 12 macros. [0-9]+ accesses. [1-9][0-9]* missed)
+
+# ----------------------------------------------------------------------------
+# Memory test mode synchronizer
+# ----------------------------------------------------------------------------
+
+# mbist_mode must reach only the first stage of its synchronizer, in the
+# synthesized netlist and in the latest layout
+mode_sync = LIBS="$(SYNTH_LIBS)" $(1) $(PNR_COMMAND) scripts/mode_sync.tcl > $(2) 2>&1; status=$$?; \
+            grep -E "^(Mode sync|FAIL)" $(2); exit $$status
+
+.PHONY: mode-sync mode-sync-case
+
+mode-sync:
+	$(call need,mode-sync,$(wildcard $(SYNTH_NETLIST)),synthesized netlist)
+	$(call need,mode-sync,$(LAYOUT_ODB),placed or routed database)
+	@mkdir -p $(CHECK_DIR)
+	@( $(call mode_sync,NETLIST=$(SYNTH_NETLIST),$(CHECK_DIR)/mode_sync_synth.log) ) && \
+	 ( $(call mode_sync,ODB=$(LAYOUT_ODB),$(CHECK_DIR)/mode_sync_layout.log) )
+
+# The mode pin gating the input valid register past its synchronizer
+mode-sync-case:
+	@mkdir -p $(CASE_DIR)
+	@$(call expect_failure,mode-sync-case,LIBS="$(SYNTH_LIBS)" NETLIST=tests/cases/mode_sync_unsynchronized.v $(PNR_COMMAND) scripts/mode_sync.tcl,$(CASE_DIR)/mode_sync.log,FAIL mode-sync: mbist_mode reaches u_ingress.valid)
 
 # ----------------------------------------------------------------------------
 # SLVT share
