@@ -226,7 +226,7 @@ The block has two clocks and three sign-off modes, listed below.
 ========  ===========================  ==========  ===========  ==========
 Mode      ``clk``                      ``pclk``    ``scan_en``  Notes
 ========  ===========================  ==========  ===========  ==========
-func      941 ps                       10 ns       0            ``test_mode`` 0, ``mbist_mode`` 0
+func      941 ps                       10 ns       0            ``test_mode`` 0, ``mbist_mode`` free
 shift     10 ns                        10 ns       1            ``test_mode`` 1
 mbist     941 ps                       10 ns       0            ``mbist_mode`` 1
 ========  ===========================  ==========  ===========  ==========
@@ -291,6 +291,31 @@ reset pins, which keeps the release 1.1 layout as it was. The release 1.2
 ECO's repair reads the shift bound on the paths through the test-mode
 gates, as sign-off does.
 
+6.5 Memory test mode input
+--------------------------
+
+``mbist_mode`` has no clock, and the chip's test controller changes it
+with ``clk`` running. It enters the ``clk`` domain through one
+``fg_bit_sync`` in the top level, and the ingress valid, the descriptor
+valid and drop counters, the aging read, the BIST start, the BIST engine
+and the twelve memory test multiplexers all take the synchronized copy.
+Every flip-flop that depends on the mode therefore sees a change at the
+same edge, two edges after the synchronizer's first stage takes it. The
+edges that follow a rise and a fall at the ports are given in the interface
+document, section 6.4.
+
+The core reset does not clear the synchronizer, so it tracks the pin
+through a reset and the mode stands when the reset ends. Its flip-flops
+have no reset and stay off the scan chains like the other synchronizers.
+
+In func mode the pin is left free and bounded as an asynchronous input,
+one core cycle without clock latency and no hold check. It reaches only
+the first stage. The mbist and shift modes hold it at 1 and 0. The
+synchronized copy is never held by case analysis, so its paths to the
+1,400 multiplexer selects and the other users are timed as single-cycle
+``clk`` paths in every mode. The mode-sync check holds the synthesized
+netlist and the layout to this structure.
+
 7. Registers and crossings
 ==========================
 
@@ -301,7 +326,8 @@ acknowledge, which crosses back. The request and its address and data are
 held stable while they cross, and the read data are held while the
 acknowledge crosses, so each payload is qualified by its own synchronized
 handshake bit. A four-phase handshake returns to idle on both sides after a
-reset of either side, so no stale request can be replayed.
+reset of either side, so no stale request can be replayed. The third
+crossing is ``mbist_mode`` (section 6.5).
 
 The register map is in the interface document, section 7.
 
@@ -327,7 +353,10 @@ Clock gates take ``scan_en`` as their test enable.
 ``fg_mbist`` runs March C- on all twelve macros in parallel with a solid
 data background. Each wrapper compares its read word against the expected
 bit and registers a miscompare, which the engine collects into one sticky
-flag per macro.
+flag per macro. The engine and the wrappers' multiplexers read the
+synchronized mode (section 6.5), so a fall of ``mbist_mode`` clears the
+sequencer and the compare pipeline at one edge, and ``done`` cannot be set
+by a compare that was still in flight.
 
 9. Floorplan
 ============

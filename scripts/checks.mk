@@ -167,6 +167,22 @@ mode-sync-case:
 	@mkdir -p $(CASE_DIR)
 	@$(call expect_failure,mode-sync-case,LIBS="$(SYNTH_LIBS)" NETLIST=tests/cases/mode_sync_unsynchronized.v $(PNR_COMMAND) scripts/mode_sync.tcl,$(CASE_DIR)/mode_sync.log,FAIL mode-sync: mbist_mode reaches u_ingress.valid)
 
+# Not a check: where the synchronizer's first stage samples the pin, after
+# the edge at the clk pin, on the final layout at each corner in a session
+# of its own
+mode-sync-timing:
+	$(call need,mode-sync-timing,$(wildcard $(ECO_FINAL).odb),final database)
+	@mkdir -p $(CHECK_DIR)
+	@for corner in slow fast; do \
+	  if [ $$corner = slow ]; then libs="$(SYNTH_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
+	  CORNER=$$corner LIBS="$$libs" ODB=$(ECO_FINAL).odb SPEF=$(ECO_FINAL)_func.spef SDC=$(SDC_DIR)/func.sdc \
+	    $(PNR_COMMAND) scripts/mode_sync_timing.tcl > $(CHECK_DIR)/mode_sync_timing_$$corner.log 2>&1 \
+	    || { grep FAIL $(CHECK_DIR)/mode_sync_timing_$$corner.log || tail -5 $(CHECK_DIR)/mode_sync_timing_$$corner.log; exit 1; }; \
+	  grep "^Mode sync timing" $(CHECK_DIR)/mode_sync_timing_$$corner.log; \
+	done
+
+.PHONY: mode-sync-timing
+
 # ----------------------------------------------------------------------------
 # SLVT share
 # ----------------------------------------------------------------------------
