@@ -96,6 +96,10 @@ module cedrela_fg_tb;
     if (bench != null) bench.apb_monitor();
   end
 
+  always @(bus.mbist_mode) begin
+    if (bench != null) bench.mbist_change();
+  end
+
   initial begin
     #2ms;
     bench.fail("watchdog: simulation time limit");

@@ -63,6 +63,7 @@ module fakeram_256x64 (
       if (fault_here && fg_sram_pkg::fault_armed) word[fault_bit] = fault_value;
       rd_out <= word;
       if (we_in) memory[addr_in] <= wd_in;
+      else fg_sram_pkg::reads++;
     end
   end
 

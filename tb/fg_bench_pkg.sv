@@ -60,6 +60,21 @@ package fg_bench_pkg;
     int          rise_pcycle;
     realtime     release_time;
 
+    // Memory test mode pin: edge n of each change, and the pin as sampled at
+    // the current edge and the two before it (bits 0, 1 and 2)
+    typedef struct {
+      int at_edge;
+      bit value;
+    } mbist_change_t;
+
+    mbist_change_t mbist_changes[$];
+    bit            mbist_level;
+    bit [2:0]      mbist_seen;
+    int            edge_cycle;
+    realtime       edge_time;
+    int            held_back;
+    int            ignored_vectors;
+
     // APB side
     int          pcycle;
     realtime     pclk_time;
@@ -179,6 +194,10 @@ package fg_bench_pkg;
         $display("trace %0d rel %0d state %s rst_n %b hv_valid %b desc_valid %b mbist %b",
                  cycle, cycle - cycle0, core_state.name(), vif.rst_n, vif.hv_valid, vif.desc_valid, vif.mbist_mode);
 
+      while (mbist_changes.size() > 0 && mbist_changes[0].at_edge <= cycle)
+        mbist_level = mbist_changes.pop_front().value;
+      mbist_seen = {mbist_seen[1:0], mbist_level};
+
       check_outputs();
 
       if ((assert_request || release_request) && near_pclk_edge()) begin
@@ -211,7 +230,8 @@ package fg_bench_pkg;
 
       if (core_state == CORE_RUN) begin
         bit accepted;
-        accepted = item.valid && vif.mbist_mode == 1'b0;
+        accepted = item.valid && !mbist_seen[1];
+        if (item.valid && mbist_seen[1]) ignored_vectors++;
         if (model.cycle != cycle - cycle0) fail("model lost its cycle count");
         if (accepted) tag_at[cycle - cycle0] = item.tag;
         model.step(accepted, item.data);
@@ -233,9 +253,20 @@ package fg_bench_pkg;
       pclk_time = $realtime;
     endfunction
 
+    // Edge n of a change of mbist_mode is the first rising edge of clk after it
+    function void mbist_change();
+      mbist_change_t c;
+      if ($isunknown(vif.mbist_mode)) return;
+      c.at_edge = $realtime > edge_time ? edge_cycle + 1 : edge_cycle;
+      c.value = vif.mbist_mode;
+      mbist_changes.push_back(c);
+    endfunction
+
     // Inputs change a quarter period after the rising edge, as they would
     // behind the ingress pipeline's output registers
     task drive_cycle();
+      edge_cycle = cycle;
+      edge_time = $realtime;
       #(drive_delay);
       if (stimulus.size() > 0) begin
         presented = stimulus.pop_front();
@@ -261,10 +292,21 @@ package fg_bench_pkg;
         return;
       end
 
+      // Memory test mode holds desc_valid at 0 from edge n + 2 after a rise
+      // to edge n + 1 after the next fall, and the descriptors due meanwhile
+      // are lost
+      if (mbist_seen[2]) begin
+        check(vif.desc_valid === 1'b0, "desc_valid while memory test mode holds it at 0");
+        while (model.outputs.size() > 0 && model.outputs[0].in_cycle + model.latency <= rel) begin
+          void'(model.outputs.pop_front());
+          held_back++;
+        end
+        return;
+      end
+
       case (core_state)
         CORE_RUN: begin
           if (vif.desc_valid === 1'b1) begin
-            if (vif.mbist_mode === 1'b1) fail("desc_valid in memory test mode");
             if (model.outputs.size() == 0) fail("descriptor with no vector behind it");
             else match(model.outputs.pop_front(), rel);
           end
@@ -3235,7 +3277,6 @@ package fg_bench_pkg;
     // 2,560 cycles after the start.
     task bist_run(output logic [31:0] status);
       int start;
-      int polls;
       logic [31:0] data;
       logic error;
       bit completed;
@@ -3248,6 +3289,16 @@ package fg_bench_pkg;
 
       // A second start while running is ignored
       apb_access(1, ADDR_BIST_CTRL, 32'h1, data, error, completed);
+      bist_wait(start, status);
+    endtask
+
+    // BIST_STATUS polled back to back from an aligned point until done
+    task bist_wait(input int start, output logic [31:0] status);
+      int polls;
+      logic [31:0] data;
+      logic error;
+      bit completed;
+
       polls = 0;
       forever begin
         apb_access(0, ADDR_BIST_STATUS, 0, status, error, completed, 1, 1);
@@ -3350,6 +3401,215 @@ package fg_bench_pkg;
       drain();
       read_all_counters();
       check(model.hits > 20 && model.misses > 20, "traffic after the memory test did not use the table");
+    endtask
+
+    // ========================================================================
+    // Test: edges of memory test mode
+    // ========================================================================
+
+    // Pin change at a random point 30 to 70 % of the period before the next
+    // rising edge of clk, so that edge n is never in doubt. With this_cycle
+    // set the caller is already early in the cycle of the change.
+    task mbist_drive(bit value, bit this_cycle = 0);
+      realtime at;
+      if (!this_cycle) @(posedge vif.clk);
+      at = (this_cycle ? edge_time : $realtime) + period_ns * rng.range(300, 700) / 1000.0 * 1ns;
+      if ($realtime > at) fail("mbist_mode change asked for too late in the cycle");
+      else #(at - $realtime);
+      vif.mbist_mode = value;
+    endtask
+
+    // Pulses of 1 to over 15 cycles under a vector in every cycle. The
+    // vectors are plain, so they make no table access and their descriptors
+    // stay defined while the pin is high.
+    task mbist_pulses();
+      int lengths[$];
+      int longest;
+      int total;
+      bit feeding;
+      int delivered;
+      int access_base;
+
+      for (int length = 1; length <= 17; length++) lengths.push_back(length);
+      repeat (3) lengths.push_back(rng.range(18, 40));
+      for (int i = lengths.size() - 1; i > 0; i--) begin
+        int j;
+        int swap;
+        j = rng.below(i + 1);
+        swap = lengths[i];
+        lengths[i] = lengths[j];
+        lengths[j] = swap;
+      end
+      total = 0;
+      longest = 0;
+      foreach (lengths[i]) begin
+        total += lengths[i];
+        if (lengths[i] > longest) longest = lengths[i];
+      end
+
+      delivered = descriptors;
+      access_base = access_phase_count[0] + access_phase_count[1];
+      feeding = 1;
+      fork
+        while (feeding) begin
+          while (stimulus.size() < 8) push(plain_vector(rng.below(4), random_upper()), 0);
+          @(posedge vif.clk);
+        end
+        begin
+          clocks(30);
+          foreach (lengths[i]) begin
+            mbist_drive(1);
+            clocks(lengths[i] - 1);
+            mbist_drive(0);
+            clocks(rng.range(0, 24));
+          end
+          clocks(20);
+          feeding = 0;
+        end
+      join
+      drain();
+
+      // One vector was ignored in each cycle of each pulse
+      check(ignored_vectors == total,
+            $sformatf("%0d vectors ignored in %0d cycles of memory test mode", ignored_vectors, total));
+      check(access_phase_count[0] + access_phase_count[1] == access_base, "a pulse vector made a table access");
+      check(held_back > 0, "no descriptor was held back");
+      $display("mbist pulses: %0d of 1 to %0d cycles, %0d vectors ignored, %0d descriptors held back, %0d delivered",
+               lengths.size(), longest, ignored_vectors, held_back, descriptors - delivered);
+    endtask
+
+    // The pin rises just before the setup phase of a start write, which
+    // must start the test
+    task bist_start_at_entry(output int start);
+      int lead_ps;
+      logic [31:0] data;
+      logic error;
+      bit completed;
+
+      @(posedge vif.pclk);
+      lead_ps = rng.range(20, 950);
+      #(1ns - lead_ps * 1ps);
+      vif.mbist_mode = 1'b1;
+      #(lead_ps * 1ps);
+      apb_access(1, ADDR_BIST_CTRL, 32'h1, data, error, completed, 1, 1);
+      check(completed && error === 1'b0, "BIST start write failed");
+      start = apb_start_cycle;
+      apb_access(0, ADDR_BIST_STATUS, 0, data, error, completed, 1, 1);
+      check(completed && error === 1'b0 && data === 32'h0000_0001,
+            $sformatf("BIST_STATUS %08h after a start write %0d ps behind the rise of mbist_mode", data, lead_ps));
+    endtask
+
+    // Abort point: the engine's read edge, and the cycles after it
+    typedef struct {
+      int reads;
+      int later;
+    } abort_point_t;
+
+    // The pin falls at points spread over the elements of March C- and over
+    // consecutive cycles of one element, each time with a new start behind
+    // it. Read edge 0 stands for the busy check of the start.
+    task bist_aborts();
+      abort_point_t points[$];
+      int start;
+      int element_read;
+      real gap_min;
+      real gap_max;
+      logic [31:0] status;
+      logic error;
+      bit completed;
+
+      points.push_back(abort_point_t'{0, 0});
+      points.push_back(abort_point_t'{0, rng.range(1, 60)});
+      element_read = rng.range(2, 250);
+      for (int later = 0; later <= 5; later++) points.push_back(abort_point_t'{element_read, later});
+      for (int later = 0; later <= 3; later++) points.push_back(abort_point_t'{256, later});
+      for (int element = 1; element < 5; element++) begin
+        element_read = 256 * element + rng.range(1, 250);
+        for (int later = 0; later <= 2; later++) points.push_back(abort_point_t'{element_read, later});
+      end
+
+      gap_min = 1.0e9;
+      gap_max = 0.0;
+      foreach (points[i]) begin
+        int reads;
+        int total;
+        int fall_at;
+        realtime fall;
+        real gap;
+
+        bist_start_at_entry(start);
+
+        // Read edges counted a tenth of a period after each edge
+        reads = 0;
+        total = fg_sram_pkg::reads;
+        while (reads < points[i].reads) begin
+          @(posedge vif.clk);
+          #(period_ns * 0.1 * 1ns);
+          if (fg_sram_pkg::reads != total) begin
+            total = fg_sram_pkg::reads;
+            reads++;
+          end
+        end
+        if (points[i].reads > 0 && points[i].later == 0) begin
+          mbist_drive(0, 1);
+        end else begin
+          clocks(points[i].later - (points[i].reads > 0 ? 1 : 0));
+          mbist_drive(0);
+        end
+        fall = $realtime;
+        fall_at = edge_cycle;
+
+        // Status read with its setup phase at the next chance after the fall
+        if ($realtime > pclk_time && $realtime < pclk_time + 1ns) begin
+          #(pclk_time + 1ns - $realtime);
+        end else begin
+          @(posedge vif.pclk);
+          #1ns;
+        end
+        gap = ($realtime - fall) / 1ns;
+        if (gap < gap_min) gap_min = gap;
+        if (gap > gap_max) gap_max = gap;
+        apb_access(0, ADDR_BIST_STATUS, 0, status, error, completed, 1, 1);
+        check(completed && error === 1'b0 && status === 32'h0,
+              $sformatf("BIST_STATUS %08h after mbist_mode fell %0d cycles after read edge %0d (cycle %0d of the test)",
+                        status, points[i].later, points[i].reads, fall_at - start));
+        $display("BIST abort %0d: read edge %0d and %0d cycles on, status setup %.2f ns after the fall",
+                 i, points[i].reads, points[i].later, gap);
+      end
+      $display("BIST aborts: %0d, status setup %.2f to %.2f ns after the fall", points.size(), gap_min, gap_max);
+
+      // A fresh start runs the whole test
+      bist_start_at_entry(start);
+      bist_wait(start, status);
+      check(status === 32'h0000_0002, $sformatf("BIST_STATUS %08h at the end of the test after the aborts", status));
+    endtask
+
+    task test_mbist_edges();
+      logic [31:0] status;
+      int start;
+
+      cycle_limit = 60_000;
+
+      // Entry and exit edges under traffic, then the reset the text asks for
+      mbist_pulses();
+      core_reset();
+
+      // Start write right behind the rise
+      bist_start_at_entry(start);
+      bist_wait(start, status);
+      check(status === 32'h0000_0002, $sformatf("BIST_STATUS %08h at the end of the test started at entry", status));
+
+      bist_aborts();
+
+      // Out of memory test mode, reset, then traffic resumes
+      mbist_drive(0);
+      clocks(10);
+      core_reset();
+      apb_expect(0, ADDR_BIST_STATUS, 0, 1'b0, 32'h0);
+      build_pool();
+      random_traffic(400, 20);
+      drain();
+      read_all_counters();
     endtask
 
     // ========================================================================
@@ -3635,6 +3895,12 @@ package fg_bench_pkg;
       misplaced_ends = 0;
       virus_vectors = 0;
       virus_fragments = 0;
+      mbist_level = 0;
+      mbist_seen = '0;
+      edge_cycle = 0;
+      edge_time = 0;
+      held_back = 0;
+      ignored_vectors = 0;
       foreach (verdict_count[i]) verdict_count[i] = 0;
       foreach (reason_count[i]) reason_count[i] = 0;
       foreach (access_phase_count[i]) access_phase_count[i] = 0;
@@ -3665,19 +3931,20 @@ package fg_bench_pkg;
 
       start_run();
       case (test_name)
-        "workload":   test_workload();
-        "rules":      test_rules();
-        "table":      test_table();
-        "random":     test_random();
-        "spacing":    test_spacing();
-        "size":       test_size();
-        "apb":        test_apb();
-        "reset_core": test_reset_core();
-        "reset_apb":  test_reset_apb();
-        "mbist":      test_mbist();
-        "xprop":      test_xprop();
-        "counters":   test_counters();
-        default:      fail($sformatf("unknown test %s", test_name));
+        "workload":    test_workload();
+        "rules":       test_rules();
+        "table":       test_table();
+        "random":      test_random();
+        "spacing":     test_spacing();
+        "size":        test_size();
+        "apb":         test_apb();
+        "reset_core":  test_reset_core();
+        "reset_apb":   test_reset_apb();
+        "mbist":       test_mbist();
+        "mbist_edges": test_mbist_edges();
+        "xprop":       test_xprop();
+        "counters":    test_counters();
+        default:       fail($sformatf("unknown test %s", test_name));
       endcase
       drain();
       finish_run();

@@ -14,4 +14,7 @@ package fg_sram_pkg;
   // Accesses with a definite chip enable and an unknown address or write enable
   int    unknown_accesses = 0;
 
+  // Accesses that read a word, by which the bench times the memory test
+  int    reads = 0;
+
 endpackage
