@@ -64,6 +64,10 @@ Port                Width  Dir   Clock   Function
 ``mbist_mode``      1      in    --      memory test mode
 ==================  =====  ====  ======  ============================================
 
+Cycle *t* of ``clk`` is the cycle that starts at rising edge *t*. An
+input presented in cycle *t* is sampled at edge *t* + 1, and an output of
+cycle *t* changes at edge *t*.
+
 There is no back-pressure. ``hv_valid`` may be high in every cycle.
 ``desc_valid`` and ``desc_data`` change only on the rising edge of ``clk``
 and come straight from flip-flops.
@@ -517,11 +521,13 @@ edge.
 
 ``mbist_mode`` has no clock. It enters the ``clk`` domain through a
 two-stage synchronizer, which the core reset does not clear, and the core
-uses only the synchronized copy. Let edge *n* be the first rising edge of
-``clk`` after ``mbist_mode`` changes. A change inside the setup and hold
-window of edge *n* can be taken one edge later, and every edge and cycle
-below then comes one later too. The table below gives what follows a rise
-and a fall at the ports.
+uses only the synchronized copy. The clock reaches the synchronizer after
+its insertion delay, so it samples the pin some time after each rising
+edge of ``clk`` at the pin. A change made from 450 ps after a rising edge of
+``clk`` at the pin to 100 ps after the next rising edge is taken at that
+next edge, which is edge *n*. A change made from 100 to 450 ps after a
+rising edge can be taken at that edge or at the next, and *n* is then
+either of them. The table below gives what follows a rise and a fall.
 
 ==============  =======================================  =======================================
 Item            ``mbist_mode`` rises                     ``mbist_mode`` falls
@@ -531,13 +537,13 @@ vectors         accepted up to the one presented in      accepted from the one p
 ``desc_valid``  0 from edge *n* + 2                      follows the vectors accepted from edge
                                                          *n* + 2
 memory test     can be started (section 7.3)             a running test has stopped at edge
-                                                         *n* + 2, with ``busy`` and ``done`` at 0
+                                                         *n* + 2, with ``busy`` at 0
 ==============  =======================================  =======================================
 
 ``desc_valid`` is 0 at every edge from edge *n* + 2 after a rise to edge
-*n* + 1 after the next fall. At every other edge it follows the vectors accepted,
-and is 1 in cycle *t* + 15 for every vector presented in cycle *t* and
-accepted. While the synchronized copy is 1 the table macros take the
+*n* + 1 after the next fall. At every other edge it follows the vectors
+accepted, and is 1 in cycle *t* + 15 for every vector presented in cycle
+*t* and accepted, unless a core reset cuts it off (section 6.1). While the synchronized copy is 1 the table macros take the
 memory test's port, so the table accesses of vectors in flight are lost,
 and a test overwrites the macros. The core must therefore be reset after
 ``mbist_mode`` falls and before traffic resumes. Until that reset, the
@@ -623,10 +629,17 @@ setup phase to its completion. The write is ignored when ``mbist_mode`` is
 ``fail`` and the flags and sets ``busy``. The test ends within 6,000
 ``clk`` cycles, and then ``busy`` is 0 and ``done`` is 1. ``fail`` is set
 when any flag is set. If ``mbist_mode`` falls while ``busy`` is 1, the
-test stops at edge *n* + 2 of section 6.4, ``busy`` and ``done`` are 0 from
-that edge on, the flags keep what was found so far, and a later start runs
-the whole test again. A read of ``BIST_STATUS`` whose setup phase starts
-after the fall returns ``busy`` and ``done`` at 0. The macro flags are numbered as below.
+engine stops at edge *n* + 2 of section 6.4 and ``busy`` is 0 from that
+edge on. Let edge *d* be the edge at which ``done`` would have risen had
+``mbist_mode`` stayed at 1. If *d* is at most *n* + 2, the test completes
+at edge *d* as usual, with ``done`` at 1 and ``fail`` and the flags final.
+Otherwise the test is abandoned, ``done`` stays 0, the flags keep what was
+found so far, and a later start runs the whole test again. A read of
+``BIST_STATUS`` whose setup phase starts after the fall returns the state
+that follows edge *n* + 2. After a test has completed, a fall of
+``mbist_mode`` leaves ``done``, ``fail`` and the flags as they are.
+
+The macro flags are numbered as below.
 
 =====  ===========================================
 Flag   Macro

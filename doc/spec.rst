@@ -310,7 +310,14 @@ have no reset and stay off the scan chains like the other synchronizers.
 
 In func mode the pin is left free and bounded as an asynchronous input,
 one core cycle without clock latency and no hold check. It reaches only
-the first stage. The mbist and shift modes hold it at 1 and 0. The
+the first stage. The first stage samples the pin after the clock's
+insertion delay less the pin's delay to it. In the release 1.6 layouts
+that point lies 141.4 to 390.7 ps after the edge at the ``clk`` pin in the
+base grade and 158.8 to 387.7 ps in the full-rate grade, over both corners
+(``make mode-sync-timing``, run record *Release 1.6 memory test mode
+synchronizer*). With the first stage's setup and hold times added, the
+interface document gives 100 to 450 ps as the range in which a change can
+be taken at either of two edges. The mbist and shift modes hold it at 1 and 0. The
 synchronized copy is never held by case analysis, so its paths to the
 1,400 multiplexer selects and the other users are timed as single-cycle
 ``clk`` paths in every mode. The mode-sync check holds the synthesized
