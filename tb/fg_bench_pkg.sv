@@ -70,10 +70,23 @@ package fg_bench_pkg;
     mbist_change_t mbist_changes[$];
     bit            mbist_level;
     bit [2:0]      mbist_seen;
+    logic          mbist_pin;
+    int            mbist_edge;
     int            edge_cycle;
     realtime       edge_time;
     int            held_back;
     int            ignored_vectors;
+
+    // Bench-driven changes of mbist_mode stay this far from each rising edge
+    // of clk, clear of the window in which edge n is in doubt
+    localparam int MBIST_AFTER_PS  = 460;
+    localparam int MBIST_BEFORE_PS = 60;
+
+    // Macro read edges, logged while a memory test is timed
+    int            read_total;
+    bit            read_logging;
+    int            read_log[$];
+    int            reference_reads[$];
 
     // APB side
     int          pcycle;
@@ -198,6 +211,11 @@ package fg_bench_pkg;
         mbist_level = mbist_changes.pop_front().value;
       mbist_seen = {mbist_seen[1:0], mbist_level};
 
+      if (fg_sram_pkg::reads != read_total) begin
+        read_total = fg_sram_pkg::reads;
+        if (read_logging) read_log.push_back(cycle);
+      end
+
       check_outputs();
 
       if ((assert_request || release_request) && near_pclk_edge()) begin
@@ -256,10 +274,27 @@ package fg_bench_pkg;
     // Edge n of a change of mbist_mode is the first rising edge of clk after it
     function void mbist_change();
       mbist_change_t c;
+      int after_ps;
       if ($isunknown(vif.mbist_mode)) return;
+      if (!$isunknown(mbist_pin) && vif.mbist_mode !== mbist_pin) begin
+        after_ps = int'(($realtime - edge_time) / 1ps);
+        check(after_ps >= MBIST_AFTER_PS && after_ps <= period_ps() - MBIST_BEFORE_PS,
+              $sformatf("mbist_mode changed %0d ps after a rising edge of clk, where edge n is in doubt", after_ps));
+      end
+      mbist_pin = vif.mbist_mode;
       c.at_edge = $realtime > edge_time ? edge_cycle + 1 : edge_cycle;
       c.value = vif.mbist_mode;
+      mbist_edge = c.at_edge;
       mbist_changes.push_back(c);
+    endfunction
+
+    function int period_ps();
+      return int'(period_ns * 1000.0);
+    endfunction
+
+    // Random point for a pin change, measured from a rising edge of clk
+    function realtime mbist_offset();
+      return rng.range(MBIST_AFTER_PS, period_ps() - MBIST_BEFORE_PS) * 1ps;
     endfunction
 
     // Inputs change a quarter period after the rising edge, as they would
@@ -3335,16 +3370,12 @@ package fg_bench_pkg;
 
       apb_access(1, ADDR_BIST_CTRL, 32'h1, data, error, completed);
       clocks(600 + rng.below(1500));
-      @(posedge vif.clk);
-      #(drive_delay);
-      vif.mbist_mode = 1'b0;
+      mbist_drive(0);
       clocks(20);
       apb_access(0, ADDR_BIST_STATUS, 0, data, error, completed);
       check(completed && error === 1'b0 && data[1:0] === 2'b00,
             $sformatf("BIST_STATUS %08h after leaving memory test mode in mid-test", data));
-      @(posedge vif.clk);
-      #(drive_delay);
-      vif.mbist_mode = 1'b1;
+      mbist_drive(1);
       clocks(20);
       apb_access(0, ADDR_BIST_STATUS, 0, data, error, completed);
       check(completed && error === 1'b0 && data[1:0] === 2'b00,
@@ -3362,9 +3393,7 @@ package fg_bench_pkg;
       drain();
 
       // Vectors are ignored while the memory test runs
-      @(posedge vif.clk);
-      #(drive_delay);
-      vif.mbist_mode = 1'b1;
+      mbist_drive(1);
       for (int i = 0; i < 200; i++) push(plain_vector(1, TYPE_TCP), 0);
       bist_run(status);
       check(status === 32'h0000_0002, $sformatf("clean BIST status %08h", status));
@@ -3385,9 +3414,7 @@ package fg_bench_pkg;
               $sformatf("BIST status %08h with a stuck bit behind flag %0d", status, expected_flag));
       end
       drain();
-      @(posedge vif.clk);
-      #(drive_delay);
-      vif.mbist_mode = 1'b0;
+      mbist_drive(0);
 
       // Start is ignored outside memory test mode
       apb_expect(1, ADDR_BIST_CTRL, 32'h1, 1'b0, 0);
@@ -3407,13 +3434,13 @@ package fg_bench_pkg;
     // Test: edges of memory test mode
     // ========================================================================
 
-    // Pin change at a random point 30 to 70 % of the period before the next
-    // rising edge of clk, so that edge n is never in doubt. With this_cycle
-    // set the caller is already early in the cycle of the change.
+    // Pin change at a random point at least 460 ps after a rising edge of
+    // clk and 60 ps before the next, so that edge n is the next edge. With
+    // this_cycle set the caller is already early in the cycle of the change.
     task mbist_drive(bit value, bit this_cycle = 0);
       realtime at;
       if (!this_cycle) @(posedge vif.clk);
-      at = (this_cycle ? edge_time : $realtime) + period_ns * rng.range(300, 700) / 1000.0 * 1ns;
+      at = (this_cycle ? edge_time : $realtime) + mbist_offset();
       if ($realtime > at) fail("mbist_mode change asked for too late in the cycle");
       else #(at - $realtime);
       vif.mbist_mode = value;
@@ -3478,25 +3505,136 @@ package fg_bench_pkg;
                lengths.size(), longest, ignored_vectors, held_back, descriptors - delivered);
     endtask
 
-    // The pin rises just before the setup phase of a start write, which
-    // must start the test
+    // The pin rises 20 to 950 ps before the setup phase of a start write,
+    // which must start the test. The lead is drawn again until the rise also
+    // falls where edge n is certain.
     task bist_start_at_entry(output int start);
       int lead_ps;
+      int after_ps;
+      int tries;
+      realtime setup;
       logic [31:0] data;
       logic error;
       bit completed;
 
       @(posedge vif.pclk);
-      lead_ps = rng.range(20, 950);
-      #(1ns - lead_ps * 1ps);
+      setup = $realtime + 1ns;
+      tries = 0;
+      do begin
+        lead_ps = rng.range(20, 950);
+        after_ps = int'((setup - lead_ps * 1ps - edge_time) / 1ps) % period_ps();
+        tries++;
+      end while ((after_ps < MBIST_AFTER_PS || after_ps > period_ps() - MBIST_BEFORE_PS) && tries < 1000);
+      #(setup - lead_ps * 1ps - $realtime);
       vif.mbist_mode = 1'b1;
-      #(lead_ps * 1ps);
+      #(setup - $realtime);
       apb_access(1, ADDR_BIST_CTRL, 32'h1, data, error, completed, 1, 1);
       check(completed && error === 1'b0, "BIST start write failed");
       start = apb_start_cycle;
       apb_access(0, ADDR_BIST_STATUS, 0, data, error, completed, 1, 1);
       check(completed && error === 1'b0 && data === 32'h0000_0001,
             $sformatf("BIST_STATUS %08h after a start write %0d ps behind the rise of mbist_mode", data, lead_ps));
+    endtask
+
+    // BIST_STATUS read whose setup phase starts at the first chance after a
+    // pin change made at the current time
+    task status_after_change(output logic [31:0] status, output real gap);
+      realtime change;
+      logic error;
+      bit completed;
+
+      change = $realtime;
+      if ($realtime > pclk_time && $realtime < pclk_time + 1ns) begin
+        #(pclk_time + 1ns - $realtime);
+      end else begin
+        @(posedge vif.pclk);
+        #1ns;
+      end
+      gap = ($realtime - change) / 1ns;
+      apb_access(0, ADDR_BIST_STATUS, 0, status, error, completed, 1, 1);
+      check(completed && error === 1'b0, "BIST_STATUS read after a change of mbist_mode failed");
+    endtask
+
+    // A whole test with the pin held. The first one records the read edges
+    // by which the end cases time the fall, and every later one must repeat
+    // them exactly.
+    task bist_whole(string label);
+      int start;
+      bit same;
+      logic [31:0] status;
+
+      bist_start_at_entry(start);
+      read_log.delete();
+      read_logging = 1;
+      bist_wait(start, status);
+      read_logging = 0;
+      check(status === 32'h0000_0002, $sformatf("BIST_STATUS %08h at the end of the %s", status, label));
+
+      // March C- reads every word five times
+      check(read_log.size() == 5 * 256, $sformatf("%0d read edges in the %s", read_log.size(), label));
+      if (read_log.size() == 0) return;
+      if (reference_reads.size() == 0) begin
+        foreach (read_log[i]) reference_reads.push_back(read_log[i] - read_log[0]);
+      end else begin
+        same = read_log.size() == reference_reads.size();
+        foreach (read_log[i])
+          if (same && read_log[i] - read_log[0] != reference_reads[i]) same = 0;
+        check(same, $sformatf("the %s reads at other edges than the first whole test", label));
+      end
+      $display("BIST %s: read edges %0d to %0d cycles after the start, done due at edge %0d",
+               label, read_log[0] - start, read_log[$] - start, read_log[$] + 2);
+    endtask
+
+    // The pin falls so that edge n lies the given number of edges before
+    // edge d, at which done would rise with the pin held. Edge d is two
+    // after the last read edge, because the macro registers the word read
+    // and its wrapper the miscompare before the engine collects it. The
+    // test completes when d is at most n + 2 and is abandoned otherwise.
+    task bist_end_fall(int ahead);
+      int start;
+      int first;
+      int done_edge;
+      int n;
+      int due;
+      int matched;
+      logic [31:0] status;
+      logic [31:0] expected;
+      real gap;
+
+      if (reference_reads.size() == 0) begin
+        fail("no reference test to time the fall by");
+        return;
+      end
+
+      bist_start_at_entry(start);
+      read_log.delete();
+      read_logging = 1;
+      while (read_log.size() == 0) @(posedge vif.clk);
+      first = read_log[0];
+      done_edge = first + reference_reads[$] + 2;
+      n = done_edge - ahead;
+
+      do @(posedge vif.clk); while (cycle < n - 2);
+      check(cycle == n - 2, $sformatf("edge %0d passed before the fall for edge n %0d was set up", cycle, n));
+      mbist_drive(0);
+      status_after_change(status, gap);
+      read_logging = 0;
+      check(mbist_edge == n, $sformatf("mbist_mode fell for edge %0d, edge %0d intended", mbist_edge, n));
+
+      // Up to edge n - 1 the reads follow the reference test
+      due = 0;
+      foreach (reference_reads[i]) if (first + reference_reads[i] <= n - 1) due++;
+      matched = 0;
+      while (matched < read_log.size() && matched < reference_reads.size() &&
+             read_log[matched] <= n - 1 && read_log[matched] - first == reference_reads[matched])
+        matched++;
+      check(matched == due, $sformatf("%0d of %0d read edges before edge n follow the reference test", matched, due));
+
+      expected = ahead <= 2 ? 32'h0000_0002 : 32'h0000_0000;
+      check(status === expected,
+            $sformatf("BIST_STATUS %08h after mbist_mode fell with edge d at n + %0d, expected %08h", status, ahead, expected));
+      $display("BIST end: edge d at n + %0d, edge n %0d cycles after the start, status %08h, setup %.2f ns after the fall",
+               ahead, n - start, status, gap);
     endtask
 
     // Abort point: the engine's read edge, and the cycles after it
@@ -3515,8 +3653,6 @@ package fg_bench_pkg;
       real gap_min;
       real gap_max;
       logic [31:0] status;
-      logic error;
-      bit completed;
 
       points.push_back(abort_point_t'{0, 0});
       points.push_back(abort_point_t'{0, rng.range(1, 60)});
@@ -3534,7 +3670,6 @@ package fg_bench_pkg;
         int reads;
         int total;
         int fall_at;
-        realtime fall;
         real gap;
 
         bist_start_at_entry(start);
@@ -3556,37 +3691,24 @@ package fg_bench_pkg;
           clocks(points[i].later - (points[i].reads > 0 ? 1 : 0));
           mbist_drive(0);
         end
-        fall = $realtime;
         fall_at = edge_cycle;
 
-        // Status read with its setup phase at the next chance after the fall
-        if ($realtime > pclk_time && $realtime < pclk_time + 1ns) begin
-          #(pclk_time + 1ns - $realtime);
-        end else begin
-          @(posedge vif.pclk);
-          #1ns;
-        end
-        gap = ($realtime - fall) / 1ns;
+        status_after_change(status, gap);
         if (gap < gap_min) gap_min = gap;
         if (gap > gap_max) gap_max = gap;
-        apb_access(0, ADDR_BIST_STATUS, 0, status, error, completed, 1, 1);
-        check(completed && error === 1'b0 && status === 32'h0,
+        check(status === 32'h0,
               $sformatf("BIST_STATUS %08h after mbist_mode fell %0d cycles after read edge %0d (cycle %0d of the test)",
                         status, points[i].later, points[i].reads, fall_at - start));
         $display("BIST abort %0d: read edge %0d and %0d cycles on, status setup %.2f ns after the fall",
                  i, points[i].reads, points[i].later, gap);
       end
       $display("BIST aborts: %0d, status setup %.2f to %.2f ns after the fall", points.size(), gap_min, gap_max);
-
-      // A fresh start runs the whole test
-      bist_start_at_entry(start);
-      bist_wait(start, status);
-      check(status === 32'h0000_0002, $sformatf("BIST_STATUS %08h at the end of the test after the aborts", status));
     endtask
 
     task test_mbist_edges();
       logic [31:0] status;
-      int start;
+      real gap;
+      int done_edge;
 
       cycle_limit = 60_000;
 
@@ -3594,15 +3716,28 @@ package fg_bench_pkg;
       mbist_pulses();
       core_reset();
 
-      // Start write right behind the rise
-      bist_start_at_entry(start);
-      bist_wait(start, status);
-      check(status === 32'h0000_0002, $sformatf("BIST_STATUS %08h at the end of the test started at entry", status));
+      // Reference test, started right behind the rise
+      bist_whole("test started at entry");
 
+      // Falls at the end of the test, each followed by a new start
+      bist_end_fall(2);
+      bist_end_fall(1);
+      bist_end_fall(0);
       bist_aborts();
+      bist_end_fall(3);
+
+      // The abandoned test runs in full at the next start
+      bist_whole("test after an abandoned one");
+
+      // A fall after the test has completed keeps done
+      done_edge = read_log.size() > 0 ? read_log[$] + 2 : 0;
+      mbist_drive(0);
+      status_after_change(status, gap);
+      check(status === 32'h0000_0002,
+            $sformatf("BIST_STATUS %08h after mbist_mode fell %0d edges after done", status, mbist_edge - done_edge));
+      $display("BIST fall after done: edge n %0d edges after edge d, status %08h", mbist_edge - done_edge, status);
 
       // Out of memory test mode, reset, then traffic resumes
-      mbist_drive(0);
       clocks(10);
       core_reset();
       apb_expect(0, ADDR_BIST_STATUS, 0, 1'b0, 32'h0);
@@ -3897,6 +4032,10 @@ package fg_bench_pkg;
       virus_fragments = 0;
       mbist_level = 0;
       mbist_seen = '0;
+      mbist_pin = 'x;
+      mbist_edge = -1;
+      read_total = 0;
+      read_logging = 0;
       edge_cycle = 0;
       edge_time = 0;
       held_back = 0;
