@@ -524,10 +524,12 @@ two-stage synchronizer, which the core reset does not clear, and the core
 uses only the synchronized copy. The clock reaches the synchronizer after
 its insertion delay, so it samples the pin some time after each rising
 edge of ``clk`` at the pin. A change made from 450 ps after a rising edge of
-``clk`` at the pin to 100 ps after the next rising edge is taken at that
-next edge, which is edge *n*. A change made from 100 to 450 ps after a
-rising edge can be taken at that edge or at the next, and *n* is then
-either of them. The table below gives what follows a rise and a fall.
+``clk`` at the pin to 100 ps before the next rising edge is taken at that
+next edge, which is edge *n*. A change made from 100 ps before a rising
+edge to 450 ps after it can be taken at that edge or at the next, and *n*
+is then either of them. A level that lasts less than two ``clk`` cycles can
+be missed, unless both of its changes fall where only one edge can take
+them. The table below gives what follows a rise and a fall.
 
 ==============  =======================================  =======================================
 Item            ``mbist_mode`` rises                     ``mbist_mode`` falls
@@ -630,7 +632,7 @@ setup phase to its completion. The write is ignored when ``mbist_mode`` is
 ``clk`` cycles, and then ``busy`` is 0 and ``done`` is 1. ``fail`` is set
 when any flag is set. If ``mbist_mode`` falls while ``busy`` is 1, the
 engine stops at edge *n* + 2 of section 6.4 and ``busy`` is 0 from that
-edge on. Let edge *d* be the edge at which ``done`` would have risen had
+edge on, or from edge *n* + 3 when a start write meets the fall (below). Let edge *d* be the edge at which ``done`` would have risen had
 ``mbist_mode`` stayed at 1. If *d* is at most *n* + 2, the test completes
 at edge *d* as usual, with ``done`` at 1 and ``fail`` and the flags final.
 Otherwise the test is abandoned, ``done`` stays 0, the flags keep what was
@@ -638,6 +640,11 @@ found so far, and a later start runs the whole test again. A read of
 ``BIST_STATUS`` whose setup phase starts after the fall returns the state
 that follows edge *n* + 2. After a test has completed, a fall of
 ``mbist_mode`` leaves ``done``, ``fail`` and the flags as they are.
+
+A start write during whose transfer ``mbist_mode`` falls is either ignored,
+with ``done``, ``fail`` and the flags kept, or taken. A start that is taken
+clears ``done``, ``fail`` and the flags, and its test is abandoned by edge
+*n* + 3 with ``busy`` and ``done`` at 0.
 
 The macro flags are numbered as below.
 
@@ -653,7 +660,9 @@ Flag   Macro
 -------------
 
 Registers live in the ``clk`` domain. Each transfer crosses to it and back
-through a four-phase handshake. With ``clk`` at its functional period,
+through a four-phase handshake. The request is raised at the end of the
+first cycle of the access phase, so the ``clk`` side acts on a transfer no
+earlier than 20 ns after its setup phase starts, and before it completes. With ``clk`` at its functional period,
 ``apb_pready`` rises in the fifth cycle of the access phase, so every
 transfer that completes normally has four wait states, back-to-back
 transfers included. Section 6 gives the wait states around a reset. A read

@@ -315,9 +315,13 @@ insertion delay less the pin's delay to it. In the release 1.6 layouts
 that point lies 141.4 to 390.7 ps after the edge at the ``clk`` pin in the
 base grade and 158.8 to 387.7 ps in the full-rate grade, over both corners
 (``make mode-sync-timing``, run record *Release 1.6 memory test mode
-synchronizer*). With the first stage's setup and hold times added, the
-interface document gives 100 to 450 ps as the range in which a change can
-be taken at either of two edges. The mbist and shift modes hold it at 1 and 0. The
+synchronizer*). The interface document gives the range from 100 ps before
+to 450 ps after an edge as the one in which a change can be taken at
+either of two edges. It holds the measured range with the first stage's
+setup (at most 14 ps) and hold (at most 17 ps) times added, and a
+simulation without clock insertion delay, which samples at the edge. The
+mode-sync-timing check fails a layout whose sampling point leaves the
+range from 80 ps before to 430 ps after the edge. The mbist and shift modes hold it at 1 and 0. The
 synchronized copy is never held by case analysis, so its paths to the
 1,400 multiplexer selects and the other users are timed as single-cycle
 ``clk`` paths in every mode. The mode-sync check holds the synthesized

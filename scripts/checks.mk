@@ -25,7 +25,7 @@ CELL_LEFS = $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavou
             $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(m).lef)
 FAST_LIBS = $(subst _SS_,_FF_,$(SYNTH_LIBS))
 
-PROJECT_CHECKS := scan-shift reset-xprop counter-saturation gate-open mode-sync slvt-share clock-skew outline view-check spare-reach
+PROJECT_CHECKS := scan-shift reset-xprop counter-saturation gate-open mode-sync mode-sync-timing slvt-share clock-skew outline view-check spare-reach
 CHECK_TARGETS  := $(PROJECT_CHECKS) $(addsuffix -case,$(PROJECT_CHECKS)) project-checks project-checks-cases
 
 .PHONY: $(CHECK_TARGETS)
@@ -162,26 +162,43 @@ mode-sync:
 	@( $(call mode_sync,NETLIST=$(SYNTH_NETLIST),$(CHECK_DIR)/mode_sync_synth.log) ) && \
 	 ( $(call mode_sync,ODB=$(LAYOUT_ODB),$(CHECK_DIR)/mode_sync_layout.log) )
 
-# The mode pin gating the input valid register past its synchronizer
+# The mode pin gating the input valid register past its synchronizer, then
+# a synchronizer cleared by the core reset
 mode-sync-case:
 	@mkdir -p $(CASE_DIR)
 	@$(call expect_failure,mode-sync-case,LIBS="$(SYNTH_LIBS)" NETLIST=tests/cases/mode_sync_unsynchronized.v $(PNR_COMMAND) scripts/mode_sync.tcl,$(CASE_DIR)/mode_sync.log,FAIL mode-sync: mbist_mode reaches u_ingress.valid)
+	@$(call expect_failure,mode-sync-case reset,LIBS="$(SYNTH_LIBS)" NETLIST=tests/cases/mode_sync_reset.v $(PNR_COMMAND) scripts/mode_sync.tcl,$(CASE_DIR)/mode_sync_reset.log,FAIL mode-sync: the first stage takes .*reset_n)
 
-# Not a check: where the synchronizer's first stage samples the pin, after
-# the edge at the clk pin, on the final layout at each corner in a session
-# of its own
+# Where the synchronizer's first stage samples the pin, after the edge at
+# the clk pin, on the final layout at each corner in a session of its own.
+# The interface document's range, from 100 ps before to 450 ps after the
+# edge, less 20 ps for the first stage's setup and hold times.
+MODE_SYNC_EARLY ?= -80
+MODE_SYNC_LATE  ?= 430
+define mode_sync_timing
+status=0; \
+for corner in slow fast; do \
+  if [ $$corner = slow ]; then libs="$(SYNTH_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
+  log=$(1)/mode_sync_timing_$$corner.log; \
+  CORNER=$$corner LIBS="$$libs" ODB=$(ECO_FINAL).odb SPEF=$(ECO_FINAL)_func.spef SDC=$(SDC_DIR)/func.sdc \
+  WINDOW_EARLY=$(MODE_SYNC_EARLY) WINDOW_LATE=$(MODE_SYNC_LATE) CHECK_CASE=$(2) \
+    $(PNR_COMMAND) scripts/mode_sync_timing.tcl > $$log 2>&1 || status=1; \
+  grep -E "^(Mode sync timing|FAIL|Applying)" $$log || { tail -5 $$log; status=1; }; \
+done; exit $$status
+endef
+
 mode-sync-timing:
 	$(call need,mode-sync-timing,$(wildcard $(ECO_FINAL).odb),final database)
 	@mkdir -p $(CHECK_DIR)
-	@for corner in slow fast; do \
-	  if [ $$corner = slow ]; then libs="$(SYNTH_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
-	  CORNER=$$corner LIBS="$$libs" ODB=$(ECO_FINAL).odb SPEF=$(ECO_FINAL)_func.spef SDC=$(SDC_DIR)/func.sdc \
-	    $(PNR_COMMAND) scripts/mode_sync_timing.tcl > $(CHECK_DIR)/mode_sync_timing_$$corner.log 2>&1 \
-	    || { grep FAIL $(CHECK_DIR)/mode_sync_timing_$$corner.log || tail -5 $(CHECK_DIR)/mode_sync_timing_$$corner.log; exit 1; }; \
-	  grep "^Mode sync timing" $(CHECK_DIR)/mode_sync_timing_$$corner.log; \
-	done
+	@$(call mode_sync_timing,$(CHECK_DIR),)
 
-.PHONY: mode-sync-timing
+# The synchronizer's clock 500 ps late
+mode-sync-timing-case:
+	$(call need,mode-sync-timing-case,$(wildcard $(ECO_FINAL).odb),final database)
+	@rm -rf $(CASE_DIR)/mode_sync_timing && mkdir -p $(CASE_DIR)/mode_sync_timing
+	@$(call expect_failure,mode-sync-timing-case,( $(call mode_sync_timing,$(CASE_DIR)/mode_sync_timing,tests/cases/mode_sync_late_clock.tcl) ),$(CASE_DIR)/mode_sync_timing.log,FAIL mode-sync-timing: sampling point .* outside)
+
+.PHONY: mode-sync-timing mode-sync-timing-case
 
 # ----------------------------------------------------------------------------
 # SLVT share

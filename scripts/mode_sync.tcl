@@ -60,6 +60,16 @@ if {[llength $others] > 0} {
     fail "[llength $others] endpoints besides the synchronizer"
 }
 
+# Each stage takes nothing but its own input: the first stage the pin, the
+# second stage the first, so that no reset or other signal gates them
+foreach {stage source} [list [lindex $first 0] mbist_mode] {
+    set starts {}
+    foreach pin [get_fanin -to [get_pins $stage] -startpoints_only -flat -trace_arcs all] {
+        lappend starts [get_full_name $pin]
+    }
+    if {$starts ne [list $source]} { fail "the first stage takes [join $starts {, }], not $source alone" }
+}
+
 set stage1 [get_cells -of_objects [get_pins [lindex $first 0]]]
 set loads {}
 foreach pin [get_fanout -from [get_pins -of_objects $stage1 -filter "direction == output"] -endpoints_only -flat -trace_arcs all] {
@@ -68,5 +78,11 @@ foreach pin [get_fanout -from [get_pins -of_objects $stage1 -filter "direction =
 if {[llength $loads] != 1 || ![string match {*u_mbist_mode_sync?sync_stage2*/D} [lindex $loads 0]]} {
     fail "the first stage feeds [join $loads {, }], not the second stage alone"
 }
+set starts {}
+foreach pin [get_fanin -to [get_pins [lindex $loads 0]] -startpoints_only -flat -trace_arcs all] {
+    lappend starts [get_full_name $pin]
+}
+set stage1_clock [get_full_name [get_pins -of_objects $stage1 -filter "direction == input && is_clock"]]
+if {$starts ne [list $stage1_clock]} { fail "the second stage takes [join $starts {, }], not the first stage alone" }
 
 puts "Mode sync passed: mbist_mode reaches only [lindex $first 0], which feeds [lindex $loads 0] alone"

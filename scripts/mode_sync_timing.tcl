@@ -11,6 +11,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
+if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} { source $::env(CHECK_CASE) }
 
 proc fail {message} {
     puts "FAIL mode-sync-timing: $message"
@@ -54,3 +55,9 @@ set first [expr {$clock_early - $delay}]
 set last  $clock_late
 puts [format "Mode sync timing at %s: clock at the first stage %.1f to %.1f ps, pin to first stage at most %.1f ps, sampling point %.1f to %.1f ps after the clk pin edge" \
           $::env(CORNER) $clock_early $clock_late $delay $first $last]
+
+# The range that the interface document gives, less the first stage's
+# setup and hold times
+if {$first < $::env(WINDOW_EARLY) || $last > $::env(WINDOW_LATE)} {
+    fail [format "sampling point %.1f to %.1f ps at %s, outside %s to %s ps" $first $last $::env(CORNER) $::env(WINDOW_EARLY) $::env(WINDOW_LATE)]
+}
