@@ -463,17 +463,17 @@ not covered by sign-off.
 
 The sixteen chains start at ``scan_in[n]`` and end at ``scan_out[n]``. The
 scan cells have only an inverted output, so a chain of odd length inverts
-the shifted data. The chain lengths below come from the scan chain list
-that the release 1.2 ECO writes (``build/eco_1_2/scan_chains.txt``). The
-ECO added 70 scan cells to chains 0 to 14, each into the shortest chain,
-so that those chains stay within one cell of each other, and the list
-holds the 13,672 scan cells of the final DEF.
+the shifted data. The chain lengths below come from the scan chain list of
+the hand-off (``make handoff``, ``cedrela_fg_scan_chains.txt``), which is
+the same for the release 1.6 layouts of both grades and holds their 13,672
+scan cells. The two synchronizer flip-flops of ``mbist_mode`` stay off the
+chains.
 
 =============================  ===========  =========  ==============
 Chains                         Cells        Clock      Output
 =============================  ===========  =========  ==============
-0 and 10                       907 each     ``clk``    inverted
-1 to 9, 11 to 14               906 each     ``clk``    true
+7 and 14                       907 each     ``clk``    inverted
+0 to 6, 8 to 13                906 each     ``clk``    true
 15                             80           ``pclk``   true
 =============================  ===========  =========  ==============
 
@@ -482,18 +482,23 @@ Chains                         Cells        Clock      Output
 
 The memory test runs March C- on all twelve macros in parallel. It needs
 ``mbist_mode`` at 1 and ``clk`` at its functional period, and it is started
-and read over APB (interface document, section 7.3, Memory test). While
-``mbist_mode`` is 1 ``hv_valid`` is ignored and ``desc_valid`` is 0. Every
-APB transfer takes four wait states at the functional ``clk`` period
-(interface document, section 7.4).
+and read over APB (interface document, section 7.3, Memory test).
+``mbist_mode`` has no clock and can be driven from the test controller's
+own clock. It is synchronized inside the block, and the interface
+document, section 6.4, gives the ``clk`` edges at which vectors are
+ignored and ``desc_valid`` is held at 0 after it rises, and at which a
+running test stops after it falls. Every APB transfer takes four wait
+states at the functional ``clk`` period (interface document, section 7.4).
 
 The test runs in the steps below.
 
 ====  ====================================================================
 Step  Action
 ====  ====================================================================
-1     set ``mbist_mode`` to 1, with ``scan_en`` and ``test_mode`` at 0
-2     write 0x0000_0001 to ``BIST_CTRL`` (0x100)
+1     set ``mbist_mode`` to 1, with ``scan_en`` and ``test_mode`` at 0,
+      and keep it at 1 until step 5
+2     write 0x0000_0001 to ``BIST_CTRL`` (0x100), starting the transfer
+      after ``mbist_mode`` has risen
 3     read ``BIST_STATUS`` (0x104) until ``busy`` (bit 0) is 0 and
       ``done`` (bit 1) is 1
 4     read ``fail`` (bit 2) and the macro flags (bits 27:16)
