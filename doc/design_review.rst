@@ -27,7 +27,11 @@ method and trial layouts before the base-layer layouts, and P4 to P10 from
 the spare cells' design, layouts and sign-off. Q1 to Q9 come from a
 reviewer who had no part in the release 1.5 power plan and read it with
 the RTL change and the clock tree scripts before any layout, and Q10 to
-Q15 from the power recovery's layouts and sign-off. Each finding below gives the failing case, its
+Q15 from the power recovery's layouts and sign-off. S1 comes from the
+memory test mode input of release 1.5, S2 to S10 from two reviewers who
+had no part in the release 1.6 change and read its plan and port text
+before the layouts were signed off, and S11 and S12 from the bench and
+the build. Each finding below gives the failing case, its
 severity, the fix and the test or run that covers it. Bench runs are
 named by their plusargs (``test=rules`` and so on), and layout runs by the
 titles of their run records.
@@ -859,6 +863,118 @@ titles of their run records.
        marker: 341 of 465 windows (base, 15 draws) and 345 (full rate,
        16 draws), under the goal of 90 %, which stays open (run
        record *Release 1.5 power recovery*, section 6).
+   * - S1
+     - ``mbist_mode`` has no clock but fed about 1,760 ``clk`` endpoints
+       with no synchronizer. A fall 240 ps before an edge, taken by the
+       sequencer and ``bist_check`` at that edge and by ``compare_due`` one
+       edge later, loads ``done`` with no ``fail``: an abandoned test
+       reads as a clean pass of all twelve macros. A rise inside the
+       window of the ``desc_valid`` flip-flop can leave it metastable.
+       The func constraints held the pin by case analysis, so no check
+       timed these paths.
+     - serious
+     - One two-flop synchronizer, not cleared by the core reset, and
+       every ``clk`` user on its copy; func mode leaves the pin free as
+       an asynchronous input; the crossing is listed in both sign-off
+       configurations.
+     - ``make mode-sync`` (release 1.5 netlist: 1,760 endpoints, fails;
+       release 1.6 netlist and layouts: the first stage alone); sign-off
+       ``crossings`` (``mbist_mode`` to ``u_mbist_mode_sync.sync_stage1``,
+       scheme synchroniser, func mode); bench run ``test=mbist_edges``,
+       which fails on the release 1.5 RTL.
+   * - S2
+     - A fall that lands as the test's last read is compared sets
+       ``done`` at edge *n* + 2, although the text said ``done`` was 0
+       after every fall while ``busy`` was 1.
+     - minor
+     - Text: the test completes when ``done`` was due by edge *n* + 2,
+       and is abandoned otherwise (interface document, section 7.3).
+     - ``test=mbist_edges``: falls with ``done`` due at edges *n*,
+       *n* + 1 and *n* + 2 read 0x2, one at *n* + 3 reads 0x0; a shift
+       of one edge either way fails the run.
+   * - S3
+     - Edge *n* was counted from the pin without the clock's insertion
+       delay at the synchronizer, and a simulation without that delay
+       samples at the edge, so either reading could contradict the text.
+     - serious
+     - Text gives the range from 100 ps before to 450 ps after an edge
+       as the one where either edge can take a change; the measured
+       sampling point is held inside it by a project check.
+     - ``make mode-sync-timing`` (141.4 to 390.7 ps base, 158.8 to
+       387.7 ps full rate, over SS and FF) and ``make
+       mode-sync-timing-case`` (clock 500 ps late, fails); the bench
+       places every change 460 ps after an edge to 110 ps before the
+       next and fails a change outside that.
+   * - S4
+     - "Cycle *t*" was not defined at the ports, and the counts shift by
+       one with the reading.
+     - minor
+     - Interface document, section 1, defines the cycle and the edges at
+       which inputs are sampled and outputs change.
+     - ``test=mbist_edges`` counts from that definition in both grades.
+   * - S5
+     - The ``desc_valid`` rule of section 6.4 left out the core reset, so
+       a bench written from it fails on a good design around a reset.
+     - minor
+     - Text names the core reset; the synchronizer is not reset, so the
+       rules of sections 6.1 and 6.4 combine.
+     - ``test=mbist_edges`` reset cases: the mode held through a core
+       reset, and rises at offsets around the reset's release.
+   * - S6
+     - A check that only counts the pin's endpoints passes a design that
+       taps the first stage, a synchronizer with a reset gate, or any
+       design when read under a mode's case analysis.
+     - serious
+     - The check reads no SDC, follows every delay arc, and requires the
+       first stage to take the pin alone, the second stage the first
+       alone, and the first to feed the second alone.
+     - ``make mode-sync-case``: the pin into the input valid register,
+       and a synchronizer cleared by the core reset, both fail.
+   * - S7
+     - The bench had no reset cases around a mode change, so a
+       synchronizer cleared by the core reset would pass it.
+     - serious
+     - Reset cases added to ``test=mbist_edges``.
+     - ``test=mbist_edges`` in both grades (run record *Release 1.6
+       memory test mode synchronizer*).
+   * - S8
+     - A start write taken in the last cycle before the fall is seen by
+       the engine at edge *n* + 2 together with the clear; the start wins,
+       clears the earlier result and holds ``busy`` to edge *n* + 3.
+     - minor
+     - Text states both outcomes of a start write that meets a fall.
+     - ``test=mbist_edges``: a sweep of the fall across a start write's
+       transfer, each outcome one of the two the text allows.
+   * - S9
+     - The rules on APB reads after a fall depend on when the ``clk``
+       side acts on a transfer, which the text did not state.
+     - minor
+     - Interface document, section 7.4: no earlier than 20 ns after the
+       setup phase starts.
+     - ``test=mbist_edges`` reads ``BIST_STATUS`` at the first chance
+       after each fall.
+   * - S10
+     - No minimum level length was given, so a pulse taken by ambiguous
+       edges could give an empty span.
+     - minor
+     - Text: a level shorter than two ``clk`` cycles can be missed unless
+       both changes fall where only one edge can take them.
+     - ``test=mbist_edges`` pulses of 1 to 40 cycles with every change in
+       the unambiguous part of the cycle.
+   * - S11
+     - The engine's stop at edge *n* + 2 and the start condition are seen
+       only through APB reads, whose ``clk`` sampling edge is not
+       observable, so an engine that stopped a few edges late would pass.
+     - note
+     - Open; no port shows the engine's state edge by edge.
+     - Not covered by a test. Listed as a weakness.
+   * - S12
+     - The flow constraints changed for the new input, so releases 1.2 to
+       1.5 would no longer rebuild to their signed-off DEFs.
+     - serious
+     - The constraints of release 1.5 are kept in
+       ``constraints/release_1_5`` and used for those releases.
+     - ``make releases`` (README, section 3).
 
 2. Surviving mutants
 ====================
