@@ -80,7 +80,12 @@ package fg_bench_pkg;
     // Bench-driven changes of mbist_mode stay this far from each rising edge
     // of clk, clear of the window in which edge n is in doubt
     localparam int MBIST_AFTER_PS  = 460;
-    localparam int MBIST_BEFORE_PS = 60;
+    localparam int MBIST_BEFORE_PS = 110;
+
+    // Vectors tagged by the cycle in which they are presented, to tell which
+    // of them were accepted
+    bit            presence_feeding;
+    int            presence_tags[int];
 
     // Macro read edges, logged while a memory test is timed
     int            read_total;
@@ -3435,7 +3440,7 @@ package fg_bench_pkg;
     // ========================================================================
 
     // Pin change at a random point at least 460 ps after a rising edge of
-    // clk and 60 ps before the next, so that edge n is the next edge. With
+    // clk and 110 ps before the next, so that edge n is the next edge. With
     // this_cycle set the caller is already early in the cycle of the change.
     task mbist_drive(bit value, bit this_cycle = 0);
       realtime at;
@@ -3444,6 +3449,9 @@ package fg_bench_pkg;
       if ($realtime > at) fail("mbist_mode change asked for too late in the cycle");
       else #(at - $realtime);
       vif.mbist_mode = value;
+
+      // Lets the pin monitor record edge n before the caller reads it
+      #1ps;
     endtask
 
     // Pulses of 1 to over 15 cycles under a vector in every cycle. The
@@ -3705,16 +3713,321 @@ package fg_bench_pkg;
       $display("BIST aborts: %0d, status setup %.2f to %.2f ns after the fall", points.size(), gap_min, gap_max);
     endtask
 
+    // Returns at the rising edge of clk with the given number, or at the
+    // next edge when that one has passed
+    task wait_edge(int edge_number);
+      do @(posedge vif.clk); while (cycle < edge_number);
+    endtask
+
+    // Pin change that is taken at edge n, made in cycle n - 1. The caller
+    // must be no later than the start of that cycle.
+    task mbist_for_edge(bit value, int n);
+      #1ps;
+      while (edge_cycle < n - 1) begin
+        @(posedge vif.clk);
+        #1ps;
+      end
+      check(edge_cycle == n - 1, $sformatf("mbist_mode change for edge %0d asked for in cycle %0d", n, edge_cycle));
+      mbist_drive(value, 1);
+      check(mbist_edge == n, $sformatf("mbist_mode changed for edge %0d, edge %0d intended", mbist_edge, n));
+    endtask
+
+    // ========================================================================
+    // Memory test mode around a core reset
+    // ========================================================================
+
+    // Plain vectors in every cycle while presence_feeding is set
+    task presence_feeder();
+      while (presence_feeding) begin
+        while (stimulus.size() < 8) begin
+          int slot;
+          slot = next_slot();
+          presence_tags[slot] = expect_case("presence", -1, -1, -1);
+          push(plain_vector(rng.below(4), random_upper()), 0, presence_tags[slot]);
+        end
+        @(posedge vif.clk);
+      end
+    endtask
+
+    function bit presented_seen(int slot);
+      return presence_tags.exists(slot) && cases[presence_tags[slot]].seen;
+    endfunction
+
+    function void presence_clear();
+      foreach (presence_tags[slot]) cases.delete(presence_tags[slot]);
+      presence_tags.delete();
+    endfunction
+
+    // The pin rises before a core reset of the minimum length and stays up
+    // well past it, under a vector in every cycle. A memory test started
+    // after the reset must run to done. After the fall the vectors are
+    // accepted again, and after a further reset the table serves traffic.
+    task mbist_through_reset();
+      int rise;
+      int fall;
+      int k;
+      int start;
+      int delivered;
+      int wrong;
+      int missing;
+      int ignored;
+      logic [31:0] status;
+      logic [31:0] data;
+      logic error;
+      bit completed;
+
+      presence_feeding = 1;
+      fork
+        presence_feeder();
+        begin
+          clocks(20);
+          mbist_drive(1);
+          rise = mbist_edge;
+          wait_edge(rise + 2);
+          delivered = descriptors;
+          clocks(rng.range(5, 20));
+          core_reset();
+          k = cycle0 - 3;
+          apb_expect(0, ADDR_BIST_STATUS, 0, 1'b0, 32'h0);
+          clocks(rng.range(10, 40));
+
+          // Memory test with the pin held through the reset
+          apb_access(1, ADDR_BIST_CTRL, 32'h1, data, error, completed);
+          check(completed && error === 1'b0, "BIST start write after a core reset in memory test mode failed");
+          start = apb_start_cycle;
+          bist_wait(start, status);
+          check(status === 32'h0000_0002,
+                $sformatf("BIST_STATUS %08h at the end of a test started after a core reset in memory test mode", status));
+
+          mbist_drive(0);
+          fall = mbist_edge;
+          wait_edge(fall + 2);
+          check(descriptors == delivered,
+                $sformatf("%0d descriptors from edge n + 2 of the rise to edge n + 1 of the fall, across a core reset",
+                          descriptors - delivered));
+          clocks(30);
+          presence_feeding = 0;
+        end
+      join
+      drain();
+
+      wrong = 0;
+      missing = 0;
+      ignored = 0;
+      foreach (presence_tags[slot]) begin
+        if (slot > rise && slot <= fall) begin
+          ignored++;
+          if (presented_seen(slot)) wrong++;
+        end
+        if (slot > fall && !presented_seen(slot)) missing++;
+      end
+      check(wrong == 0, $sformatf("%0d vectors accepted with mbist_mode held through a core reset", wrong));
+      check(missing == 0, $sformatf("%0d vectors after the fall of mbist_mode produced no descriptor", missing));
+      $display("mbist through reset: rise at edge k - %0d, fall at edge k + %0d, %0d vectors ignored, test status %08h",
+               k - rise, fall - k, ignored, status);
+      presence_clear();
+
+      core_reset();
+      build_pool();
+      random_traffic(300, 20);
+      drain();
+      read_all_counters();
+    endtask
+
+    // One core reset with the pin rising at edge k + offset, where edge k is
+    // the first to sample rst_n high, and falling at edge k + 8. Vectors are
+    // accepted from cycle k + 3 up to cycle n of the rise, and again from
+    // cycle n + 1 of the fall. Returns the offset that was reached, which
+    // is one less when the release of rst_n moves off a pclk edge.
+    task rise_at_release(input int offset, output int reached);
+      int planned;
+      int k;
+      int rise;
+      int fall;
+      int wrong;
+      int missing;
+      int first;
+      int last;
+      int reset_fall;
+
+      presence_feeding = 1;
+      fork
+        presence_feeder();
+        core_reset(reset_cycles, 0);
+        begin
+          while (core_state != CORE_FALLING) @(posedge vif.clk);
+          reset_fall = fall_cycle;
+          planned = fall_cycle + reset_cycles + 1;
+          mbist_for_edge(1, planned + offset);
+          rise = mbist_edge;
+          while (core_state == CORE_FALLING) @(posedge vif.clk);
+          k = cycle0 - 3;
+          mbist_for_edge(0, k + 8);
+          fall = mbist_edge;
+          clocks(25);
+          presence_feeding = 0;
+        end
+      join
+      drain();
+      reached = rise - k;
+
+      wrong = 0;
+      missing = 0;
+      first = 0;
+      last = -1;
+      foreach (presence_tags[slot]) begin
+        bit expected;
+        bit seen;
+        if (slot < reset_fall) continue;
+        expected = slot >= k + 3 && (slot <= rise || slot > fall);
+        seen = presented_seen(slot);
+        if (seen && !expected) wrong++;
+        if (!seen && expected) missing++;
+        if (seen && slot <= fall) begin
+          if (last < first) first = slot - k;
+          last = slot - k;
+        end
+      end
+      check(wrong == 0 && missing == 0,
+            $sformatf("mbist_mode rising at edge k %s %0d: %0d vectors accepted that should be ignored, %0d lost",
+                      reached < 0 ? "-" : "+", reached < 0 ? -reached : reached, wrong, missing));
+      if (last >= first)
+        $display("mbist rise at edge k %s %0d: vectors of cycles k + %0d to k + %0d accepted before the fall",
+                 reached < 0 ? "-" : "+", reached < 0 ? -reached : reached, first, last);
+      else
+        $display("mbist rise at edge k %s %0d: no vector accepted before the fall",
+                 reached < 0 ? "-" : "+", reached < 0 ? -reached : reached);
+      presence_clear();
+    endtask
+
+    task mbist_rise_sweep();
+      for (int offset = -4; offset <= 6; offset++) begin
+        int reached;
+        int tries;
+        tries = 0;
+        do begin
+          rise_at_release(offset, reached);
+          tries++;
+        end while (reached != offset && tries < 3);
+        check(reached == offset, $sformatf("mbist_mode never rose at edge k + %0d", offset));
+      end
+      core_reset();
+    endtask
+
+    // ========================================================================
+    // Start write against a fall of memory test mode
+    // ========================================================================
+
+    // After a completed test, a start write whose transfer a fall of the pin
+    // meets. The fall steps one clk cycle per trial from three cycles before
+    // the setup phase to two after completion. Falls before the setup phase
+    // leave the pin low for the whole transfer, so the write is ignored, and
+    // falls after completion meet a running test, which is abandoned; between
+    // the two either outcome is allowed. Each taken start costs a whole test
+    // to bring done back.
+    task start_meets_fall();
+      int first_step;
+      int last_step;
+      int kept;
+      int taken;
+      int start;
+      real last_kept;
+      real first_taken;
+      logic [31:0] status;
+      logic [31:0] data;
+      logic error;
+      bit completed;
+
+      first_step = -3;
+      last_step = int'($ceil(60.0 / period_ns)) + 2;
+      kept = 0;
+      taken = 0;
+      last_kept = -1.0e9;
+      first_taken = 1.0e9;
+      mbist_drive(1);
+      clocks(4);
+
+      for (int step = first_step; step <= last_step; step++) begin
+        realtime setup;
+        realtime fall_at;
+        realtime completion;
+        int setup_cycle;
+        int n;
+        real after;
+
+        @(posedge vif.pclk);
+        #1ns;
+        setup = $realtime + 10ns;
+        setup_cycle = edge_cycle + int'($floor((setup - edge_time) / (period_ps() * 1ps)));
+        n = setup_cycle + step + 1;
+        fork
+          begin
+            @(posedge vif.pclk);
+            #1ns;
+            apb_access(1, ADDR_BIST_CTRL, 32'h1, data, error, completed, 1, 1);
+            completion = apb_end_time + 5ns;
+          end
+          begin
+            mbist_for_edge(0, n);
+            fall_at = $realtime;
+          end
+        join
+        check(completed && error === 1'b0, "BIST start write met by a fall of mbist_mode failed");
+        wait_edge(n + 3);
+        apb_access(0, ADDR_BIST_STATUS, 0, status, error, completed);
+        check(completed && error === 1'b0, "BIST_STATUS read after a start write met by a fall failed");
+
+        after = (fall_at - setup) / 1ns;
+        check(status === 32'h0000_0002 || status === 32'h0000_0000,
+              $sformatf("BIST_STATUS %08h after a start write met a fall %.2f ns after its setup phase began", status, after));
+        if (fall_at < setup)
+          check(status === 32'h0000_0002,
+                $sformatf("BIST_STATUS %08h after a start write with mbist_mode low throughout", status));
+        if (fall_at > completion)
+          check(status === 32'h0000_0000,
+                $sformatf("BIST_STATUS %08h after a fall %.2f ns after the start write completed",
+                          status, (fall_at - completion) / 1ns));
+        if (status === 32'h0000_0002) begin
+          kept++;
+          if (after > last_kept) last_kept = after;
+        end else if (status === 32'h0000_0000) begin
+          taken++;
+          if (after < first_taken) first_taken = after;
+        end
+        $display("BIST start meets fall: step %0d, fall %.2f ns after setup (completion at %.2f ns), status %08h",
+                 step, after, (completion - setup) / 1ns, status);
+        if (step == last_step) break;
+
+        // Back to a completed test with the pin high
+        if (status === 32'h0000_0002) begin
+          mbist_drive(1);
+        end else begin
+          bist_start_at_entry(start);
+          bist_wait(start, status);
+          check(status === 32'h0000_0002, $sformatf("BIST_STATUS %08h at the end of a test between trials", status));
+        end
+      end
+      $display("BIST start meets fall: %0d trials, %0d ignored (0x2 kept, last at %.2f ns), %0d taken (0x0, first at %.2f ns)",
+               kept + taken, kept, last_kept, taken, first_taken);
+
+      clocks(10);
+      core_reset();
+    endtask
+
     task test_mbist_edges();
       logic [31:0] status;
       real gap;
       int done_edge;
 
-      cycle_limit = 60_000;
+      cycle_limit = 400_000;
 
       // Entry and exit edges under traffic, then the reset the text asks for
       mbist_pulses();
       core_reset();
+
+      // Memory test mode across a core reset
+      mbist_through_reset();
+      mbist_rise_sweep();
 
       // Reference test, started right behind the rise
       bist_whole("test started at entry");
@@ -3737,9 +4050,8 @@ package fg_bench_pkg;
             $sformatf("BIST_STATUS %08h after mbist_mode fell %0d edges after done", status, mbist_edge - done_edge));
       $display("BIST fall after done: edge n %0d edges after edge d, status %08h", mbist_edge - done_edge, status);
 
-      // Out of memory test mode, reset, then traffic resumes
-      clocks(10);
-      core_reset();
+      // Start writes met by a fall, then the reset and traffic
+      start_meets_fall();
       apb_expect(0, ADDR_BIST_STATUS, 0, 1'b0, 32'h0);
       build_pool();
       random_traffic(400, 20);
