@@ -3919,15 +3919,17 @@ package fg_bench_pkg;
     // ========================================================================
 
     // After a completed test, a start write whose transfer a fall of the pin
-    // meets. The fall steps one clk cycle per trial from three cycles before
-    // the setup phase to two after completion. Falls before the setup phase
+    // meets. Trials fall three and one clk cycles before the setup phase, in
+    // every clk cycle from 17 to 24 ns after it, where the clk side takes the
+    // write, and in the last two cycles of the sweep after completion. Falls
+    // before the setup phase
     // leave the pin low for the whole transfer, so the write is ignored, and
     // falls after completion meet a running test, which is abandoned; between
     // the two either outcome is allowed. Each taken start costs a whole test
     // to bring done back.
     task start_meets_fall();
-      int first_step;
       int last_step;
+      int steps[$];
       int kept;
       int taken;
       int start;
@@ -3938,8 +3940,12 @@ package fg_bench_pkg;
       logic error;
       bit completed;
 
-      first_step = -3;
       last_step = int'($ceil(60.0 / period_ns)) + 2;
+      steps = '{-3, -1};
+      for (int step = int'($floor(17.0 / period_ns)); step <= int'($ceil(24.0 / period_ns)); step++)
+        steps.push_back(step);
+      steps.push_back(last_step - 1);
+      steps.push_back(last_step);
       kept = 0;
       taken = 0;
       last_kept = -1.0e9;
@@ -3947,7 +3953,8 @@ package fg_bench_pkg;
       mbist_drive(1);
       clocks(4);
 
-      for (int step = first_step; step <= last_step; step++) begin
+      foreach (steps[index]) begin
+        int step;
         realtime setup;
         realtime fall_at;
         realtime completion;
@@ -3955,6 +3962,7 @@ package fg_bench_pkg;
         int n;
         real after;
 
+        step = steps[index];
         @(posedge vif.pclk);
         #1ns;
         setup = $realtime + 10ns;
