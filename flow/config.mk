@@ -107,6 +107,9 @@ export CLOCK_GATE_EARLY       = u_ingress.u_clock_gate.u_icg
 export CLOCK_EARLY_STAGES     = 1
 export CLOCK_EARLY_BUFFER     = BUFx2_ASAP7_75t_R
 
+# Farthest that the tree's root buffer may stand from the clk pin, in um
+export CLOCK_ROOT_REACH       = 10
+
 # Repair waits for the constraints to be read again behind the tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC               = $(PROJECT_DIR)/constraints/flow.sdc

@@ -169,6 +169,34 @@ foreach name $::env(CLOCK_GATE_EARLY) {
 }
 
 # ----------------------------------------------------------------------------
+# Clock root at the clock pin
+# ----------------------------------------------------------------------------
+
+# The tree builder can stand its root buffer tens of microns into the core,
+# and the clock port's net then runs that far. A timing view holds that net
+# as a lumped pin load and reads every clk arc a few ps later than the routed
+# block. A root farther than CLOCK_ROOT_REACH um from the pin is moved beside
+# it, so that the long wire lies behind the root, inside the view's arcs.
+set clock_port [$block findBTerm clk]
+set port_loads [[$clock_port getNet] getITerms]
+if {[llength $port_loads] != 1} { error "the clk port drives [llength $port_loads] pins, not the root buffer alone" }
+set root [[lindex $port_loads 0] getInst]
+set pin_box [$clock_port getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+lassign [pin_centre [$root findITerm A]] root_x root_y
+set reach [expr {abs($root_x - $pin_x) + abs($root_y - $pin_y)}]
+if {$reach > [ord::microns_to_dbu $::env(CLOCK_ROOT_REACH)]} {
+    set core [$block getCoreArea]
+    set width [[$root getMaster] getWidth]
+    $root setLocation [expr {$pin_x - $width / 2}] [$core yMin]
+    $root setPlacementStatus PLACED
+    puts [format "Clock root %s moved beside the clk pin from %.1f um away" [$root getName] [ord::dbu_to_microns $reach]]
+} else {
+    puts [format "Clock root %s stands %.1f um from the clk pin" [$root getName] [ord::dbu_to_microns $reach]]
+}
+
+# ----------------------------------------------------------------------------
 # Scan chains by clock leaf
 # ----------------------------------------------------------------------------
 
