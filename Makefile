@@ -199,12 +199,12 @@ FLOW_WORK    := $(CURDIR)/$(BUILD)/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/$(TOP)/base
 FLOW_LOGS    := $(FLOW_WORK)/logs/asap7/$(TOP)/base
 FLOORPLAN_SCRIPTS := $(addprefix flow/,outline.tcl geometry.tcl pins.tcl scan_swap.tcl macros.tcl taps.tcl spares.tcl pdn.tcl)
-PLACE_SCRIPTS     := flow/scan_stitch.tcl
+PLACE_SCRIPTS     := flow/scan_stitch.tcl flow/port_buffers.tcl
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
        WORK_HOME=$(FLOW_WORK) NUM_CORES=$(THREADS) $(FLOW_TOOL_ARGS) DONT_USE_CELLS="$(DONT_USE)" HOLD_CELLS="$(HOLD_CELLS)" \
        SYNTH_NETLIST_FILES=$(CURDIR)/$(LAYOUT_NETLIST) $(ORFS_GRADE_ARGS)
 ORFS_GRADE_ARGS := SDC_FILE=$(CURDIR)/$(FLOW_SDC_FILE) FLOW_SDC=$(CURDIR)/$(FLOW_SDC_FILE) \
-                   $(if $(SPARE_CELLS),SPARE_CELLS=1)
+                   $(if $(SPARE_CELLS),SPARE_CELLS=1) $(if $(filter 1.6,$(RELEASE)),PORT_BUFFERS_AT_PINS=1)
 
 $(eval $(call stamp,floorplan,$(LAYOUT_NETLIST) flow/config.mk $(FLOORPLAN_SCRIPTS) $(SDC_FILES),$(shell $(PNR_EXE) -version 2>&1 | tail -1) $(ORFS_GRADE_ARGS)))
 $(eval $(call stamp,place,$(STAMPS)/floorplan.hash flow/config.mk $(PLACE_SCRIPTS),))

@@ -80,6 +80,7 @@ export MAX_ROUTING_LAYER   = M7
 # ----------------------------------------------------------------------------
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/port_buffers.tcl
 export SCAN_CHAINS                   = 16
 export PLACE_DENSITY_LB_ADDON        = 0.20
 export GPL_TIMING_DRIVEN             = 1
