@@ -900,8 +900,8 @@ titles of their run records.
      - Text gives the range from 100 ps before to 450 ps after an edge
        as the one where either edge can take a change; the measured
        sampling point is held inside it by a project check.
-     - ``make mode-sync-timing`` (141.4 to 390.7 ps base, 158.8 to
-       387.7 ps full rate, over SS and FF) and ``make
+     - ``make mode-sync-timing`` (143.2 to 383.5 ps base, 161.4 to
+       380.0 ps full rate, over SS and FF) and ``make
        mode-sync-timing-case`` (clock 500 ps late, fails); the bench
        places every change 460 ps after an edge to 110 ps before the
        next and fails a change outside that.

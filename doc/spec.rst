@@ -312,8 +312,8 @@ In func mode the pin is left free and bounded as an asynchronous input,
 one core cycle without clock latency and no hold check. It reaches only
 the first stage. The first stage samples the pin after the clock's
 insertion delay less the pin's delay to it. In the release 1.6 layouts
-that point lies 141.4 to 390.7 ps after the edge at the ``clk`` pin in the
-base grade and 158.8 to 387.7 ps in the full-rate grade, over both corners
+that point lies 143.2 to 383.5 ps after the edge at the ``clk`` pin in the
+base grade and 161.4 to 380.0 ps in the full-rate grade, over both corners
 (``make mode-sync-timing``, run record *Release 1.6 memory test mode
 synchronizer*). The interface document gives the range from 100 ps before
 to 450 ps after an edge as the one in which a change can be taken at
