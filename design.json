@@ -68,7 +68,6 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=mbist +sram_fault=g_way[2].u_way.u_state +sram_fault_bit=37 +sram_fault_flag=8",
-      "+test=mbist_edges",
       "+test=xprop"
     ]
   },

@@ -3484,6 +3484,7 @@ package fg_bench_pkg;
 
       delivered = descriptors;
       access_base = access_phase_count[0] + access_phase_count[1];
+      ignored_vectors = 0;
       feeding = 1;
       fork
         while (feeding) begin
@@ -4399,7 +4400,10 @@ package fg_bench_pkg;
         "apb":         test_apb();
         "reset_core":  test_reset_core();
         "reset_apb":   test_reset_apb();
-        "mbist":       test_mbist();
+        "mbist": begin
+          test_mbist();
+          test_mbist_edges();
+        end
         "mbist_edges": test_mbist_edges();
         "xprop":       test_xprop();
         "counters":    test_counters();
