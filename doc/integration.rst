@@ -303,45 +303,46 @@ flat first and last register by up to 19.9 ps, and its mean by up to
 7.4 ps. The insertion figures are held to 30 ps, a limit set above these
 measured values.
 
-The differences on both grades' release 1.4 layouts are listed below, as
+The differences on both grades' release 1.6 layouts are listed below, as
 the view's figure less the flat one, in ps (``make view-check`` and
-``make GRADE=full_rate view-check`` on commit ``2f45f8f``). Each check
-passed.
+``make GRADE=full_rate view-check`` on commit ``8916604``). Each check
+passed. Every input port's buffer stands beside its pin from release 1.6,
+so that no long port net is held as a lumped load in the view.
 
 ===========================  =======  =======  =========  =========
 Figure                       Base SS  Base FF  Full SS    Full FF
 ===========================  =======  =======  =========  =========
-``clk`` insertion mean          +7.4     +1.9       +0.3       -1.1
-``clk`` insertion first        +16.3     +8.9      +15.7       +8.5
-``clk`` insertion last         -19.9    -11.0      -18.8      -10.4
-``pclk`` insertion mean         +1.0     +1.1       +1.6       +1.4
-``pclk`` insertion first        +5.9     +3.7       +8.8       +5.3
-``pclk`` insertion last         -3.7     -1.6       -6.0       -2.8
-``hv`` setup                    -1.2     -0.9       -0.1       -0.3
-``hv`` hold                     +1.9     +1.6       +0.8       +0.8
-``desc`` setup                  +0.2     -0.1       -0.1       -0.1
-``desc`` hold                   -0.1     -0.2        0.0       -0.1
-``apb`` input setup             +1.1     +1.0       +1.4       +1.2
-``apb`` input hold              -1.2     -1.0       -1.5       -1.3
-``apb`` output setup            -1.8     -1.4       -2.1       -1.7
-``apb`` output hold             +1.0     +1.1       +1.3       +1.3
-``scan`` input setup            -0.5     +0.4       +0.3       +1.3
-``scan`` output setup           -0.2     -1.0       -1.0       -0.8
+``clk`` insertion mean          +5.6     +0.8       +5.5       +1.0
+``clk`` insertion first        +16.3     +8.9      +15.9       +9.0
+``clk`` insertion last         -19.3    -10.6      -19.4      -11.2
+``pclk`` insertion mean         +0.6     +0.4       +2.1       +0.9
+``pclk`` insertion first        +4.5     +2.6       +9.3       +5.6
+``pclk`` insertion last         -3.7     -1.7       -5.9       -2.6
+``hv`` setup                     0.0      0.0        0.0        0.0
+``hv`` hold                      0.0      0.0       +0.1       -0.1
+``desc`` setup                  +0.5      0.0       -0.1       -0.3
+``desc`` hold                   -0.1     -0.1        0.0       -0.2
+``apb`` input setup             +0.3     +0.4       +1.7       +1.5
+``apb`` input hold              -0.5     -0.5       -1.9       -1.8
+``apb`` output setup            -1.1     -0.7       -2.2       -1.9
+``apb`` output hold             +0.2     +0.4       +1.6       +1.5
+``scan`` input setup            +1.7     +1.9       +1.6       +2.0
+``scan`` output setup           -0.9     -0.3       -0.1       -0.6
 ===========================  =======  =======  =========  =========
 
 The credit that the views cannot hold is listed below in ps, from the same
 runs. A top that reads a view sees these outputs that much below the
-signed-off slack. The largest is at the full-rate grade's desc outputs at
-SS, whose setup slack of +134.9 ps and hold slack of +97.3 ps against the
-budgets of section 5.1 read about +92 ps and +51 ps through the view.
+signed-off slack. The largest is at the full-rate grade's apb outputs at
+SS, whose setup slack of +5,728.7 ps and hold slack of +134.7 ps read
+18.9 ps less through the view.
 
 =========================  =======  =======  =========  =========
 Output group and check     Base SS  Base FF  Full SS    Full FF
 =========================  =======  =======  =========  =========
-``desc`` setup                13.9      7.4       42.7        9.8
-``desc`` hold                 13.9      7.4       46.8        9.8
-``apb`` setup                 18.5      5.3       17.4        8.5
-``apb`` hold                  11.1      5.3       19.2        9.3
+``desc`` setup                13.0      6.6        7.3        3.3
+``desc`` hold                 13.0      6.6        7.3        3.3
+``apb`` setup                  9.6      4.6       18.9        9.3
+``apb`` hold                  12.0      4.6       18.9        9.3
 =========================  =======  =======  =========  =========
 
 The scan ports have no hold check in the func mode.
