@@ -880,7 +880,7 @@ titles of their run records.
      - ``make mode-sync`` (release 1.5 netlist: 1,760 endpoints, fails;
        release 1.6 netlist and layouts: the first stage alone); sign-off
        ``crossings`` (``mbist_mode`` to ``u_mbist_mode_sync.sync_stage1``,
-       scheme synchroniser, func mode); bench run ``test=mbist_edges``,
+       scheme synchroniser, func mode); bench run ``test=mbist``,
        which fails on the release 1.5 RTL.
    * - S2
      - A fall that lands as the test's last read is compared sets
@@ -889,7 +889,7 @@ titles of their run records.
      - minor
      - Text: the test completes when ``done`` was due by edge *n* + 2,
        and is abandoned otherwise (interface document, section 7.3).
-     - ``test=mbist_edges``: falls with ``done`` due at edges *n*,
+     - ``test=mbist``: falls with ``done`` due at edges *n*,
        *n* + 1 and *n* + 2 read 0x2, one at *n* + 3 reads 0x0; a shift
        of one edge either way fails the run.
    * - S3
@@ -911,14 +911,14 @@ titles of their run records.
      - minor
      - Interface document, section 1, defines the cycle and the edges at
        which inputs are sampled and outputs change.
-     - ``test=mbist_edges`` counts from that definition in both grades.
+     - ``test=mbist`` counts from that definition in both grades.
    * - S5
      - The ``desc_valid`` rule of section 6.4 left out the core reset, so
        a bench written from it fails on a good design around a reset.
      - minor
      - Text names the core reset; the synchronizer is not reset, so the
        rules of sections 6.1 and 6.4 combine.
-     - ``test=mbist_edges`` reset cases: the mode held through a core
+     - ``test=mbist`` reset cases: the mode held through a core
        reset, and rises at offsets around the reset's release.
    * - S6
      - A check that only counts the pin's endpoints passes a design that
@@ -934,8 +934,8 @@ titles of their run records.
      - The bench had no reset cases around a mode change, so a
        synchronizer cleared by the core reset would pass it.
      - serious
-     - Reset cases added to ``test=mbist_edges``.
-     - ``test=mbist_edges`` in both grades (run record *Release 1.6
+     - Reset cases added to ``test=mbist``.
+     - ``test=mbist`` in both grades (run record *Release 1.6
        memory test mode synchronizer*).
    * - S8
      - A start write taken in the last cycle before the fall is seen by
@@ -943,7 +943,7 @@ titles of their run records.
        clears the earlier result and holds ``busy`` to edge *n* + 3.
      - minor
      - Text states both outcomes of a start write that meets a fall.
-     - ``test=mbist_edges``: a sweep of the fall across a start write's
+     - ``test=mbist``: a sweep of the fall across a start write's
        transfer, each outcome one of the two the text allows.
    * - S9
      - The rules on APB reads after a fall depend on when the ``clk``
@@ -951,7 +951,7 @@ titles of their run records.
      - minor
      - Interface document, section 7.4: no earlier than 20 ns after the
        setup phase starts.
-     - ``test=mbist_edges`` reads ``BIST_STATUS`` at the first chance
+     - ``test=mbist`` reads ``BIST_STATUS`` at the first chance
        after each fall.
    * - S10
      - No minimum level length was given, so a pulse taken by ambiguous
@@ -959,7 +959,7 @@ titles of their run records.
      - minor
      - Text: a level shorter than two ``clk`` cycles can be missed unless
        both changes fall where only one edge can take them.
-     - ``test=mbist_edges`` pulses of 1 to 40 cycles with every change in
+     - ``test=mbist`` pulses of 1 to 40 cycles with every change in
        the unambiguous part of the cycle.
    * - S11
      - The engine's stop at edge *n* + 2 and the start condition are seen
