@@ -821,9 +821,9 @@ titles of their run records.
      - Gate enable is the macro's own chip enable; the gate-open check
        follows every macro's clock pin.
      - ``make gate-open``: 0 missed of 332,380 (base) and 332,652 (full
-       rate) workload accesses and 109,092 and 99,656 in the memory test
-       run; 38.7 % and 38.8 % of the macros' clock edges gated under the
-       workload. ``make gate-open-case`` fails with 1,797 missed accesses.
+       rate) workload accesses and 853,483 and 868,911 in the memory test
+       run with its mode edge checks (release 1.6 layouts); 38.7 % and
+       38.8 % of the macros' clock edges gated under the workload. ``make gate-open-case`` fails with 1,797 missed accesses.
    * - Q12
      - MBIST or shift with a gate closed.
      - serious

@@ -662,6 +662,49 @@ the ``clk`` pin (figures ``clock_arrival_clk_*``). The own skew check
 counts the twelve macro clock pins among its sinks, and the macro clock
 arrival is the mean of early and late arrival at each macro pin (``make
 macro-gate-timing``). The views hold these delays
-in their arcs, and the outputs' reconvergence credit of section 5.4 now
-reaches 47.0 ps at SS in the base grade, on the descriptor outputs. A top
-that needs that margin must time the block flat.
+in their arcs, and in release 1.5 the outputs' reconvergence credit
+reached 47.0 ps at SS in the base grade, on the descriptor outputs.
+
+12. Release 1.6 memory test mode input
+======================================
+
+From release 1.6 ``mbist_mode`` enters the ``clk`` domain through a
+two-flop synchronizer (specification, section 6.5), and the interface
+document, section 6.4, gives the edges at which the block acts on it. The
+pin needs no timing at the top beyond staying where the memory test
+steps of section 8.2 put it. The block's own sign-off bounds its path to
+the synchronizer by one core cycle and lists it as a crossing. Each grade
+is a new layout with every spare free, the clock root beside the ``clk``
+pin and every input port's buffer beside its pin. No pin, mode or LEF
+changed.
+
+The figures of both grades' release 1.6 layouts are given below, from the
+whole sign-off runs with ``--record`` on the build inputs of commit
+``aadbb4b``, which holds their record, and the project's checks on the
+same layouts.
+
+=========================================  ==================  ==================
+Figure                                     Base grade          Full-rate grade
+=========================================  ==================  ==================
+Power under the virus (release 1.5)        100.69 mW (100.76)  112.76 mW (112.59)
+``clk`` insertion delay SS / TT / FF       363.2 / 258.9 /     358.3 / 261.9 /
+                                           200.4 ps            206.7 ps
+``clk`` insertion SS / FF, own check       378.3 to 421.4 /    370.5 to 423.4 /
+                                           199.3 to 229.7 ps   204.9 to 243.0 ps
+Macro clock arrival SS / FF                360.6 to 380.3 /    362.1 to 394.8 /
+                                           192.2 to 206.8 ps   200.7 to 226.6 ps
+Synchronizer sampling point SS / FF        253.9 to 383.5 /    280.4 to 380.0 /
+                                           143.2 to 207.1 ps   161.4 to 210.7 ps
+Port skew (limit 5 % of the period)        22.2 ps (47.05)     11.9 ps (42.0)
+Setup at SS, func and mbist                +58.4 ps            +39.2 ps
+Hold at FF, every mode                     +10.5 ps            +12.4 ps
+Clock skew, sign-off / own check SS        37.5 / 43.2 ps      39.6 / 53.4 ps
+View slack less flat, SS / FF (5.4)        1.7 / 1.9 ps        2.2 / 2.0 ps
+View output pessimism, SS / FF (5.4)       13.0 / 6.6 ps       18.9 / 9.3 ps
+Worst drop at 1.0x, VDD / VSS              4.55 / 4.79 mV      5.05 / 5.82 mV
+Placed cells, of them spares and ties      56,235 (1,184)      55,989 (1,184)
+=========================================  ==================  ==================
+
+The sampling point is where the synchronizer's first stage takes the pin,
+after the edge at the ``clk`` pin (``make mode-sync-timing``). A top that
+needs the outputs' reconvergence credit must time the block flat.

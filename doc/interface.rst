@@ -16,8 +16,8 @@ testbench and reference model can be written from it alone.
 The block is built in two speed grades, the base grade at 941 ps and the
 full-rate grade at 840 ps. They behave the same cycle for cycle, and only
 the reset length in ``clk`` cycles (section 6) differs between them. The
-figures of each grade's release 1.4 layout, which carries 1,147 spare
-cells, are given below from its whole sign-off run on commit ``f0c7cb0``
+figures of each grade's release 1.6 layout, which carries 1,147 spare
+cells, are given below from its whole sign-off run on commit ``aadbb4b``
 and its power-virus bench run.
 
 =======================================  ==================  ==================
@@ -27,9 +27,9 @@ Figure                                   Base grade          Full-rate grade
 Fragment rate, virus run                 531.36 M/s          595.25 M/s
 Vector rate, virus run                   1,062.70 M/s        1,190.48 M/s
 Latency                                  15 cycles           15 cycles
-Setup slack at SS, func                  +62.3 ps            +55.2 ps
-Power under the virus                    115.15 mW           128.91 mW
-Placed cells, of them spares and ties    55,749 (1,184)      55,974 (1,184)
+Setup slack at SS, func                  +58.4 ps            +39.2 ps
+Power under the virus                    100.69 mW           112.76 mW
+Placed cells, of them spares and ties    56,235 (1,184)      55,989 (1,184)
 =======================================  ==================  ==================
 
 1. Ports

@@ -782,6 +782,35 @@ release 1.4 to clock buffers, and the worst drop of each grade fell by
 the 2.4 % limit at 1.0 times virus power. The maps of section 7 were not
 drawn for the release 1.5 layouts.
 
+6.8 Release 1.6
+---------------
+
+Release 1.6 adds a synchronizer on ``mbist_mode`` and lays out each grade
+again on the same grid, bumps and spare plan, with the clock root and the
+input port buffers beside their pins. The whole sign-off runs with
+``--record`` on the final layouts gave the figures below.
+
+=====================  =========  =======  =========  ==============  ==============  ============================
+Grade, rail            Worst      Worst    Average    At 1.25 x       At 1.25 x       Worst instance, location
+                       (mV)       (%)      (mV)       (mV)            (%)             (um)
+=====================  =========  =======  =========  ==============  ==============  ============================
+Base, VDD              4.55       0.65     1.58       5.69            0.81            ``FILLER_324_1769``,
+                                                                                      (97.740, 89.910)
+Base, VSS              4.79       0.68     1.59       5.99            0.86            ``clkbuf_leaf_125_clk``,
+                                                                                      (222.372, 7.560)
+Full rate, VDD         5.05       0.72     1.77       6.31            0.90            ``FILLER_483_2265``,
+                                                                                      (124.578, 132.570)
+Full rate, VSS         5.82       0.83     1.81       7.28            1.04            ``load_slew7430``, (220.698,
+                                                                                      2.700)
+=====================  =========  =======  =========  ==============  ==============  ============================
+
+Power is 100.69 mW in the base grade and 112.76 mW in the full-rate grade,
+against 100.76 and 112.59 mW in release 1.5. The synchronized mode net is
+constant under the virus, so the change adds no switching power of its
+own, and the layouts differ from release 1.5's by placement and repair.
+Both grades keep at least 65 % of the 2.4 % limit at 1.0 times virus
+power. The maps of section 7 were not drawn for the release 1.6 layouts.
+
 7. Drop maps
 ============
 

@@ -118,3 +118,11 @@ r23,2026-12-26,704ddf8,release,,,,,,,clean clone with empty build folder and HOM
 r23,2026-12-26,07c7f7b,ci,,,,,,,.ci/run in a fresh clone with an empty HOME: 4 passed in 13 min 32 s
 r23,2026-12-26,704ddf8,drc,,,,,0,,base grade review draws with seeds 3 12 19 22 25 44 45 75 116 157 179 185 218 240 296: each passed; with the recorded run 341 of 465 windows (73.3 %)
 r23,2026-12-26,704ddf8,drc,,,,,0,,full-rate review draws with seeds 3 12 19 22 25 44 75 116 122 157 179 185 218 240 249 296: each passed; with the recorded run 345 of 465 windows (74.2 %)
+r24,2026-12-27,a4c4bde,final,64.9,0.0,14.1,,,8743.5,base layout A (mbist_mode synchronizer): flow figures; root buffer 66.5 um from the clk pin; own skew 71.7 ps SS; view check failed on clk scan outputs by 6.7 ps SS
+r24,2026-12-27,a4c4bde,final,42.7,0.0,14.3,,,8700.7,full-rate layout A: flow figures; view check failed on hv input hold by 5.4 ps SS (port buffers far from their pins)
+r24,2026-12-27,9757e18,final,105.4,0.0,14.2,,,8743.7,base layout B (root moved beside the clk pin): flow figures; view check passed (2.4 ps)
+r24,2026-12-27,8916604,final,51.3,0.0,14.0,,,8716.9,base layout C (input port buffers beside their pins): flow figures; project checks passed
+r24,2026-12-27,8916604,final,49.8,0.0,14.2,,,8720.4,full-rate layout C (root moved from 68.2 um; port buffers beside pins): flow figures; project checks passed
+r24,2026-12-27,aadbb4b,signoff,58.4,0.0,10.5,,0,8716.9,base layout C signoff run --record: SIGNOFF PASS 29 passed; 100.69 mW against at most 103.6
+r24,2026-12-27,aadbb4b,signoff,39.2,0.0,12.4,,0,8720.4,full-rate layout C signoff run --record: SIGNOFF PASS 29 passed; 112.76 mW against at most 116.0
+r24,2026-12-27,cb4b5aa,release,,,,,,,make releases: releases 1.2 1.3 1.4 1.5 rebuilt to their signed-off DEFs on this machine and in a clean clone with an empty HOME
