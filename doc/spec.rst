@@ -703,17 +703,23 @@ the full rate, and ``TIMEOUT`` is set in ticks for the grade in use.
 13.4 Build
 ----------
 
-``make layout`` builds a grade under ``build/base_1_5`` or, with
-``GRADE=full_rate``, ``build/full_rate_1_5``: synthesis of the RTL,
-floorplan with spares, placement, clock tree, routing, finishing and the
-scripted repair on the routed database, then the bump feed points, views
-and hand-off. ``RELEASE=1.4`` builds release 1.4 under ``build/base`` or
-``build/full_rate``: the base-layer database from the release 1.3 RTL and
-the metal-only change on it (section 14). The repair buffers any input that meets
+``make layout`` builds a grade under ``build/base_1_6`` or, with
+``GRADE=full_rate``, ``build/full_rate_1_6``: synthesis of the RTL,
+floorplan with spares, placement with each input port's buffer beside its
+pin, clock tree with its root beside the ``clk`` pin, routing, finishing
+and the scripted repair on the routed database, then the bump feed
+points, views and hand-off. ``RELEASE=1.5`` builds release 1.5 under
+``build/base_1_5`` or ``build/full_rate_1_5`` from the RTL before the
+synchronizer of section 6.5, and ``RELEASE=1.4`` builds release 1.4 under
+``build/base`` or ``build/full_rate``: the base-layer database from the
+release 1.3 RTL and the metal-only change on it (section 14). Releases 1.2
+to 1.5 take their constraints from ``constraints/release_1_5``, in which
+``mbist_mode`` is a mode input as it was then, and place their port
+buffers and clock root as they were. The repair buffers any input that meets
 logic directly, because the flow's own repair can take away the buffer
 that it put at a port (``presetn`` in the first full-rate layout). ``make
-signoff`` rebuilds releases 1.2, 1.3 and 1.4 to their signed-off DEFs,
-then rebuilds and signs off both grades. The full-rate views are committed
+signoff`` rebuilds releases 1.2 to 1.5 to their signed-off DEFs, then
+rebuilds and signs off both grades. The full-rate views are committed
 under ``views/full_rate``.
 
 14. Spare cells and metal-only changes
