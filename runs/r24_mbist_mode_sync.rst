@@ -115,7 +115,10 @@ repeated.
    SIGNOFF PASS cedrela_fg: 29 passed; not applicable: frozen, antenna, levels, faults, record
    SIGNOFF PASS cedrela_fg_full_rate: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-The figures are given below against release 1.5's recorded runs.
+``signoff run --release`` with its own output folder on the same build
+inputs then gave SIGNOFF PASS for each grade, with 30 checks passed and
+the record's 21 figures within 2 %. The figures are given below against
+release 1.5's recorded runs.
 
 =================================  ===============  ===============  ===============  ===============
 Figure                             Base 1.5         Base 1.6         Full 1.5         Full 1.6

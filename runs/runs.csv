@@ -126,3 +126,7 @@ r24,2026-12-27,8916604,final,49.8,0.0,14.2,,,8720.4,full-rate layout C (root mov
 r24,2026-12-27,aadbb4b,signoff,58.4,0.0,10.5,,0,8716.9,base layout C signoff run --record: SIGNOFF PASS 29 passed; 100.69 mW against at most 103.6
 r24,2026-12-27,aadbb4b,signoff,39.2,0.0,12.4,,0,8720.4,full-rate layout C signoff run --record: SIGNOFF PASS 29 passed; 112.76 mW against at most 116.0
 r24,2026-12-27,cb4b5aa,release,,,,,,,make releases: releases 1.2 1.3 1.4 1.5 rebuilt to their signed-off DEFs on this machine and in a clean clone with an empty HOME
+r24,2026-12-27,aadbb4b,signoff,58.4,0.0,10.5,,0,8716.9,base signoff run --release (own out): SIGNOFF PASS 30 passed (record 21 of 21)
+r24,2026-12-27,aadbb4b,signoff,39.2,0.0,12.4,,0,8720.4,full-rate signoff run --release (own out): SIGNOFF PASS 30 passed (record 21 of 21)
+r24,2026-12-27,cb4b5aa,release,,,,,,,clean clone with empty build folder and HOME: make layout rebuilt both release 1.6 layouts to the recorded DEFs (65871757 base; 77c45e37 full rate)
+r24,2026-12-27,32f49c8,ci,,,,,,,.ci/run in a fresh clone with an empty HOME: 4 passed in 5 min 52 s
